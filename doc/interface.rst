@@ -1,0 +1,376 @@
+Mondego-EDT interface
+=====================
+
+This document gives what you see at every port and register of the tile
+(``edt_tile``) and of its lane partition (``edt_lane``). It is written so that
+you can verify the tile from it. The sizes below are given for
+``LANE_COLUMNS`` = 64; the package ``edt_pkg`` holds every size as a function
+of ``LANE_COLUMNS``.
+
+Sizes
+-----
+
+==========================  ========================  ==========
+Quantity                    Formula                   At C = 64
+==========================  ========================  ==========
+Columns per lane            ``C = LANE_COLUMNS``      64
+Quadrant width              ``W = 4*C``               256
+Beats per row               ``B = W/8``               32
+Beats captured by a lane    ``C/8 + 2``               10
+Rows per frame              at most 256               256
+Pixel width                 12 bits                   12
+==========================  ========================  ==========
+
+Tile ports
+----------
+
+All ports except the clocks and the two resets belong to the clock named
+in the table and are sampled or driven on its rising edge.
+
+====================  =====  ========  ==========================================
+Port                  Dir    Clock     Meaning
+====================  =====  ========  ==========================================
+``clk``               in     --        core clock, 12.0 ns
+``rst_n``             in     async     core reset, active low
+``ring_clk``          in     --        register ring clock, 40.0 ns, asynchronous to ``clk``
+``ring_rst_n``        in     async     ring reset, active low
+``pix_valid``         in     clk       a beat is present on ``pix_data``
+``pix_row_start``     in     clk       with ``pix_valid``: the beat is the first of a row
+``pix_frame_start``   in     clk       with ``pix_valid``: the beat is the first of a frame
+``pix_data[95:0]``    in     clk       eight 12-bit pixels, pixel k in bits ``12k+11:12k``
+``evt_valid``         out    clk       ``evt_data`` holds an event record
+``evt_end_of_row``    out    clk       ``evt_data`` holds an end-of-row word
+``evt_data[31:0]``    out    clk       event record or end-of-row word
+``ring_in_valid``     in     ring_clk  a ring word is present on ``ring_in_data``
+``ring_in_data[31:0]`` in    ring_clk  ring word from the previous tile or the host
+``ring_out_valid``    out    ring_clk  a ring word is present on ``ring_out_data``
+``ring_out_data[31:0]`` out  ring_clk  ring word to the next tile or the host
+``scan_en``           in     --        scan shift enable, 0 in ``func``
+``test_mode``         in     --        test mode, 0 in ``func``
+``scan_in[8:0]``      in     --        scan chain inputs (chain 8 on ``ring_clk``)
+``scan_out[8:0]``     out    --        scan chain outputs
+====================  =====  ========  ==========================================
+
+``pix_row_start`` and ``pix_frame_start`` are ignored while ``pix_valid`` is
+low. ``pix_frame_start`` also starts a row, so ``pix_row_start`` may be low or
+high with it. There is no backpressure on either edge: every beat must be
+taken, and every event must be accepted by the packetizer in the cycle it is
+shown.
+
+Pixel stream
+------------
+
+A row is ``B`` beats. Beat ``j`` of a row carries columns ``8j`` to ``8j+7``,
+pixel k of the beat being column ``8j+k``. Beats are counted from the start
+beat of the row (beat 0), and ``pix_valid`` can be low for any number of
+cycles between beats. A frame starts with ``pix_frame_start`` and holds at
+most 256 rows, numbered from 0.
+
+Framing rules
+~~~~~~~~~~~~~
+
+The tile and each lane apply the same rules to the same stream, so that
+they always agree on the row and beat of every pixel.
+
+#. After a core reset the tile ignores every beat until a frame start is
+   accepted.
+#. A start (a row start or a frame start) is *correctly spaced* when at
+   least ``B`` cycles have passed since the previous start of either kind
+   seen at the port, whether that start was accepted or not. The first start
+   after a core reset is always correctly spaced.
+#. A correctly spaced frame start is always accepted and starts row 0 of a
+   new frame.
+#. A correctly spaced row start, while a frame is being accepted, starts the
+   next row. A row start that would start row 256 is a framing error: the
+   tile stops accepting beats until the next correctly spaced frame start.
+#. A start that is not correctly spaced is a framing error. The tile stops
+   accepting beats until the next correctly spaced frame start. The row that
+   was being received ends at that start.
+#. A row ends at its beat ``B-1`` or at the next start of either kind,
+   whichever comes first. A row that ends before its beat ``B-1`` is
+   *cut short* and counts as a framing error. Beats after beat ``B-1`` and
+   before the next start are ignored and counted as overrun beats.
+#. A valid beat outside an accepted frame is ignored and not counted.
+
+Each framing error is counted once by the top (tile register
+``FRAMING_ERRORS``) and once by every lane (lane register
+``FRAMING_ERRORS``). A cut-short row that ends at an incorrectly spaced start
+counts as one error, not two.
+
+Events
+~~~~~~
+
+A pixel at row ``r`` and column ``c`` of the quadrant can be an event only
+when its whole 3x3 neighbourhood (rows ``r-1`` to ``r+1``, columns ``c-1`` to
+``c+1``) was received within one frame: the three rows were accepted in
+order in the same frame, and each of them reached column ``c+1`` before it
+ended. Border rows and columns therefore never give events, and neither does
+the last row of a frame.
+
+Each pixel is corrected with the offset and gain of its column:
+
+.. code-block:: text
+
+   difference = raw - offset                       (signed)
+   corrected  = 0                                  if difference <= 0
+              = min(4095, (difference * gain) >> 8) otherwise
+   corrected  = 0                                  if corrected < PIXEL_THRESHOLD
+
+Gain is unsigned with eight fractional bits, so 256 is a gain of 1.0.
+
+A pixel ``p`` is a local maximum when ``p`` is non-zero, ``p`` is greater
+than each of its three neighbours in row ``r-1`` and its neighbour at column
+``c-1``, and ``p`` is greater than or equal to its neighbour at column
+``c+1`` and each of its three neighbours in row ``r+1``. Two local maxima are
+never adjacent, in any of the eight directions.
+
+The charge sum is the sum of the nine corrected values of the neighbourhood
+(16 bits, at most 36,855). The class is 1 when the sum is not above
+``CLASS2_THRESHOLD`` of the lane that owns the column, and 2 when it is.
+
+Event record
+~~~~~~~~~~~~
+
+==========  =========  =====================================================
+Bits        Field      Meaning
+==========  =========  =====================================================
+``31:30``   class      1 or 2 (0 marks an empty history slot, never sent)
+``29:22``   row        row ``r`` of the event
+``21:13``   column     column ``c`` across the quadrant
+``12:0``    sum        charge sum, saturated at 8,191
+==========  =========  =====================================================
+
+The end-of-row word has the row in bits ``29:22`` and zeros elsewhere. It is
+shown with ``evt_end_of_row`` high and ``evt_valid`` low.
+
+Event order and framing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Events leave row by row. Within a row they leave in increasing column order.
+After the last event of row ``r`` the tile shows one end-of-row word for
+``r``, and only then events of row ``r+1``. Rows 0 to ``R-2`` of a frame of
+``R`` rows each get exactly one end-of-row word, including the border row 0,
+which has no events. The last row gets none. Rows that are accepted after a
+framing error get none either, since no row is accepted until the next frame
+start. The tile never shows ``evt_valid`` and ``evt_end_of_row`` in the same
+cycle, and shows at most one word a cycle.
+
+Row ``r``'s list closes at the latest ``DEADLINE_CYCLES`` (24) cycles after
+the start of row ``r+2`` is accepted at the west port. Candidates of row ``r``
+that reach the merge step after it closed are dropped and counted in the
+tile register ``EVENTS_DROPPED``. The end-of-row word of a row closed by its
+deadline is shown as usual. A lane whose candidate queue is full drops the
+new candidate and counts it in its register ``CANDIDATES_DROPPED``. Without
+contention no candidate is dropped.
+
+Repeat rejection
+~~~~~~~~~~~~~~~~
+
+The tile keeps, for each frame, the first three candidates of every row
+that reach the repeat match (rejected ones included, in column order).
+An event of row ``r`` is rejected, counted in ``EVENTS_REJECTED`` and not
+sent, when the previous accepted frame holds a kept candidate in row
+``r-1``, ``r`` or ``r+1`` whose column differs from the event's by at most
+one. Rows of the previous frame after the last row that received an
+end-of-row word count as empty. Matching is off while ``MATCH_ENABLE`` is 0,
+in the first frame accepted after a core reset, and in a frame whose
+previous frame had no row with an end-of-row word.
+
+Latency
+~~~~~~~
+
+Latency is counted from the cycle in which the beat that completes an
+event's neighbourhood is at the west port (cycle 0) to the cycle in which
+its record is at the east port. The beat that completes the neighbourhood
+of the pixel at row ``r`` and column ``c`` is the beat of row ``r+1`` that
+holds column ``c+1``. Without contention the latency is at most 15 cycles
+(the specification allows 17).
+
+Register ring
+-------------
+
+Ring words
+~~~~~~~~~~
+
+The ring moves one word a ``ring_clk`` cycle while ``ring_in_valid`` is
+high.
+
+==========  =========  ==============================================
+Bits        Field      Meaning
+==========  =========  ==============================================
+``31:30``   command    0 idle, 1 write, 2 read, 3 done
+``29:28``   hops       tiles still to pass; 0 means this tile
+``27:25``   unit       0 the top, 1 to 4 lanes 0 to 3, 5 to 7 none
+``24:16``   address    register address within the unit
+``15:0``    data       write data, or read data in a done word
+==========  =========  ==============================================
+
+Each tile is one ring segment of six stages: the entry node (unit 0), the
+nodes of lanes 0 to 3 (units 1 to 4) and the exit register. A word with
+``ring_in_valid`` high at the north edge in ring cycle ``t`` leaves at the
+south edge in cycle ``t+6``. The exit register copies every word and
+decrements its hop count by one (modulo four), so a word for tile ``k`` of
+a chain of four enters with ``hops = k``.
+
+Serving a word
+~~~~~~~~~~~~~~
+
+A node serves a word of this tile (``hops`` = 0) whose unit is its own and
+whose command is write or read. Serving replaces the command with done and,
+for a read, the data field with the register's value. A word that leaves the
+tile with its own command was not served, and the host must send it again.
+Done and idle words, and words of other tiles or units, pass unchanged.
+
+===========================  ===================================================
+Case                         Outcome
+===========================  ===================================================
+Write to a used address      served on its pass; the register takes the data
+                             through the handshake within ten ``clk`` cycles of
+                             the pass
+Read of a used address       first pass: unserved, the node opens the handshake;
+                             a later pass of the same read (same unit and address)
+                             after the sample has arrived: served with the sample
+Access to an unused address  served on its pass: a write is ignored, a read
+                             returns 0
+Any access while the node    unserved
+is busy
+Word of this tile for        served by the exit register with command done and
+unit 5, 6 or 7               data ``0xFFFF``
+Word while the core behind   unserved, until the core is out of reset and its
+the node is in reset         handshake is idle
+Word during ring reset       the node holds no word; words are lost
+===========================  ===================================================
+
+A node is busy from the pass that opens a handshake until the handshake has
+closed. After a read opens it, the node keeps the sample with its address
+until the same read collects it or until ``READ_HOLD_CYCLES`` (64) ring
+cycles have passed after the sample arrived. While it holds a sample, every
+other access to its core registers is unserved. Accesses to unused
+addresses are served even while the node is busy. A stream of reads to one
+node therefore always progresses: each read is served at most two passes
+after the previous one was collected.
+
+Core-register handshake
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each node reaches its unit's core-domain registers through a four-phase
+request and acknowledge handshake with a two-flop synchroniser on each side.
+The node loads the command, address and data flops of the handshake, then
+raises the request. These flops have no reset and keep their value while the
+ring is in reset, so a core side that has seen the request always applies an
+intact access. The core side acts once on each rising request: it applies a
+write or samples a read, then raises the acknowledge. The node drops the
+request when it sees the acknowledge, and the core side drops the
+acknowledge when it sees the request low.
+
+A core reset aborts the handshake: the core side drops the acknowledge and
+takes a new request only after it has seen the request low. The node sees a
+ring-domain copy of the core reset, which is released only after the core
+has left reset. While that copy is asserted the node drops the request and
+leaves core-register words unserved, and afterwards it waits for the
+acknowledge to be low before it opens a new handshake. A ring reset alone
+clears the node and the request, and the core side completes the access that
+it has already seen.
+
+Resets
+~~~~~~
+
+=========================  ===========================================================
+Reset                      Effect
+=========================  ===========================================================
+``rst_n`` alone            pipeline, queues, counters, framing state, frame history
+                           state and every core register return to their reset
+                           values; beats are ignored until the next frame start;
+                           the ring keeps running and leaves core-register words
+                           unserved
+``ring_rst_n`` alone       every ring node, the exit register and the ring side of
+                           each handshake are cleared; core registers keep their
+                           values and pixel processing continues
+both                       both of the above
+=========================  ===========================================================
+
+Each reset must be held low for at least 120 ns, which is three ``ring_clk``
+periods and ten ``clk`` cycles, with both clocks running. An access made in
+the first ring cycle after ``ring_rst_n`` or the ring copy of ``rst_n`` is
+released is handled as in any other cycle.
+
+Lane registers (units 1 to 4)
+-----------------------------
+
+All lane registers are in the core domain and reset by ``rst_n``. Addresses
+not listed read 0 and ignore writes.
+
+=====================  ===============  =====  ==========  ======================================
+Name                   Address          Bits   Reset       Meaning
+=====================  ===============  =====  ==========  ======================================
+``OFFSET[i]``          0x000 + i        12     0           offset of local column i
+``GAIN[i]``            0x080 + i        10     256         gain of local column i (1.0 = 256)
+``PIXEL_THRESHOLD``    0x100            12     0           corrected values below it become 0
+``CLASS2_THRESHOLD``   0x101            16     0xFFFF      sums above it are class 2
+``CANDIDATES_FOUND``   0x110            16     0           candidates put into the lane queue
+``CANDIDATES_DROPPED`` 0x111            16     0           candidates dropped at a full queue
+``FRAMING_ERRORS``     0x112            16     0           framing errors seen by the lane
+``OVERRUN_BEATS``      0x113            16     0           beats ignored after beat ``B-1``
+=====================  ===============  =====  ==========  ======================================
+
+Local column ``i`` (0 to ``C+1``) of lane ``L`` is quadrant column
+``L*C - 1 + i``. Entries 0 and ``C+1`` are the halo columns, which the host
+programs with the neighbouring lane's values. Counters are read-only, wrap at
+16 bits and ignore writes. Address 0x102 is kept free for the class-three
+threshold of the late change.
+
+Tile registers (unit 0)
+-----------------------
+
+=====================  ========  =====  =====  ==================================
+Name                   Address   Bits   Reset  Meaning
+=====================  ========  =====  =====  ==================================
+``MATCH_ENABLE``       0x000     1      1      repeat rejection on
+``EVENTS_SENT``        0x010     16     0      event records shown at the east edge
+``EVENTS_REJECTED``    0x011     16     0      events rejected as repeats
+``EVENTS_DROPPED``     0x012     16     0      candidates dropped at the deadline
+``FRAMING_ERRORS``     0x013     16     0      framing errors seen by the top
+=====================  ========  =====  =====  ==================================
+
+Lane ports
+----------
+
+The lane's ports are the tile's interfaces as they reach one lane. Every lane
+input is registered at the lane boundary except the ring inputs, and every
+output comes from a flop.
+
+=======================  ====  ========  ================================================
+Port                     Dir   Clock     Meaning
+=======================  ====  ========  ================================================
+``clk``                  in    --        core clock
+``rst_n``                in    clk       core reset, synchronous, active low
+``ring_clk``             in    --        ring clock
+``ring_rst_n``           in    ring_clk  ring reset, synchronous, active low
+``ring_core_rst_n``      in    ring_clk  ring-domain copy of the core reset, active low
+``lane_index[1:0]``      in    static    the lane's position, 0 (north) to 3 (south)
+``pix_valid``            in    clk       broadcast beat, as at the tile's west edge
+``pix_row_start``        in    clk
+``pix_frame_start``      in    clk
+``pix_data[95:0]``       in    clk
+``cand_valid``           out   clk       a candidate or marker is sent
+``cand_marker``          out   clk       the word is a row-done marker
+``cand_parity``          out   clk       frame parity of the candidate or marker
+``cand_data[31:0]``      out   clk       candidate record; for a marker only the row field
+``cand_credit``          in    clk       one skid entry was freed at the top
+``ring_in_valid``        in    ring_clk  ring word from the previous node
+``ring_in_data[31:0]``   in    ring_clk
+``ring_out_valid``       out   ring_clk  ring word to the next node
+``ring_out_data[31:0]``  out   ring_clk
+``scan_en``              in    --        scan shift enable
+``test_mode``            in    --        test mode
+``scan_in[8:0]``         in    --        scan chain inputs
+``scan_out[8:0]``        out   --        scan chain outputs
+=======================  ====  ========  ================================================
+
+A lane sends one word a cycle at most, and only with a credit. It starts
+with ``SKID_DEPTH`` credits after reset, spends one for each word sent and
+gains one for each cycle in which its registered ``cand_credit`` is high. It
+may send in a cycle in which that registered input is high even with no
+credit left. A lane sends the row-done marker of row ``r`` after its last
+candidate of row ``r``, when row ``r+1`` ends at the lane, for every row ``r``
+from 0 that has a following row in the frame. The marker is never dropped.

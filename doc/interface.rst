@@ -19,6 +19,9 @@ Beats per row               ``B = W/8``               32
 Beats captured by a lane    ``C/8 + 2``               10
 Rows per frame              at most 256               256
 Pixel width                 12 bits                   12
+List deadline               ``B - 2`` cycles          30
+Skid entries per lane       4                         4
+Lane queue entries          16                        16
 ==========================  ========================  ==========
 
 Tile ports
@@ -27,29 +30,29 @@ Tile ports
 All ports except the clocks and the two resets belong to the clock named
 in the table and are sampled or driven on its rising edge.
 
-====================  =====  ========  ==========================================
-Port                  Dir    Clock     Meaning
-====================  =====  ========  ==========================================
-``clk``               in     --        core clock, 12.0 ns
-``rst_n``             in     async     core reset, active low
-``ring_clk``          in     --        register ring clock, 40.0 ns, asynchronous to ``clk``
-``ring_rst_n``        in     async     ring reset, active low
-``pix_valid``         in     clk       a beat is present on ``pix_data``
-``pix_row_start``     in     clk       with ``pix_valid``: the beat is the first of a row
-``pix_frame_start``   in     clk       with ``pix_valid``: the beat is the first of a frame
-``pix_data[95:0]``    in     clk       eight 12-bit pixels, pixel k in bits ``12k+11:12k``
-``evt_valid``         out    clk       ``evt_data`` holds an event record
-``evt_end_of_row``    out    clk       ``evt_data`` holds an end-of-row word
-``evt_data[31:0]``    out    clk       event record or end-of-row word
-``ring_in_valid``     in     ring_clk  a ring word is present on ``ring_in_data``
-``ring_in_data[31:0]`` in    ring_clk  ring word from the previous tile or the host
-``ring_out_valid``    out    ring_clk  a ring word is present on ``ring_out_data``
-``ring_out_data[31:0]`` out  ring_clk  ring word to the next tile or the host
-``scan_en``           in     --        scan shift enable, 0 in ``func``
-``test_mode``         in     --        test mode, 0 in ``func``
-``scan_in[8:0]``      in     --        scan chain inputs (chain 8 on ``ring_clk``)
-``scan_out[8:0]``     out    --        scan chain outputs
-====================  =====  ========  ==========================================
+========================  =====  ========  =====================================================
+Port                      Dir    Clock     Meaning
+========================  =====  ========  =====================================================
+``clk``                   in     --        core clock, 12.0 ns
+``rst_n``                 in     async     core reset, active low
+``ring_clk``              in     --        register ring clock, 40.0 ns, asynchronous to ``clk``
+``ring_rst_n``            in     async     ring reset, active low
+``pix_valid``             in     clk       a beat is present on ``pix_data``
+``pix_row_start``         in     clk       with ``pix_valid``: the beat is the first of a row
+``pix_frame_start``       in     clk       with ``pix_valid``: the beat is the first of a frame
+``pix_data[95:0]``        in     clk       eight 12-bit pixels, pixel k in bits ``12k+11:12k``
+``evt_valid``             out    clk       ``evt_data`` holds an event record
+``evt_end_of_row``        out    clk       ``evt_data`` holds an end-of-row word
+``evt_data[31:0]``        out    clk       event record or end-of-row word
+``ring_in_valid``         in     ring_clk  a ring word is present on ``ring_in_data``
+``ring_in_data[31:0]``    in     ring_clk  ring word from the previous tile or the host
+``ring_out_valid``        out    ring_clk  a ring word is present on ``ring_out_data``
+``ring_out_data[31:0]``   out    ring_clk  ring word to the next tile or the host
+``scan_en``               in     --        scan shift enable, 0 in ``func``
+``test_mode``             in     --        test mode, 0 in ``func``
+``scan_in[8:0]``          in     --        scan chain inputs (chain 8 on ``ring_clk``)
+``scan_out[8:0]``         out    --        scan chain outputs
+========================  =====  ========  =====================================================
 
 ``pix_row_start`` and ``pix_frame_start`` are ignored while ``pix_valid`` is
 low. ``pix_frame_start`` also starts a row, so ``pix_row_start`` may be low or
@@ -72,30 +75,30 @@ Framing rules
 The tile and each lane apply the same rules to the same stream, so that
 they always agree on the row and beat of every pixel.
 
-#. After a core reset the tile ignores every beat until a frame start is
-   accepted.
-#. A start (a row start or a frame start) is *correctly spaced* when at
-   least ``B`` cycles have passed since the previous start of either kind
-   seen at the port, whether that start was accepted or not. The first start
-   after a core reset is always correctly spaced.
-#. A correctly spaced frame start is always accepted and starts row 0 of a
-   new frame.
-#. A correctly spaced row start, while a frame is being accepted, starts the
-   next row. A row start that would start row 256 is a framing error: the
-   tile stops accepting beats until the next correctly spaced frame start.
-#. A start that is not correctly spaced is a framing error. The tile stops
-   accepting beats until the next correctly spaced frame start. The row that
-   was being received ends at that start.
+#. After a core reset the tile ignores every beat until a frame start.
+#. A frame start is always accepted. It ends the row being received and
+   starts row 0 of a new frame.
+#. While a frame is being accepted, a row start in cycle ``t`` is
+   *correctly spaced* when the previous accepted start (of either kind) was
+   in cycle ``t-B`` or earlier. A correctly spaced row start ends the row
+   being received and starts the next row.
+#. A row start that is not correctly spaced, or that would start row 256,
+   is a framing error. It ends the row being received, and the tile accepts
+   no beat until the next frame start.
 #. A row ends at its beat ``B-1`` or at the next start of either kind,
    whichever comes first. A row that ends before its beat ``B-1`` is
    *cut short* and counts as a framing error. Beats after beat ``B-1`` and
    before the next start are ignored and counted as overrun beats.
-#. A valid beat outside an accepted frame is ignored and not counted.
+#. A beat, or a row start, outside an accepted frame is ignored and not
+   counted.
 
-Each framing error is counted once by the top (tile register
-``FRAMING_ERRORS``) and once by every lane (lane register
-``FRAMING_ERRORS``). A cut-short row that ends at an incorrectly spaced start
-counts as one error, not two.
+A start counts as one framing error at most, so a cut-short row that ends at
+a rejected row start counts once. Framing errors are counted by the top (tile
+register ``FRAMING_ERRORS``) and by every lane (lane register
+``FRAMING_ERRORS``).
+
+Note that a row whose beats stop short with no following start stays open,
+and its last events are released only when the next start arrives.
 
 Events
 ~~~~~~
@@ -107,7 +110,9 @@ order in the same frame, and each of them reached column ``c+1`` before it
 ended. Border rows and columns therefore never give events, and neither does
 the last row of a frame.
 
-Each pixel is corrected with the offset and gain of its column:
+Each pixel is corrected with the offset and gain of its column, as held
+by the lane that owns the event's centre column (the halo copies for the
+columns next to the lane):
 
 .. code-block:: text
 
@@ -116,7 +121,11 @@ Each pixel is corrected with the offset and gain of its column:
               = min(4095, (difference * gain) >> 8) otherwise
    corrected  = 0                                  if corrected < PIXEL_THRESHOLD
 
-Gain is unsigned with eight fractional bits, so 256 is a gain of 1.0.
+Gain is unsigned with eight fractional bits, so 256 is a gain of 1.0. The
+whole neighbourhood of an event is thresholded with the ``PIXEL_THRESHOLD``
+of the lane that owns its centre column. You should program the same
+thresholds into all four lanes; where they differ, events within one column
+of a lane boundary follow that rule.
 
 A pixel ``p`` is a local maximum when ``p`` is non-zero, ``p`` is greater
 than each of its three neighbours in row ``r-1`` and its neighbour at column
@@ -155,13 +164,19 @@ framing error get none either, since no row is accepted until the next frame
 start. The tile never shows ``evt_valid`` and ``evt_end_of_row`` in the same
 cycle, and shows at most one word a cycle.
 
-Row ``r``'s list closes at the latest ``DEADLINE_CYCLES`` (24) cycles after
-the start of row ``r+2`` is accepted at the west port. Candidates of row ``r``
+Row ``r``'s list closes at the latest ``DEADLINE_CYCLES`` (``B-2``, 30 at 64
+columns) cycles after the first start of either kind, accepted or not, that
+follows the start of row ``r+1`` at the west port. That start is normally
+the start of row ``r+2``, and for the last row of a frame it is the next
+frame start. Candidates of row ``r``
 that reach the merge step after it closed are dropped and counted in the
 tile register ``EVENTS_DROPPED``. The end-of-row word of a row closed by its
 deadline is shown as usual. A lane whose candidate queue is full drops the
-new candidate and counts it in its register ``CANDIDATES_DROPPED``. Without
-contention no candidate is dropped.
+new candidate and counts it in its register ``CANDIDATES_DROPPED``. When
+only some of a beat's candidates fit, the lowest columns are kept. Without
+contention no candidate is dropped. Note that a single lane can deliver one
+candidate a cycle, so a row with more than about 28 candidates in lane 3 and
+none elsewhere loses its last candidates to the deadline.
 
 Repeat rejection
 ~~~~~~~~~~~~~~~~
@@ -169,7 +184,7 @@ Repeat rejection
 The tile keeps, for each frame, the first three candidates of every row
 that reach the repeat match (rejected ones included, in column order).
 An event of row ``r`` is rejected, counted in ``EVENTS_REJECTED`` and not
-sent, when the previous accepted frame holds a kept candidate in row
+sent, when the previous frame holds a kept candidate in row
 ``r-1``, ``r`` or ``r+1`` whose column differs from the event's by at most
 one. Rows of the previous frame after the last row that received an
 end-of-row word count as empty. Matching is off while ``MATCH_ENABLE`` is 0,
@@ -192,8 +207,8 @@ Register ring
 Ring words
 ~~~~~~~~~~
 
-The ring moves one word a ``ring_clk`` cycle while ``ring_in_valid`` is
-high.
+Every ring stage shifts in every ``ring_clk`` cycle, and ``ring_in_valid``
+marks the cycles that carry a word. The ring never stalls.
 
 ==========  =========  ==============================================
 Bits        Field      Meaning
@@ -230,25 +245,28 @@ Write to a used address      served on its pass; the register takes the data
 Read of a used address       first pass: unserved, the node opens the handshake;
                              a later pass of the same read (same unit and address)
                              after the sample has arrived: served with the sample
-Access to an unused address  served on its pass: a write is ignored, a read
-                             returns 0
-Any access while the node    unserved
-is busy
+Access to an unused address  served on its pass, even while the node is busy
+or a write to a counter      or its core is in reset: a write is ignored, a
+                             read of an unused address returns 0
+Any other access while the   unserved
+node is busy
 Word of this tile for        served by the exit register with command done and
 unit 5, 6 or 7               data ``0xFFFF``
-Word while the core behind   unserved, until the core is out of reset and its
-the node is in reset         handshake is idle
+Other word while the core    unserved, until the core is out of reset and its
+behind the node is in reset  handshake is idle
 Word during ring reset       the node holds no word; words are lost
 ===========================  ===================================================
 
 A node is busy from the pass that opens a handshake until the handshake has
 closed. After a read opens it, the node keeps the sample with its address
-until the same read collects it or until ``READ_HOLD_CYCLES`` (64) ring
+until the same read collects it or until ``READ_HOLD_CYCLES`` (256) ring
 cycles have passed after the sample arrived. While it holds a sample, every
-other access to its core registers is unserved. Accesses to unused
-addresses are served even while the node is busy. A stream of reads to one
-node therefore always progresses: each read is served at most two passes
-after the previous one was collected.
+other access to its core registers is unserved. The host must therefore
+send an unserved read again within 200 ring cycles of it leaving the tile.
+Accesses to unused addresses and writes to counters open no handshake and
+are served even while the node is busy or its core is in reset. A stream of
+reads to one node always progresses, because the node takes the next read
+once the previous sample has been collected.
 
 Core-register handshake
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,8 +281,9 @@ write or samples a read, then raises the acknowledge. The node drops the
 request when it sees the acknowledge, and the core side drops the
 acknowledge when it sees the request low.
 
-A core reset aborts the handshake: the core side drops the acknowledge and
-takes a new request only after it has seen the request low. The node sees a
+A core reset aborts the handshake and discards a sample that the node holds:
+the core side drops the acknowledge and takes a new request only after it
+has seen the request low. The node sees a
 ring-domain copy of the core reset, which is released only after the core
 has left reset. While that copy is asserted the node drops the request and
 leaves core-register words unserved, and afterwards it waits for the
@@ -290,9 +309,26 @@ both                       both of the above
 =========================  ===========================================================
 
 Each reset must be held low for at least 120 ns, which is three ``ring_clk``
-periods and ten ``clk`` cycles, with both clocks running. An access made in
-the first ring cycle after ``ring_rst_n`` or the ring copy of ``rst_n`` is
-released is handled as in any other cycle.
+periods and ten ``clk`` cycles, with both clocks running.
+
+Both resets are asserted asynchronously and released through synchronisers,
+so their ends are seen at the ports with a fixed delay:
+
+* The tile takes beats again from the ``RESET_RELEASE_CYCLES`` (8) th rising
+  ``clk`` edge after the first edge that samples ``rst_n`` high. A frame
+  start in that cycle is accepted. Beats before it are ignored.
+* The ring passes and serves words again from the eighth rising
+  ``ring_clk`` edge after the first edge that samples ``ring_rst_n`` high.
+  Words presented before then may be lost.
+* Core-register words are unserved while the ring copy of ``rst_n`` is
+  asserted, which ends at most eight ``ring_clk`` cycles after the core
+  left reset. A write served as done in the first two ring cycles after
+  ``rst_n`` falls is not applied, so the register holds its reset value.
+
+Register writes and the pixel stream are not ordered: a pixel, candidate or
+event that is processed within ten ``clk`` cycles of a write's pass may see
+the old or the new value. You should program calibration, thresholds and
+``MATCH_ENABLE`` between frames.
 
 Lane registers (units 1 to 4)
 -----------------------------
@@ -300,18 +336,18 @@ Lane registers (units 1 to 4)
 All lane registers are in the core domain and reset by ``rst_n``. Addresses
 not listed read 0 and ignore writes.
 
-=====================  ===============  =====  ==========  ======================================
-Name                   Address          Bits   Reset       Meaning
-=====================  ===============  =====  ==========  ======================================
-``OFFSET[i]``          0x000 + i        12     0           offset of local column i
-``GAIN[i]``            0x080 + i        10     256         gain of local column i (1.0 = 256)
-``PIXEL_THRESHOLD``    0x100            12     0           corrected values below it become 0
-``CLASS2_THRESHOLD``   0x101            16     0xFFFF      sums above it are class 2
-``CANDIDATES_FOUND``   0x110            16     0           candidates put into the lane queue
-``CANDIDATES_DROPPED`` 0x111            16     0           candidates dropped at a full queue
-``FRAMING_ERRORS``     0x112            16     0           framing errors seen by the lane
-``OVERRUN_BEATS``      0x113            16     0           beats ignored after beat ``B-1``
-=====================  ===============  =====  ==========  ======================================
+========================  ==========  =====  ======  ======================================
+Name                      Address     Bits   Reset   Meaning
+========================  ==========  =====  ======  ======================================
+``OFFSET[i]``             0x000 + i   12     0       offset of local column i
+``GAIN[i]``               0x080 + i   10     256     gain of local column i (1.0 = 256)
+``PIXEL_THRESHOLD``       0x100       12     0       corrected values below it become 0
+``CLASS2_THRESHOLD``      0x101       16     0xFFFF  sums above it are class 2
+``CANDIDATES_FOUND``      0x110       16     0       candidates put into the lane queue
+``CANDIDATES_DROPPED``    0x111       16     0       candidates dropped at a full queue
+``FRAMING_ERRORS``        0x112       16     0       framing errors seen by the lane
+``OVERRUN_BEATS``         0x113       16     0       beats ignored after beat ``B-1``
+========================  ==========  =====  ======  ======================================
 
 Local column ``i`` (0 to ``C+1``) of lane ``L`` is quadrant column
 ``L*C - 1 + i``. Entries 0 and ``C+1`` are the halo columns, which the host
@@ -339,38 +375,45 @@ The lane's ports are the tile's interfaces as they reach one lane. Every lane
 input is registered at the lane boundary except the ring inputs, and every
 output comes from a flop.
 
-=======================  ====  ========  ================================================
-Port                     Dir   Clock     Meaning
-=======================  ====  ========  ================================================
-``clk``                  in    --        core clock
-``rst_n``                in    clk       core reset, synchronous, active low
-``ring_clk``             in    --        ring clock
-``ring_rst_n``           in    ring_clk  ring reset, synchronous, active low
-``ring_core_rst_n``      in    ring_clk  ring-domain copy of the core reset, active low
-``lane_index[1:0]``      in    static    the lane's position, 0 (north) to 3 (south)
-``pix_valid``            in    clk       broadcast beat, as at the tile's west edge
-``pix_row_start``        in    clk
-``pix_frame_start``      in    clk
-``pix_data[95:0]``       in    clk
-``cand_valid``           out   clk       a candidate or marker is sent
-``cand_marker``          out   clk       the word is a row-done marker
-``cand_parity``          out   clk       frame parity of the candidate or marker
-``cand_data[31:0]``      out   clk       candidate record; for a marker only the row field
-``cand_credit``          in    clk       one skid entry was freed at the top
-``ring_in_valid``        in    ring_clk  ring word from the previous node
-``ring_in_data[31:0]``   in    ring_clk
-``ring_out_valid``       out   ring_clk  ring word to the next node
-``ring_out_data[31:0]``  out   ring_clk
-``scan_en``              in    --        scan shift enable
-``test_mode``            in    --        test mode
-``scan_in[8:0]``         in    --        scan chain inputs
-``scan_out[8:0]``        out   --        scan chain outputs
-=======================  ====  ========  ================================================
+========================  =====  ========  ================================================
+Port                      Dir    Clock     Meaning
+========================  =====  ========  ================================================
+``clk``                   in     --        core clock
+``rst_n``                 in     clk       core reset, synchronous, active low
+``ring_clk``              in     --        ring clock
+``ring_rst_n``            in     ring_clk  ring reset, synchronous, active low
+``ring_core_rst_n``       in     ring_clk  ring-domain copy of the core reset, active low
+``lane_index[1:0]``       in     static    the lane's position, 0 (north) to 3 (south)
+``pix_valid``             in     clk       broadcast beat, as at the tile's west edge
+``pix_row_start``         in     clk       
+``pix_frame_start``       in     clk       
+``pix_data[95:0]``        in     clk       
+``cand_valid``            out    clk       a candidate or marker is sent
+``cand_marker``           out    clk       the word is a row-done marker
+``cand_parity``           out    clk       frame parity of the candidate or marker
+``cand_data[31:0]``       out    clk       candidate record; for a marker only the row field
+``cand_credit``           in     clk       one skid entry was freed at the top
+``ring_in_valid``         in     ring_clk  ring word from the previous node
+``ring_in_data[31:0]``    in     ring_clk  
+``ring_out_valid``        out    ring_clk  ring word to the next node
+``ring_out_data[31:0]``   out    ring_clk  
+``scan_en``               in     --        scan shift enable
+``test_mode``             in     --        test mode
+``scan_in[8:0]``          in     --        scan chain inputs
+``scan_out[8:0]``         out    --        scan chain outputs
+========================  =====  ========  ================================================
 
 A lane sends one word a cycle at most, and only with a credit. It starts
 with ``SKID_DEPTH`` credits after reset, spends one for each word sent and
-gains one for each cycle in which its registered ``cand_credit`` is high. It
-may send in a cycle in which that registered input is high even with no
-credit left. A lane sends the row-done marker of row ``r`` after its last
-candidate of row ``r``, when row ``r+1`` ends at the lane, for every row ``r``
-from 0 that has a following row in the frame. The marker is never dropped.
+gains one for each cycle in which its registered ``cand_credit`` is high.
+The loop from a word in the lane's output register to the next word sent
+with the same credit is four cycles, so four credits sustain one word a
+cycle. The lane's ``pix_valid`` input register is reset, so that the top and
+the lanes see the same first beat after a core reset.
+
+A lane ends row ``r+1`` at its own last captured beat (beat ``(L+1)*C/8``,
+or ``B-1`` for lane 3) or at the next start, whichever comes first. It then
+sends the row-done marker of row ``r`` after its last candidate of row ``r``,
+for every row ``r`` from 0 that has a following row in the frame. A framing
+error that ends row ``k`` sends the marker of row ``k-1`` only. The marker is
+never dropped.

@@ -8,6 +8,7 @@ module frame_tracker
   input  logic                 beat_valid,
   input  logic                 beat_row_start,
   input  logic                 beat_frame_start,
+  output logic                 start_seen,
   output logic                 beat_accept,
   output logic [BEAT_BITS-1:0] beat_index,
   output logic [ROW_BITS-1:0]  beat_row,
@@ -25,28 +26,32 @@ module frame_tracker
 
   logic                    in_frame;
   logic                    row_open;
-  logic                    start_seen;
   logic [SPACING_BITS-1:0] since_start;
   logic [ROW_BITS-1:0]     row;
   logic [BEAT_BITS-1:0]    beats;
   logic                    parity;
 
   logic start;
+  logic row_start;
   logic spaced;
   logic last_row;
   logic frame_accept;
   logic row_accept;
+  logic row_reject;
   logic plain_beat;
 
   // classify the beat
   assign start = beat_valid & (beat_row_start | beat_frame_start);
-  assign spaced = !start_seen | (since_start == SPACING_BITS'(BEATS_PER_ROW));
+  assign row_start = beat_valid & beat_row_start & !beat_frame_start & in_frame;
+  assign spaced = (since_start == SPACING_BITS'(BEATS_PER_ROW));
   assign last_row = (row == ROW_BITS'(MAX_ROWS - 1));
-  assign frame_accept = start & spaced & beat_frame_start;
-  assign row_accept = start & spaced & !beat_frame_start & in_frame & !last_row;
+  assign frame_accept = beat_valid & beat_frame_start;
+  assign row_accept = row_start & spaced & !last_row;
+  assign row_reject = row_start & !(spaced & !last_row);
   assign plain_beat = beat_valid & !start & in_frame & row_open;
 
   // outputs for this beat
+  assign start_seen = start;
   assign beat_accept = frame_accept | row_accept | plain_beat;
   assign beat_index = start ? '0 : beats;
   assign beat_row = frame_accept ? '0 : (row_accept ? row + 1'b1 : row);
@@ -55,17 +60,15 @@ module frame_tracker
   assign row_end = (start & row_open) | (plain_beat & (beats == BEAT_BITS'(BEATS_PER_ROW - 1)));
   assign row_end_cut = start & row_open;
   assign row_end_row = row;
-  assign framing_error = (start & row_open) | (start & !spaced) | (start & spaced & !beat_frame_start & in_frame & last_row);
+  assign framing_error = (start & row_open) | (row_reject & !row_open);
   assign overrun_beat = beat_valid & !start & in_frame & !row_open;
   assign frame_parity = frame_accept ? !parity : parity;
 
-  // spacing between starts
+  // spacing from the last accepted start
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_seen <= 1'b0;
       since_start <= '0;
-    end else if (start) begin
-      start_seen <= 1'b1;
+    end else if (frame_accept | row_accept) begin
       since_start <= SPACING_BITS'(1);
     end else if (since_start != SPACING_BITS'(BEATS_PER_ROW)) begin
       since_start <= since_start + 1'b1;
@@ -80,7 +83,7 @@ module frame_tracker
       row <= '0;
       beats <= '0;
       parity <= 1'b0;
-    end else if (start) begin
+    end else if (frame_accept | row_start) begin
       in_frame <= frame_accept | row_accept;
       row_open <= frame_accept | row_accept;
       row <= beat_row;

@@ -168,7 +168,9 @@ Row ``r``'s list closes at the latest ``DEADLINE_CYCLES`` (``B-2``, 30 at 64
 columns) cycles after the first start of either kind, accepted or not, that
 follows the start of row ``r+1`` at the west port. That start is normally
 the start of row ``r+2``, and for the last row of a frame it is the next
-frame start. Candidates of row ``r``
+frame start. Counted at the west port, a start in cycle ``T`` closes the
+row for candidates that would reach the east port in cycle ``T+32`` or
+later. Candidates of row ``r``
 that reach the merge step after it closed are dropped and counted in the
 tile register ``EVENTS_DROPPED``. The end-of-row word of a row closed by its
 deadline is shown as usual. A lane whose candidate queue is full drops the
@@ -261,7 +263,8 @@ A node is busy from the pass that opens a handshake until the handshake has
 closed. After a read opens it, the node keeps the sample with its address
 until the same read collects it or until ``READ_HOLD_CYCLES`` (256) ring
 cycles have passed after the sample arrived. While it holds a sample, every
-other access to its core registers is unserved. The host must therefore
+other access to its core registers is unserved. A read whose sample has arrived is collected by its next pass even before
+the handshake has closed. The host must therefore
 send an unserved read again within 200 ring cycles of it leaving the tile.
 Accesses to unused addresses and writes to counters open no handshake and
 are served even while the node is busy or its core is in reset. A stream of
@@ -391,7 +394,7 @@ Port                      Dir    Clock     Meaning
 ``cand_valid``            out    clk       a candidate or marker is sent
 ``cand_marker``           out    clk       the word is a row-done marker
 ``cand_parity``           out    clk       frame parity of the candidate or marker
-``cand_data[31:0]``       out    clk       candidate record; for a marker only the row field
+``cand_data[31:0]``       out    clk       candidate record; for a marker only the 8-bit row field
 ``cand_credit``           in     clk       one skid entry was freed at the top
 ``ring_in_valid``         in     ring_clk  ring word from the previous node
 ``ring_in_data[31:0]``    in     ring_clk  
@@ -406,7 +409,8 @@ Port                      Dir    Clock     Meaning
 A lane sends one word a cycle at most, and only with a credit. It starts
 with ``SKID_DEPTH`` credits after reset, spends one for each word sent and
 gains one for each cycle in which its registered ``cand_credit`` is high.
-The loop from a word in the lane's output register to the next word sent
+It may send in a cycle in which that registered input is high, even with no
+credit left. The loop from a word in the lane's output register to the next word sent
 with the same credit is four cycles, so four credits sustain one word a
 cycle. The lane's ``pix_valid`` input register is reset, so that the top and
 the lanes see the same first beat after a core reset.

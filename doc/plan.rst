@@ -1,0 +1,828 @@
+Mondego-EDT plan
+================
+
+Mondego-EDT is the event detector tile of a counting-mode electron camera
+readout chip. The chip carries four tiles, one for each 256-row sensor
+quadrant. A tile takes a beat of eight 12-bit pixels each core cycle,
+corrects each pixel with the offset and gain of its column, finds
+single-electron hits as 3x3 local maxima, classes each hit by its 3x3 charge
+sum, rejects hits that repeat an event of the previous frame, and sends at
+most one 32-bit event record a cycle to the packetizer.
+
+The tile is built in sky130A with the sky130_fd_sc_hd library at 83.3 MHz,
+as two levels. The lane partition ``edt_lane`` is hardened once and placed
+four times, as ``u_lane0`` in the north to ``u_lane3`` in the south. The top
+``edt_tile`` holds the pixel input and broadcast, the merger, the repeat
+match, the four history banks (``history_bank`` wrappers ``u_bank0`` to
+``u_bank3`` around ``sky130_sram_2kbyte_1rw1r_32x512_8``), the ring's entry
+node and exit register, and the reset synchronisers.
+
+This plan is the specification of the units, the latency, the resets, the
+clocks, scan and the floorplan. Ports, stream rules, the record and ring
+word formats, the register map and the serving rules are specified in
+Mondego-EDT interface, and this plan refers to them there. Figures that
+rest on cell counts or areas are estimates from the plan. Each one is
+replaced by a measured figure, with the name of the run that measured it,
+as runs produce them.
+
+Sizes
+-----
+
+The sizing parameter is ``LANE_COLUMNS`` (C below) in the package
+``edt_pkg``. It is 64 as planned and can be set from 48 to 80 in steps of 8.
+A beat carries eight pixels and a quadrant row has 4C of them, so a row is
+B = C/2 beats and takes B cycles. A frame has at most 256 rows.
+
+=======================================  ===============  ========  ========  =========
+Quantity                                 Formula          C = 48    C = 64    C = 80
+=======================================  ===============  ========  ========  =========
+Quadrant width (columns)                 4C               192       256       320
+Beats per row, B                         C/2              24        32        40
+Row time                                 B x 12.0 ns      288 ns    384 ns    480 ns
+Frame time, 256 rows                     256 B cycles     73.7 us   98.3 us   122.9 us
+Beats captured by lanes 1 and 2          C/8 + 2          8         10        12
+Cycles a lane idles in each row          B - (C/8 + 2)    16        22        28
+Local columns of a lane                  C + 2            50        66        82
+=======================================  ===============  ========  ========  =========
+
+Lanes 0 and 3 have no outer neighbour and capture one beat fewer. A lane
+processes each captured beat in one cycle, so its work never queues and
+eight pixels a cycle are sustained at all sizes. The estimate of a lane is
+18,000 cells at 64 columns. If the first synthesis is far from it, C is set
+to the value in range that comes nearest.
+
+Latency
+-------
+
+Latency is counted as in Mondego-EDT interface, Latency: from the west-port
+cycle of the beat that completes a pixel's neighbourhood (cycle 0) to the
+cycle in which its record is at the east port. In the table a stage's cycle
+is the cycle in which its register holds the candidate.
+
+=====  ==================================================  =====
+Cycle  Stage                                               Level
+=====  ==================================================  =====
+1      Input register at the west pins                     top
+2      Lane input register                                 lane
+3      Offset subtract, coefficient select                 lane
+4      Gain multiply, partial products reduced             lane
+5      Final add, clamp, pixel threshold                   lane
+6      Window register (new beat and two stored rows)      lane
+7      Local-maximum flags, column sums, validity          lane
+8      3x3 sums                                            lane
+9      Compaction into the lane FIFO                       lane
+10     Lane output register, class compare                 lane
+11     Skid register beside the merger                     top
+12     Merge step                                          top
+13     Repeat match                                        top
+14     East output register                                top
+=====  ==================================================  =====
+
+The planned pipeline takes 14 cycles. An uncontended event can also lose one
+merge cycle, either to a row-done marker ahead of it in its own lane or to
+the end-of-row word of the previous row, but never two. A lane sends the
+marker of row r when row r+1 ends at the lane, while its candidates of row
+r+1 come only with the beats of row r+2. A marker and a candidate therefore
+meet only when row r+1 ends early at the start of row r+2, and every lane
+that ends the row early does so at that same start beat. The markers that
+finish a row thus reach the merge step in the cycle that makes its
+end-of-row word, and a candidate behind them loses only that cycle. The
+worst uncontended latency is 15 cycles, against the specification's 17.
+
+The two spare cycles can pay for a repeater register on the lane-to-merger
+wires, which also adds a skid entry (see Skid buffers and merge step), or
+for a fourth correction stage. Any other use of them changes the
+architecture.
+
+Lane
+----
+
+Capture window
+~~~~~~~~~~~~~~
+
+Lane L (``lane_index``) owns quadrant columns L*C to L*C+C-1 and keeps one
+halo column on each side. Its local columns 0 to C+1 are numbered as in
+Mondego-EDT interface, Lane registers. With j0 = L*C/8, the lane captures
+beats j0-1 to j0+C/8 of each row and keeps only the halo column from the two
+outer beats. It also sees the start flags of all beats, so that its frame
+tracker follows the same stream as the top's.
+
+The window of beat j holds ten columns: the beat's eight and the last two of
+beat j-1. With it the lane evaluates centres 8j-1 to 8j+6 of the row above,
+which are the centres whose right-hand neighbour the beat brings. Of these
+it keeps the columns it owns: seven in beat j0, eight in each following beat,
+and one (column L*C+C-1) in the halo beat j0+C/8. Each owned column is
+therefore evaluated once, by the beat named in Mondego-EDT interface,
+Latency.
+
+Correction
+~~~~~~~~~~
+
+Stage 3 selects the offset and gain of the beat's eight columns by the
+beat's position and subtracts the offset. Stage 4 multiplies the difference
+by the gain and reduces the partial products to two rows. Stage 5 adds them,
+drops the eight fractional bits, clamps the result to 4095 and sets values
+below ``PIXEL_THRESHOLD`` to 0, as in Mondego-EDT interface, Events.
+
+Calibration is C+2 offsets of 12 bits and C+2 gains of 10 bits, held in
+core-domain flops and reset to offset 0 and gain 256 (1.0). The halo entries
+are separate copies that you program with the neighbour lane's values. Each
+lane holds its own ``PIXEL_THRESHOLD`` and ``CLASS2_THRESHOLD``, and the host
+writes all four lanes. A lane thresholds its halo columns with its value too,
+so the whole neighbourhood of an event follows the threshold of the lane that
+owns its centre column.
+
+Line buffers and neighbourhood validity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two rows of C+2 corrected 12-bit values are kept in flops without reset. The
+window register of stage 6 takes the new beat together with the two stored
+rows at the same ten columns, and stage 5's result replaces the oldest row
+at the beat's columns.
+
+A row can end before its last beat, and the buffers are not reset, so the
+lane records for each stored row how many beats of it were received (a
+prefix, because beats arrive in order) and whether the rows in the window
+are consecutive accepted rows of the current frame. A centre at row r-1 and
+column c is a candidate only if rows r-2, r-1 and r are consecutive rows of
+the current frame and rows r-2 and r-1 both reached column c+1. Row r holds
+column c+1 because its beat is the one being evaluated. Values beyond the
+end of a cut-short row, or left from an earlier frame, can therefore never
+reach a candidate. Stage 7 forms this validity mask beside the local-maximum
+flags.
+
+Local maximum, sum and class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stage 7 compares each centre with its eight neighbours by the rule of
+Mondego-EDT interface, Events, and adds the three values of each of the ten
+columns. Stage 8 adds three column sums into the 16-bit 3x3 sum of each
+centre. Two maxima are never adjacent, so a beat gives at most one candidate
+from each pair of neighbouring centres, which is four.
+
+The class is decided once per candidate, as it leaves the lane FIFO, by one
+comparator against ``CLASS2_THRESHOLD``. The 16-bit sum is carried through
+the FIFO for this compare and saturated at 8,191 for the record at the same
+place. Class 0 never leaves the lane.
+
+Compaction and lane FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stage 9 writes the beat's candidates into consecutive entries of the lane
+FIFO (``candidate_queue``) in column order, up to four a cycle. Each entry
+holds the row, the frame parity, the beat slot, the centre's offset in the
+beat and the 16-bit sum, from which the lane output rebuilds the quadrant
+column. When only some of a beat's candidates fit, the lowest columns are
+written and the rest are dropped and counted in ``CANDIDATES_DROPPED``.
+
+The FIFO has ``LANE_QUEUE_DEPTH`` (16) entries. It is sized for a dense burst
+in one lane:
+
+* A burst of n candidates at four a beat, sent on at one a cycle, leaves a
+  backlog of about 3n/4 + 1 entries. Sixteen entries therefore pass a burst
+  of 20 candidates, five full beats, without loss.
+* The merge step passes one word a cycle for the whole tile, and a row closes
+  at its deadline. At the minimum row spacing the first candidate of row r in
+  lane 3 reaches the merge register 3C/8 + 12 cycles after row r+1 starts,
+  and the row's end-of-row word is there at the latest 2B - 1 cycles after it.
+  Lane 3 alone can therefore pass about 5C/8 - 13 candidates of one row: 17,
+  27 and 37 at 48, 64 and 80 columns.
+* At 48 columns the FIFO is not the limit. At 64 and 80 columns a dense
+  burst of more than 20 candidates loses its last ones at the FIFO, which a
+  deeper FIFO would move to the deadline. Either way they are counted as
+  dropped.
+
+Row-done markers do not take FIFO entries. A marker waits in a separate
+marker store of ``LANE_MARKER_DEPTH`` (4) entries, with its row, its parity
+and the FIFO position that it follows, so a full FIFO never blocks one and no
+marker is dropped. A lane writes a marker once a row, and a marker has left
+the lane at most 16 + 4 cycles after its row's deadline, when the entries
+ahead of it have been dropped at one a cycle. Row r's deadline falls no later
+than B - 2 cycles after row r+2 starts, and marker r+3 is written at least
+2B cycles after that start, so marker r is gone by then for all row lengths
+in range, and four entries leave one spare.
+
+Output and credits
+~~~~~~~~~~~~~~~~~~
+
+The lane sends one word a cycle at most, a candidate or a marker, by the
+credit rules of Mondego-EDT interface, Lane ports. A marker that is due goes
+ahead of the FIFO head. Stage 10 reads the FIFO head, compares the sum with
+the threshold, builds the record and loads the lane output register, from
+which the ``cand_`` outputs are driven.
+
+Row framing
+~~~~~~~~~~~
+
+Each lane runs a ``frame_tracker`` of its own on the broadcast flags with the
+rules of Mondego-EDT interface, Framing rules, so that the lanes and the top
+agree on the row and beat of each pixel. A row ends at the lane at the
+lane's last captured beat (beat (L+1)*C/8, or B-1 for lane 3), or at the
+start that cuts the row short if that comes first. The lane then writes the
+marker of the previous row, for each row that has a following row in the
+frame. The marker goes behind the
+candidates of a row's last beat, or ahead of those of a start beat, since
+those belong to the next row. The lane counts framing errors in
+``FRAMING_ERRORS`` and beats after beat B-1 in ``OVERRUN_BEATS``.
+
+Ring node and registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's ``ring_node`` is one ring stage. The ring inputs are the one
+exception to registering the lane inputs at the boundary, so that a lane
+adds one stage to the ring and not two. The node decodes the address in the
+ring domain (``lane_register_decoder``), so that an unused address is served
+on its pass, and it reaches the core-domain registers through the handshake
+of Mondego-EDT interface, Core-register handshake. Accesses to unused
+addresses and writes to the counters are decided in the ring domain and open
+no handshake. The registers are those of Mondego-EDT interface, Lane
+registers.
+
+Counters
+~~~~~~~~
+
+Four 16-bit counters (``CANDIDATES_FOUND``, ``CANDIDATES_DROPPED``,
+``FRAMING_ERRORS``, ``OVERRUN_BEATS``) count up to four events in one cycle
+where a beat gives that many, and wrap.
+
+Clock gates
+~~~~~~~~~~~
+
+The lane has three ``clock_gate`` wrappers around ``sky130_fd_sc_hd__sdlclkp``,
+each with its test enable on ``test_mode``:
+
+* the beat pipeline, open from the first captured beat of a row until the
+  last one has left stage 9;
+* the calibration and threshold registers, open for a ring write;
+* the FIFO and the marker store, open for a write.
+
+Each enable is forced on while the core reset is asserted, so that gated
+flops see the synchronous reset.
+
+Top
+---
+
+Input register and broadcast
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pixel_input`` registers the ``pix_`` ports at the west pins (cycle 1) and
+drives the registered beat on one broadcast bus along the west strip to the
+``pix_`` pins of the four lanes. The top's ``frame_tracker`` works on the
+registered beat and gives the row starts, frame starts, row numbers and frame
+parity that the merger, the deadline and the prefetch use.
+
+Skid buffers and merge step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has a ``skid_buffer`` of ``SKID_DEPTH`` entries beside the merger,
+clock gated on a write or a pop. The lane sends only against credits, and
+the depth equals the number of cycles in the credit loop, so that one lane
+can send one word every cycle:
+
+=====  ==========================================================================
+Cycle  Credit loop
+=====  ==========================================================================
+n      The lane output register holds word A on the ``cand_`` wires.
+n+1    The skid register holds A, and the merge step pops it.
+n+2    The skid buffer's credit register drives ``cand_credit``.
+n+3    The lane's input register holds the credit. The lane may send a word.
+n+4    The lane output register holds that word.
+=====  ==========================================================================
+
+The loop is four cycles, so ``SKID_DEPTH`` is 4. Both sides of each
+lane-to-top path then start and end at a register, which keeps the lane
+budgets simple. A register added on the ``cand_`` wires or on ``cand_credit``
+adds a cycle to the loop and must add a skid entry.
+
+The merge step (``merger``) serves the oldest open row. Each lane's words
+arrive in column order and the lanes own increasing column ranges, so the
+smallest head is the head of the first lane that has not finished the row.
+In each cycle the step takes all markers of the oldest row from the lane
+heads, emits the candidate at that head, and loads the merge register (cycle
+12). A lane without a head that has not sent its marker holds back all
+lane after it.
+
+Event framing and deadline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Row r opens at the merger when row r+1 starts, and closes when its four
+markers have passed the merge step or at its deadline, whichever comes
+first. In the cycle in which it closes, the merge step emits the end-of-row
+word and no candidate. Words of a closed row that later reach a skid head
+are popped there. The candidates among them are counted in
+``EVENTS_DROPPED``. Word order and the end-of-row rules at the port are those
+of Mondego-EDT interface, Event order and framing.
+
+The deadline is ``DEADLINE_CYCLES`` (B - 2, 30 at 64 columns) cycles after
+the first start of either kind, accepted or not, that follows the start of
+row r+1. That is normally row r+2's start, and for the last row of a frame
+the next frame start. A frame start may follow a row start by less than B
+cycles, so two deadlines can be pending at once, and the merger keeps one
+for each open row. With S the start that arms row r's deadline, B - 2 lies
+between two bounds:
+
+* Without contention row r+1 ends at all lanes by S, and the markers of row
+  r reach the merge register by S+12. The deadline puts the end-of-row word
+  there at S+B-1, which leaves B-13 cycles (11, 19 and 27 at 48, 64 and 80
+  columns) for words held back by contention.
+* The merger holds two open rows. Row r+2 opens when row r+3 starts, which is
+  at least B cycles after S, because S is at or before row r+2's start and a
+  row start must follow the previous accepted start by B cycles. A deadline
+  of B - 2 closes row r at least two cycles before that. The prefetch at row
+  r+3's start, which reloads the set that row r uses, writes its first entry
+  five cycles after that start, later still.
+
+The spacing rule of Mondego-EDT interface, Framing rules, is what makes both
+bounds hold: at most rows r and r+1 are open at the merger, and at most one
+prefetch is under way, because prefetches start only at accepted row starts.
+
+History banks and addressing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bank b holds the rows with ``row % 4 == b``. The address is
+``{frame_parity, row[7:2], slot[1:0]}``, which gives each row three event
+slots in each of the two frames (slot 3 is spare). Port 0 writes the current
+frame and port 1 reads the previous one, so the two ports never address the
+same word, and the macro's undefined read of a word being written cannot
+occur. Only the class and the column of a candidate are stored, at their
+record positions.
+
+=========================================  ========  ========  ========
+Quantity                                   C = 48    C = 64    C = 80
+=========================================  ========  ========  ========
+Highest quadrant column                    191       255       319
+Column bits needed (record field: 9)       8         8         9
+Row bits in the address (256 rows / 4)     6         6         6
+Words used in a bank (2 x 64 x 3)          384       384       384
+Port-0 writes per bank, per 4B cycles      3         3         3
+Port-1 reads per row start, per bank       3         3         3
+=========================================  ========  ========  ========
+
+The addressing does not depend on C, and the column field holds any
+quadrant width in range.
+
+Prefetch
+~~~~~~~~
+
+When row r+1 starts (and it is not a frame start), ``history_prefetch`` reads
+through port 1 the three slots of rows r-1, r and r+1 of the previous frame,
+which lie in three different banks. Only the column and a valid bit (class
+not 0) of each entry are kept, in two sets chosen by the low bit of row r.
+Entries of the fourth bank, of rows before row 0 and of rows after the last
+row of the previous frame that received an end of row are written empty.
+
+The timing, counted from the start at the west port (cycle 0), is:
+
+=====  =============================================================================
+Cycle  Prefetch step
+=====  =============================================================================
+1      The top's frame tracker accepts the start.
+2      The read request is registered.
+3-5    The read address registers hold slots 0, 1 and 2, and the SRAMs take each
+       at the end of the cycle.
+4-6    Read data leaves ``dout1`` after the falling edge and is registered beside
+       the pins at the end of the cycle.
+5-7    The set entries are written at the end of the cycle.
+=====  =============================================================================
+
+The set is complete from cycle 8. The earliest candidate of row r is matched
+while it is in the merge register, in cycle 12, which leaves four cycles.
+
+Repeat match
+~~~~~~~~~~~~
+
+``repeat_match`` compares the candidate's column with the nine valid entries
+of its row's set, and rejects it when one lies within one column, as in
+Mondego-EDT interface, Repeat rejection. Matching is off while
+``MATCH_ENABLE`` is 0. It is also off in the first frame after a core reset
+and after a frame without any end-of-row word, because the prefetch then
+finds no written row and leaves the set empty. The result and the word are
+loaded into the match register (cycle 13).
+
+History writes
+~~~~~~~~~~~~~~
+
+``history_writer`` takes words from the match register. It writes the first
+three candidates of row r that reach it, rejected ones included, into slots 0
+to 2 of bank ``r % 4`` at the current frame parity. At the row's end-of-row
+word it fills the unused slots with empty entries (class 0), so each row
+that gets an end of row has all three slots written. A bank's rows are four
+rows apart, at least 4B cycles, so the fill of one row never meets the next
+write to that bank. The write registers sit in the strips beside the
+``din0`` pins. The writer also keeps, for each frame parity, whether any row
+received an end of row and the last row that did, for the prefetch.
+
+Event output
+~~~~~~~~~~~~
+
+``event_output`` loads the east output register (cycle 14) at the east pins.
+A candidate that was not rejected is shown with ``evt_valid``, and an
+end-of-row word with ``evt_end_of_row``. The tile counts events sent,
+rejected and dropped, and framing errors, in the registers of Mondego-EDT
+interface, Tile registers.
+
+Ring entry node, tile registers and exit register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tile_registers`` holds the entry node (unit 0), a ``ring_node`` like the
+lanes', together with ``MATCH_ENABLE`` and the tile's counters. ``ring_exit``
+is the last stage of the tile's segment. It decrements the hop count of each
+word and serves words of this tile for units 5 to 7 with command done and
+data ``0xFFFF``. With the four lane nodes, a tile adds six ring stages.
+
+Reset synchronisers and distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reset_control`` in the west strip holds three ``reset_synchroniser``
+instances: the core reset on ``clk``, the ring reset on ``ring_clk``, and the
+ring-domain copy of the core reset on ``ring_clk``. The copy takes the
+synchronised core reset as its asynchronous input and passes an
+asynchronously cleared hold stage, so it asserts with ``rst_n`` and is
+released only after the core.
+
+The core reset then passes a chain of ``RESET_RELEASE_CYCLES`` - 2 (six)
+distribution registers, the last of them at each lane's boundary and at the
+same depth for the top's logic, so that the four lanes and the top leave
+reset in the same cycle. With the synchroniser's two edges, the chain sets the
+release delay that Mondego-EDT interface, Resets, gives at the ports. The
+lanes' and the top's ``pix_valid`` input registers are reset as well, so that
+all of them see the same first beat. The ring resets pass one distribution
+register and the lane's boundary register.
+
+In ``test_mode`` the synchronisers pass their input straight through, so that
+no flop that scan shift toggles drives an asynchronous reset.
+
+Framing errors
+--------------
+
+The rules are those of Mondego-EDT interface, Framing rules. The top and
+each lane apply them to the same beats, and each counts the errors. The
+outcome inside the tile is:
+
+====================================  ===========================================================  =============================================================
+Case                                  Lanes and top                                                Events
+====================================  ===========================================================  =============================================================
+Row cut short by an accepted start    The row ends at the start, and the lanes send the markers    Centres whose neighbourhood reaches past the row's last beat
+                                      of the previous row there.                                   give no candidate. The previous row closes as usual.
+Frame start                           Always accepted. It ends the row being received, which is    The ended row gets no end of row and its slots are not
+                                      the frame's last row, and starts row 0.                      written. The row before it closes as usual.
+Row start not correctly spaced, or    The row being received ends there, and the lanes send only   As for a frame start. The previous frame's last written row
+one that would start row 256          the marker of the row before it. Top and lanes accept no     bounds the matching of the next frame.
+                                      beat until the next frame start.
+Beat after beat B-1                   Ignored, counted in ``OVERRUN_BEATS``. Not a framing error.  None.
+Beat or row start outside an          Ignored and not counted.                                     None.
+accepted frame
+====================================  ===========================================================  =============================================================
+
+Each open row still closes by its markers or its deadline, so an error never
+stalls the merger. A row whose beats stop with no following start stays open
+at the lanes and the merger, and its last events leave only when the next
+start arrives.
+
+Resets
+------
+
+Each reset is asserted asynchronously at its synchroniser and released
+through it, then through the distribution registers of Reset synchronisers
+and distribution. All resets behind the synchronisers are synchronous. The behaviour seen at the ports is in Mondego-EDT interface,
+Resets.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset clears the pipeline valid bits, the FIFO, marker and skid
+pointers, the credits (back to ``SKID_DEPTH``), the merger's open rows and
+deadlines, the prefetch and writer state with the record of written frames,
+the counters, and all core registers. The line buffers, the FIFO entries,
+the skid data and the SRAMs keep their contents, which the cleared pointers
+and validity make unused. After release the tile ignores beats until a frame
+start, and the first frame is not matched.
+
+The ring copy asserts with ``rst_n``. The nodes then drop the request,
+discard a held read sample and leave core-register words unserved. The core
+side of each handshake drops its acknowledge and takes a new request only
+after it has seen the request low. When the copy is released, each node waits
+until it sees the acknowledge low and then serves as usual.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+A ring reset clears the entry node, the four lane nodes and the exit register,
+including the request, the held sample and its hold counter. The command,
+address and data flops of each handshake have no reset and keep their value,
+so a core side that has seen the request applies an intact access, and it
+drops the acknowledge when it sees the request low. Words in the ring are
+lost, and the host sends them again. Core registers and pixel processing are
+not affected.
+
+Both resets
+~~~~~~~~~~~
+
+Both resets together, in either order, have both effects. The core leaves
+reset first, the ring copy is released after it, and the ring nodes serve
+core-register words once the ring reset and the copy are released and the
+acknowledge is low. The delays at the ports are those of Mondego-EDT
+interface, Resets.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Each reset must be held low for 120 ns, which is three ``ring_clk`` periods
+and ten ``clk`` cycles, with both clocks running. The table shows what each
+reset must clear after it is asserted.
+
+==============  ======================================================================  ===============  ======
+Reset           What it must clear                                                      Edges            Time
+==============  ======================================================================  ===============  ======
+``rst_n``       Six distribution registers, then every core flop. A clock gate opens    7 ``clk``        84 ns
+                in the low phase after the last register, so gated flops clear at the
+                same seventh edge.
+``rst_n``       Core side of every handshake (acknowledge, armed state)                 7 ``clk``        84 ns
+``rst_n``       Ring copy at every node: distribution register, boundary register,      3 ``ring_clk``   120 ns
+                then the node drops its request and its sample
+``ring_rst_n``  Distribution and boundary registers, then every ring node and the       3 ``ring_clk``   120 ns
+                exit register
+``ring_rst_n``  Core side of a handshake in progress, which sees the request low        none             none
+                through its synchroniser
+==============  ======================================================================  ===============  ======
+
+The length is enough for three reasons:
+
+* In operation each synchroniser asserts at once and holds its output low
+  until two edges after release, so each chain in the table completes for
+  any pulse that clears the synchroniser.
+* In ``test_mode`` the synchronisers are bypassed and the reset is sampled.
+  A pulse of 120 ns spans at least two edges of each clock even if one sample
+  lands on the reset's edge, so the first register of each chain sees it.
+* The handshakes need no time within the reset, because the node waits for
+  the acknowledge low after its release and the core side waits for the
+  request low after its reset.
+
+Clocks and constraints
+----------------------
+
+Clocks
+~~~~~~
+
+============  ========  ==============================================================  ==========
+Clock         Period    Domain                                                          Enters at
+============  ========  ==============================================================  ==========
+``clk``       12.0 ns   pixel path, lanes, merger, history, all core registers          west edge
+``ring_clk``  40.0 ns   ring nodes, entry node, exit register, ring side of handshakes  west edge
+============  ========  ==============================================================  ==========
+
+``ring_clk`` is asynchronous to ``clk``. The modes are ``func`` and ``shift``.
+In ``shift`` both clocks run at 40.0 ns, ``scan_en`` and ``test_mode`` are
+high, the clock gates are open, the reset synchronisers are bypassed and the
+SRAMs are deselected. Setup uncertainty is 0.36 ns and hold uncertainty
+50 ps in both modes. Timing is signed off at ss_100C_1v60 with 5% OCV, and
+hold also at ff_n40C_1v95.
+
+Clock trees
+~~~~~~~~~~~
+
+The top's ``clk`` tree starts at the west pin in the west strip and drives the
+top's flops, the eight SRAM clock pins and the ``clk`` pins of the four lanes.
+The SRAM pins are ``clk0`` on each bank's west side, near its ``din0`` edge,
+and ``clk1`` on its ``dout1`` edge, near the east end. Each lane pin is
+treated as a sink with the lane's insertion delay from its timing view, so
+that lane and top registers are clocked together. The ``ring_clk`` tree starts
+at its west pin and drives the ring synchronisers in the west strip, the entry
+node, the exit register and the four lanes' ``ring_clk`` pins. Inside a lane,
+each clock has its own tree from its west-edge pin, with the gated branches
+behind the three clock gates.
+
+Every lane input except the ring inputs is registered at the boundary, and
+every lane output comes from a flop. The lane's port budgets are therefore
+simple, and they hold in all four instances because the longest wires (to
+lanes 0 and 3) stay well inside them. They count from the registers' mean
+clock arrival, so the insertion delay is not charged to a port. The budgets
+of the lane and of the tile are given in Mondego-EDT integration notes, Port
+budgets.
+
+Crossings
+~~~~~~~~~
+
+Every path between ``clk`` and ``ring_clk`` passes through one of the
+structures below, in each of the five nodes (the entry node and four lanes).
+Each carries ``set_max_delay 12.0 -ignore_clock_latency`` and no hold check,
+and nothing else is excepted.
+
+======================================  ==============  ===============================================================
+Crossing                                Direction       Why the bound suffices
+======================================  ==============  ===============================================================
+Request                                 ring to core    Enters a two-flop synchroniser (``u_request_sync``). One
+                                                        ``clk`` period keeps its settling inside the first flop's cycle.
+Command, address and write data         ring to core    Loaded with the request and held until the acknowledge is
+                                                        seen. The core side uses them at least two ``clk`` periods
+                                                        after they are loaded, so the bound leaves one period.
+Acknowledge                             core to ring    Enters a two-flop synchroniser (``u_acknowledge_sync``).
+Read sample                             core to ring    Loaded with the acknowledge and held until the next request.
+                                                        The node takes it two ``ring_clk`` edges later.
+Ring copy of the core reset             core to ring    Enters the copy's reset synchroniser.
+``rst_n``, ``ring_rst_n``               port to         Asserts asynchronously and is released through two flops.
+                                        synchroniser
+======================================  ==============  ===============================================================
+
+Half-cycle SRAM read
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAM drives ``dout1`` after the falling edge of ``clk1``, and the data is
+registered at the next rising edge by a register beside the pins with no
+logic in front. The SRAM has a typical-only timing model, so its delay carries
+twice the derate of the cells (10%), and the figures below are estimates
+from the plan:
+
+================================================================  ===========
+Item                                                              ns
+================================================================  ===========
+Half period                                                       6.00
+Setup uncertainty                                                 -0.36
+Falling edge to ``dout1``, typical model at 28 fF, with 10%       -0.58
+Register setup at ss                                              -0.30
+Wire from the pin to the register                                 -0.05
+Skew between ``clk1`` and the register, with 5% OCV               -0.25
+Duty-cycle distortion of the falling edge in the tree             -0.20
+Left                                                              4.26
+================================================================  ===========
+
+The path fails only if the real read delay at ss is about eight times the
+typical model's. This margin is what lets the design use the typical model,
+and it is why no logic may sit between ``dout1`` and its register.
+
+Scan
+----
+
+Full scan uses ``sky130_fd_sc_hd__sdfxtp`` flops, and ``sdfrtp`` where a flop
+has an asynchronous reset (the reset synchronisers). Chains stay inside one
+clock domain. Chains 0 to 7 are on ``clk`` and chain 8 on ``ring_clk``. In a
+lane, chain k runs from ``scan_in[k]`` on the north edge to ``scan_out[k]``
+on the south edge, at the same x, so a chain hop crosses a channel straight.
+Tile chain k runs from the tile's ``scan_in[k]`` through the top's segment of
+that chain, then through lanes 0 to 3 in order, to the tile's ``scan_out[k]``.
+The latches of the clock gates are not scanned. The SRAMs are deselected in
+``test_mode`` because scan shift toggles the registers that drive them.
+
+The chain lengths are estimates from the plan (about 5,300 core flops and 90
+ring flops in a lane, 1,470 core flops and 130 ring flops in the top):
+
+==========================  =====================  ===========
+Segment                     Chains 0 to 7 (each)   Chain 8
+==========================  =====================  ===========
+Top                         about 180              about 130
+Each lane                   about 660              about 90
+Tile chain                  about 2,830            about 490
+==========================  =====================  ===========
+
+At 25 MHz one load of the longest chain takes about 113 us.
+
+Floorplan
+---------
+
+Lane floorplan
+~~~~~~~~~~~~~~
+
+The lane estimate is 18,000 cells, about 5,400 of them flops: 1,452 for
+calibration, 1,584 for the line buffers, about 1,500 in the pipeline, about
+570 in the FIFO and marker store, and about 300 in the registers, counters
+and ring node. After scan insertion that is about 5,400 x 26.3 um2
+(``sdfxtp_1``) and 12,600 other cells at about 6.2 um2, or about 220,000 um2
+(estimate).
+
+Partition utilization counts the final cells: taps, clock tree, repair
+buffers and spares as well. The first outline is therefore sized for the
+scan-inserted netlist at about 43%, which leaves about nine points for taps
+(about 2%), the clock tree and gates (about 1%), timing and hold repair
+(about 4 to 5%) and spares (about 1%). The first outline is 1,480 x 348.16 um,
+128 rows of 2.72 um, or 515,300 um2, which the estimate fills to 42.7%.
+
+The frozen outline is derived at RTL freeze from the routed lane. If the lane
+routed in the first outline reaches u% with all cells counted, the frozen
+outline has u/52 times its area. It keeps an even number of rows and the
+27.2 um channels, and to keep the die at 2:1 the lane width grows by eight
+times the growth in its height (four lanes add to the die height, which
+counts twice against the width). The frozen outline then joins the limits.
+
+The lane routes li1 to met4. Its pins are:
+
+=====  ================================================================================  =====
+Edge   Pins                                                                              Layer
+=====  ================================================================================  =====
+West   ``pix_*`` at mid-height, with ``clk``, ``rst_n``, ``scan_en`` and ``test_mode``   met3
+       just above them and ``ring_clk``, ``ring_rst_n``, ``ring_core_rst_n`` and
+       ``lane_index`` just below
+East   ``cand_*`` and ``cand_credit`` at mid-height                                      met3
+North  ``ring_in_*`` and ``scan_in[8]`` at mid-width, and ``scan_in[k]`` (k = 0 to 7)    met2
+       at the middle of the k-th eighth of the width
+South  ``ring_out_*`` and ``scan_out[8:0]``, each at the x of its north pin              met2
+=====  ================================================================================  =====
+
+All four lanes are placed unflipped (R0), so the south pins of one lane face
+the north pins of the next across the channel.
+
+Tile floorplan
+~~~~~~~~~~~~~~
+
+The die is built from the lanes, the channels, the banks and the strips that
+hold the top's logic, and is 3,100 x 1,550 um, a 2:1 rectangle long east-west.
+Its height is set by the lane stack, 4 x 348.16 + 3 x 27.2 = 1,474.2 um, with
+about 10.9 um of die margin and 27 um of rows above and below it, which makes
+1,550 um. The width of 3,100 um is then shared from west to east as follows,
+and the 84 um left between the lanes and the banks is enough for the banks'
+port-0 side pins:
+
+=====================  ===========  ==================================================================
+Region                 Width (um)   Contents
+=====================  ===========  ==================================================================
+Die margin, west       10.1
+West strip             70           Input register, broadcast drivers, frame tracker, reset
+                                    synchronisers and distribution, clock tree roots
+Lanes                  1,480        ``u_lane0`` at the top to ``u_lane3`` at the bottom, R0, centred
+                                    on the core height, 27.2 um channels kept free of logic
+Lanes to banks         about 84     Port-0 side pins of the west banks, candidate wires
+West bank column       683.1        ``u_bank0`` north (MX), ``u_bank2`` south (R0)
+Gap between columns    60           Port-1 side pins of the west banks, port-0 side pins of the
+                                    east banks
+East bank column       683.1        ``u_bank1`` north (MX), ``u_bank3`` south (R0), flush with the
+                                    east core edge
+Die margin, east       30           Port-1 side pins of the east banks
+=====================  ===========  ==================================================================
+
+From north to south the bank side holds a write strip of about 55 um (the
+write registers of the north banks), the north bank row, the merger channel
+of about 584 um, the south bank row and a second write strip. The channel
+holds the skid buffers at its west mouth, then the merger, the repeat match,
+the prefetch sets and the history writer, and the east output register at
+its east end. The gaps beside the bank columns are kept free of logic.
+
+The top's logic, 11,000 cells as estimated, fills only a small part of the
+west strip, the channel and the strips, so the die is set by the lanes and
+the banks, and the top's area serves routing.
+
+The banks are 683.1 x 416.54 um. In R0 a bank has ``dout1``, ``clk1`` and two
+``addr1`` bits on its north edge, ``din0``, ``wmask0`` and the low ``addr0``
+bits on its south edge, the rest of port 0 (``addr0``, ``csb0``, ``web0``,
+``clk0``) as met3 pins on its west side and most of ``addr1`` with ``csb1`` on
+its east side. The north row is flipped about the horizontal axis (MX) and the
+south row is not, so each ``dout1`` edge faces the merger channel and each
+``din0`` edge faces a write strip. The side pins are reached through the gaps
+beside each column, which is why the columns stand 60 um apart and a gap is
+kept east of the east column. The ``dout1`` registers sit along the channel
+edges, over the middle of each bank.
+
+Lanes 1 and 2 face the channel's west mouth, and the ``cand_`` pins of lanes
+0 and 3 are about 270 um above and below it, so each lane reaches its skid
+buffer within about 360 um. The broadcast runs from the input register at
+mid-height about 560 um to lanes 0 and 3 and 190 um to lanes 1 and 2. Both
+are full-cycle paths, and no repeater register is planned on either.
+
+The tile pins are:
+
+=====  ============================================================  ================================================================
+Edge   Pins                                                          Position
+=====  ============================================================  ================================================================
+West   ``pix_*``                                                     mid-height, in front of the input register
+West   ``clk``, ``rst_n``, ``scan_en``, ``test_mode``                just above the pixels
+West   ``ring_clk``, ``ring_rst_n``                                  just below the pixels
+East   ``evt_*``                                                     at the merger channel's height
+North  ``ring_in_*``, then ``scan_in[8:0]``                          over lane 0's ring pins, with the chains just east of them
+South  ``ring_out_*``, then ``scan_out[8:0]``                        under lane 3's ring pins, with the chains just east of them
+=====  ============================================================  ================================================================
+
+The entry node and the exit register are placed between the ring pins and
+lanes 0 and 3, so each ring hop is short and straight.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+A lane has met1 rails and met4 straps, and the met4 straps are its power pins.
+The top routes li1 to met5. Its grid has met4 straps in the top's regions and
+met5 straps across the whole die, and the met5 straps join the lanes' met4
+straps and the banks' met4 power pins by vias where they cross. The top puts
+no met4 over a lane or a bank. The supply nets are ``vccd1`` and ``vssd1``
+at both levels, which the cells' ``VPWR`` and ``VGND`` pins and the banks'
+own pins join, and the tile's power pins are its met5 straps.
+
+The drops of the two levels add, so the specification's 3% static drop per
+rail is shared as 1.0% inside the lane, measured from its met4 pins, and 2.0%
+in the top, measured from the tile's pins to each cell and lane pin. IR
+analysis takes 5 mW for each SRAM, an estimate from typical-only models, and
+the logic's power from the activity of the testbench's sustained workload.
+
+Late change readiness
+---------------------
+
+The late change adds a third class, for 3x3 sums above a new ring-programmed
+threshold, as an ECO on the signed-off lane. The plan leaves room for it:
+
+* the class compare sits at the FIFO output, so the change adds one
+  comparator and one threshold register there, about 100 cells against the
+  2% limit (360 cells at 18,000);
+* lane register address 0x102 is kept free for the threshold;
+* stage 10 keeps slack for a second comparator beside the first;
+* the lane carries spare cells, about 1% of its cells (flops, gates and
+  buffers spread over the area), with about 16 flops and 40 gates within
+  50 um of the FIFO output and of the ring decode.
+
+A trial of the change on the first routed lane database counts its cells
+against the 2% limit.

@@ -30,14 +30,20 @@ package edt_pkg;
   localparam int RECORD_COLUMN_LSB = 13;
 
   // framing and merge
-  localparam int DEADLINE_CYCLES = 24;
-  localparam int SKID_DEPTH = 3;
+  localparam int DEADLINE_CYCLES = BEATS_PER_ROW - 2;
+  localparam int SKID_DEPTH = 4;
+  localparam int RESET_RELEASE_CYCLES = 8;
+
+  // lane pipeline and queue
+  localparam int LANE_SLOT_BITS = $clog2(LANE_BEATS);
+  localparam int LANE_QUEUE_DEPTH = 16;
+  localparam int LANE_MARKER_DEPTH = 4;
 
   // register ring
   localparam int RING_BITS = 32;
   localparam int REGISTER_ADDRESS_BITS = 9;
   localparam int REGISTER_DATA_BITS = 16;
-  localparam int READ_HOLD_CYCLES = 64;
+  localparam int READ_HOLD_CYCLES = 256;
   localparam logic [1:0] COMMAND_IDLE = 2'd0;
   localparam logic [1:0] COMMAND_WRITE = 2'd1;
   localparam logic [1:0] COMMAND_READ = 2'd2;

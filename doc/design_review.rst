@@ -1,0 +1,293 @@
+Mondego-EDT design review
+=========================
+
+The plan was reviewed three times by reading it against the requirements and
+working concrete cases through it. The first review (R1 to R10) read the
+architecture as first written. The second (A1 to A3) read the plan again for
+hazards around cut-short rows and ring resets. The third (V1 to V18) read the
+changes made after the first review, together with the interface
+specification. Each row gives the failing case in short, its severity, what
+was done and the testbench run or layout run that would fail on the fault.
+The runs are the plusargs of the tile testbench (``+test=NAME``) unless a
+layout run is named.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The last row of a frame is never written but was matched against, so
+       frames of 256, 256, 201 and 256 rows rejected a real event at row 199
+       in the fourth frame against power-up contents.
+     - high
+     - The top keeps the last previous-frame row that received an end of
+       row; rows above it count as empty.
+     - ``repeat`` (the four-frame sequence, stale rows of the same parity,
+       one-row and two-row frames), ``workload`` (events in row 254)
+   * - R2
+     - Calibration flops behind the write clock gate missed the synchronous
+       core reset, so programmed offsets survived ``rst_n``.
+     - high
+     - Every clock gate is enabled while its domain's reset is asserted.
+       No asynchronous reset pin is driven by a flop that scan shift can
+       toggle (the synchronisers are bypassed in ``test_mode``).
+     - ``resets`` (every calibration register programmed, ``rst_n`` alone in
+       mid-row, the next frame checked against reset values, every register
+       read back)
+   * - R3
+     - Ring access during a core reset had no single outcome, and a short
+       core reset could fall between two ``ring_clk`` edges.
+     - high
+     - Each node sees a ring-domain copy of the core reset and leaves
+       core-register words unserved until the core side is idle. A core
+       reset aborts the handshake. Each reset lasts at least 120 ns.
+     - ``resets`` (words while ``rst_n`` is low come back unserved),
+       ``reset_sweep`` (each reset stepped across every core cycle of a
+       write and a read handshake, at two ring phases)
+   * - R4
+     - A row start after 20 beats left lanes 2 and 3 without a marker, so
+       the merger stalled until a reset.
+     - high
+     - A lane ends its row at its own last beat or at the next start and
+       then sends its marker. Markers carry the row number. The deadline
+       counts from the first start after the row's input row started.
+     - ``framing`` (rows of 20 and 40 beats, a missing row start, frame
+       starts in mid-row, every end-of-row word checked in order)
+   * - R5
+     - Reads of core registers never completed, and a stream of reads to
+       one node livelocked.
+     - high
+     - Two-pass reads: the node keeps the sample with its address until the
+       same read collects it or 256 ring cycles pass.
+     - ``ring`` (every register read back, streams of reads with a bound on
+       ring cycles), ``workload`` (counters read during traffic)
+   * - R6
+     - The first lane outline (52% of synthesized area) left no room for
+       taps, clock tree and repair.
+     - high
+     - The first outline holds the scan-inserted netlist at about 43%, and
+       the frozen outline is derived from the routed lane at 52%.
+     - Layout run: the placed lane's utilization read by
+       ``scripts/check_floorplan.tcl``. Utilization after the clock tree and
+       repair is not measured yet, because the lane has not been taken
+       through the clock tree.
+   * - R7
+     - A two-entry skid buffer lost or delayed candidates of a 20-candidate
+       burst from one lane.
+     - medium
+     - Credit-based transfer with as many skid entries as the credit loop
+       has cycles (four, see V2).
+     - ``drops`` (bursts of sixteen candidates in one lane of one row give
+       one ``evt_valid`` a cycle with no drop, counters read back)
+   * - R8
+     - A class-three compare in the sum stage would need eight comparators
+       and exceed 2% of the lane's cells.
+     - medium
+     - The class compare is made once per candidate at the lane queue's
+       head on the 16-bit sum, with slack for a second comparator. Spare
+       cells sit near the queue output and the ring decode, and address
+       0x102 is kept free.
+     - ``classes`` (sums at, above and below the threshold, saturated
+       sums). The trial of the change on the first routed lane database
+       has not been run yet.
+   * - R9
+     - Words for units 5 to 7 or for unused addresses came back unserved
+       and were resent for ever.
+     - medium
+     - Unused addresses are served (reads return 0), and the exit register
+       answers units 5 to 7 with done and 0xFFFF.
+     - ``ring`` (units 5 to 7, unused addresses of every unit, two
+       back-to-back words to one lane)
+   * - R10
+     - Registering every lane input made each lane node two ring stages.
+     - low
+     - The ring inputs go straight into the lane's node.
+     - Every run: each ring word must leave the tile exactly six
+       ``ring_clk`` cycles after it entered.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - A1
+     - Row 12 starts at cycle 64 and row 13 at 66. Row 13's prefetch
+       refills the set that row 10 is still being matched against, so row
+       10 is compared with the wrong rows.
+     - high
+     - Already handled. A row start less than ``B`` cycles after the last
+       accepted start is a framing error, and beats are ignored until the
+       next frame start, so rows are always ``B`` cycles apart and the list
+       deadline (``B-2``) expires before a set is reused.
+     - ``framing`` (an early start two beats into row 12)
+   * - A2
+     - Row 11 is cut after column 159 and row 12 is complete. Lane 2's line
+       buffers still hold rows 9 and 10 at column 180, so a hit at row 10
+       column 180 appears as an event in row 11.
+     - high
+     - Already handled. Each lane keeps which beats of each buffered row
+       were received, and a centre is a candidate only when all nine pixels
+       were received in three consecutive rows of the frame.
+     - ``framing`` (stale columns after a cut-short row), ``halo``
+   * - A3
+     - A ring reset one ring edge after a node raised a write request clears
+       the address and data while the core side is still taking them, so
+       the core writes another register.
+     - high
+     - Already handled. The handshake's command, address and data flops
+       have no reset and hold their value during a ring reset; only the
+       request is cleared.
+     - ``reset_sweep`` (the ring reset stepped across every core cycle after
+       a write's pass; the register must hold the old or the new value and
+       the whole unit is read back)
+
+Review of the changed plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A 24-cycle deadline dropped 9 of 31 candidates of a row that had all
+       its candidates in lane 3, with the east port idle.
+     - high
+     - The deadline is ``B-2`` cycles (30 at 64 columns, 22 at 48) from the
+       first start after the row's input row started. A row with more
+       candidates in one lane than the deadline leaves time for still loses
+       the last ones, which is stated in the interface specification.
+     - ``drops`` (rows too dense for the list deadline, checked by column
+       order and counter sums)
+   * - V2
+     - The credit loop is four cycles, so three skid entries gave three
+       candidates in four cycles.
+     - medium
+     - Four skid entries, and a lane may send in a cycle in which its
+       registered credit input is high.
+     - ``drops`` (failed on the RTL with four words in five cycles until the
+       lane sent on a returning credit)
+   * - V3
+     - Spacing measured from rejected starts lost a whole legal frame after a
+       frame start in mid-row.
+     - medium
+     - Frame starts are always accepted. Row-start spacing counts from the
+       last accepted start.
+     - ``framing`` (frame starts in mid-row, row starts closer than ``B``)
+   * - V4
+     - After a rejected frame, the next frame was matched against the frame
+       before it.
+     - medium
+     - Frames are no longer rejected, and a frame with no end-of-row word
+       turns matching off for the next.
+     - ``repeat`` (one-row and two-row frames, short frame over stale
+       history)
+   * - V5
+     - The deadline of the last row of a frame, or of a row ended by a
+       framing error, was undefined.
+     - medium
+     - The deadline counts from the first start of either kind, accepted or
+       not, after the row's input row started.
+     - ``framing``, ``drops``
+   * - V6
+     - "Row r+1 ends at the lane" was undefined, and the only definition gave
+       a latency of about 36 cycles.
+     - medium
+     - A lane ends a row at its own last captured beat or at the next start.
+     - ``latency`` (worst 14 cycles)
+   * - V7
+     - With different pixel thresholds in two lanes, events next to a lane
+       boundary depended on which threshold the halo column used.
+     - medium
+     - The whole neighbourhood uses the thresholds of the lane that owns the
+       centre column. The host should program equal thresholds.
+     - ``halo`` (thresholds that differ from the neighbour lane)
+   * - V8
+     - A 64-cycle read-hold time-out livelocked a read when the host took 50
+       ring cycles to resend.
+     - medium
+     - 256 ring cycles, and the host must resend within 200.
+     - ``ring`` (sample held until collected or timed out)
+   * - V9
+     - No reset latency was given at the ports, and a write could be served
+       as done while the core was already in reset.
+     - medium
+     - Beats are taken from the eighth ``clk`` edge after ``rst_n`` is sampled
+       high, ring words from the eighth ``ring_clk`` edge. A write served in
+       the first two ring cycles of a core reset is not applied. The
+       ``pix_valid`` input registers are reset.
+     - ``resets`` (frame starts at the seventh and eighth cycle after
+       release, accesses in the first cycle after each reset),
+       ``reset_sweep`` (writes across the release of ``rst_n``)
+   * - V10
+     - The queue depth, skid depth and which candidates of a beat are
+       dropped were not stated.
+     - medium
+     - Stated: 16 queue entries, 4 skid entries, a partly fitting beat keeps
+       its lowest columns.
+     - ``drops`` (dense frames, counter sums)
+   * - V11
+     - A read sample taken before a core reset could be returned after it.
+     - low
+     - A core reset discards the held sample.
+     - ``reset_sweep`` (core reset across a read handshake, unit read back)
+   * - V12
+     - The changes and the interface disagreed on which marker a framing
+       error sends.
+     - low
+     - The error ending row ``k`` sends the marker of row ``k-1`` only.
+     - ``framing``
+   * - V13
+     - Whether starts outside an accepted frame count as framing errors was
+       unclear.
+     - low
+     - They are ignored and not counted.
+     - ``framing`` (long runs of overrun beats and errors)
+   * - V14
+     - Unused addresses and counter writes during a busy node or a core reset
+       had two readings.
+     - low
+     - Both are served and open no handshake.
+     - ``ring`` (unused addresses and counter writes open no handshake)
+   * - V15
+     - ``ring_in_valid`` could be read as stalling the ring.
+     - low
+     - Every stage shifts every ring cycle; valid marks a word.
+     - Every run (six ring cycles per word)
+   * - V16
+     - "At least ``B`` cycles have passed" was off by one at full rate.
+     - low
+     - A row start in cycle ``t`` is spaced when the last accepted start was
+       in cycle ``t-B`` or earlier.
+     - ``workload`` (full-rate rows), ``framing``
+   * - V17
+     - The "two passes" bound for reads failed on a one-tile ring.
+     - low
+     - The bound is dropped; the node takes the next read once the previous
+       sample has been collected.
+     - ``ring`` (streams of reads, bounded in ring cycles)
+   * - V18
+     - A register write and the pixels in flight were not ordered.
+     - low
+     - Stated as free within ten ``clk`` cycles of the write's pass;
+       calibration and thresholds are changed between frames.
+     - ``classes`` (thresholds changed between frames)

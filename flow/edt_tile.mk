@@ -1,0 +1,97 @@
+# Tile flow
+
+TILE := build/edt_tile
+TILE_CORNERS := ss_100C_1v60 ff_n40C_1v95
+TILE_RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json 2>/dev/null || echo rtl/edt_pkg.sv $(filter-out rtl/edt_pkg.sv,$(wildcard rtl/*.sv)))
+TILE_OWN_RTL := $(filter-out rtl/edt_lane.sv,$(TILE_RTL))
+TILE_SETTINGS := flow/edt_tile/settings.tcl flow/edt_tile/views.tcl constraints/edt_tile_func.sdc constraints/edt_tile_shift.sdc
+
+# SRAM views for the flow
+# Run-time copies: the LEF gains antenna gate areas on its inputs, and the
+# Liberty loses the 0.04 ns input slew limit, which the SDC replaces.
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+TILE_SRAM_LEF := $(TILE)/views/$(SRAM).lef
+TILE_SRAM_LIB := $(TILE)/views/$(SRAM)_TT_1p8V_25C.lib
+
+# Lane abstract from the lane's flow, in the functional mode's views
+TILE_LANE_LEF ?= $(LANE)/edt_lane.lef
+TILE_LANE_LIBS ?= $(foreach corner,$(TILE_CORNERS),$(corner) $(LANE)/views/edt_lane_func_$(corner).lib)
+TILE_LANE_VIEWS := $(TILE_LANE_LEF) $(filter %.lib,$(TILE_LANE_LIBS))
+
+TILE_ENV := BUILD=$(TILE) FLOW_CORNERS="$(TILE_CORNERS)" TILE_SRAM_LEF=$(TILE_SRAM_LEF) TILE_SRAM_LIB=$(TILE_SRAM_LIB) \
+  TILE_LANE_LEF=$(TILE_LANE_LEF) TILE_LANE_LIBS="$(TILE_LANE_LIBS)"
+
+.PHONY: tile-synth tile-floorplan tile-pdn tile-gpl tile-place tile-early tile-check-floorplan clean-tile
+
+# Run a tile stage into its log, and keep its time
+define tile_stage
+	@mkdir -p $(TILE)/logs
+	@echo "tile $(1): started"
+	@start=$$(date +%s); \
+	  if ! $(2) > $(TILE)/logs/$(1).log 2>&1; then tail -40 $(TILE)/logs/$(1).log; echo "tile $(1): FAILED, see $(TILE)/logs/$(1).log"; exit 1; fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "$(1) $$seconds" >> $(TILE)/logs/times.txt; \
+	  echo "tile $(1): done in $$seconds s"
+endef
+
+$(TILE_SRAM_LEF): $(SRAM_KIT)/lef/$(SRAM).lef
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
+$(TILE_SRAM_LIB): $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	grep -v 'max_transition *: *0\.04 *;' $< > $@
+
+# Tile stages, each redone only when the content of its inputs changes
+tile-synth: $(TILE)/1_synth.v
+tile-floorplan: $(TILE)/2_floorplan.odb
+tile-pdn: $(TILE)/3_pdn.odb
+tile-gpl: $(TILE)/4_gpl.odb
+tile-place: $(TILE)/5_place.odb
+
+# The lane enters synthesis as a black box with its RTL's ports, which are the
+# abstract's, so that the top's netlist needs no lane run.
+$(TILE)/stamps/synth: $(TILE_SRAM_LIB) FORCE
+	@$(STAMP) $@ flow/synth.tcl flow/edt_tile/synth.tcl $(TILE_SRAM_LIB) $(TILE_RTL)
+
+$(TILE)/1_synth.v: $(TILE)/stamps/synth
+	$(call tile_stage,synth,SYNTH_TOP=edt_tile SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TILE)/reports SYNTH_PERIOD_PS=12000 \
+	  SYNTH_FILES="$(TILE_OWN_RTL)" TILE_SRAM_LIB=$(TILE_SRAM_LIB) TILE_LANE_RTL="$(TILE_RTL)" \
+	  $(YOSYS) -m slang -l $(TILE)/logs/synth.yosys.log -c flow/edt_tile/synth.tcl)
+
+$(TILE)/stamps/floorplan: $(TILE)/1_synth.v $(TILE_SRAM_LEF) $(TILE_LANE_VIEWS) FORCE
+	@$(STAMP) $@ $< $(COMMON) $(TILE_SETTINGS) flow/edt_tile/floorplan.tcl $(TILE_SRAM_LEF) $(TILE_SRAM_LIB) $(TILE_LANE_VIEWS)
+
+$(TILE)/2_floorplan.odb: $(TILE)/stamps/floorplan
+	$(call tile_stage,floorplan,$(TILE_ENV) $(OPENROAD) flow/edt_tile/floorplan.tcl)
+
+$(TILE)/stamps/pdn: $(TILE)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(TILE_SETTINGS) flow/edt_tile/pdn.tcl
+
+$(TILE)/3_pdn.odb: $(TILE)/stamps/pdn
+	$(call tile_stage,pdn,$(TILE_ENV) $(OPENROAD) flow/edt_tile/pdn.tcl)
+
+$(TILE)/stamps/gpl: $(TILE)/3_pdn.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(TILE_SETTINGS) flow/edt_tile/global_place.tcl
+
+$(TILE)/4_gpl.odb: $(TILE)/stamps/gpl
+	$(call tile_stage,gpl,$(TILE_ENV) $(OPENROAD) flow/edt_tile/global_place.tcl)
+
+$(TILE)/stamps/place: $(TILE)/4_gpl.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(TILE_SETTINGS) flow/edt_tile/detail_place.tcl
+
+$(TILE)/5_place.odb: $(TILE)/stamps/place
+	$(call tile_stage,place,$(TILE_ENV) $(OPENROAD) flow/edt_tile/detail_place.tcl)
+
+# Early sign-off on the synthesized netlist, which needs no lane run
+tile-early: $(TILE)/1_synth.v $(TILE_SRAM_LEF)
+	@start=$$(date +%s); \
+	  signoff run signoff/edt_tile.toml -j $(THREADS) --early $< --out build/signoff_early_tile; \
+	  echo "tile-early: done in $$(( $$(date +%s) - start )) s"
+
+tile-check-floorplan: $(TILE)/5_place.odb
+	CHECK_DESIGN=edt_tile CHECK_ODB=$< CHECK_STAGE=placed $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep check_floorplan
+
+clean-tile:
+	rm -rf $(TILE)

@@ -1,2 +1,126 @@
 include = "signoff/edt_lane.limits.toml"
 design = "designs/edt_lane.json"
+
+[files]
+synth = "build/edt_lane/1_synth.v"
+odb = "build/edt_lane/5_place.odb"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/edt_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/edt_lane_shift.sdc"]
+
+# Port budgets from the tile's floorplan (see the plan, Lane port budgets)
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.2, 20.0]
+output_ns = [-0.2, 20.0]
+
+[[timing.port]]
+name = "pix_*"
+modes = ["func"]
+input_ns = [0.2, 6.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.2, 6.0]
+
+[[timing.port]]
+name = "cand_credit"
+modes = ["func"]
+input_ns = [0.2, 6.0]
+
+[[timing.port]]
+name = "cand_*"
+modes = ["func"]
+output_ns = [-0.2, 6.0]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.2, 20.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [-0.2, 20.0]
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["func"]
+input_ns = [0.2, 20.0]
+
+[[timing.port]]
+name = "ring_core_rst_n"
+modes = ["func"]
+input_ns = [0.2, 20.0]
+
+[[timing.port]]
+name = "scan_in[8]"
+modes = ["func"]
+input_ns = [0.2, 20.0]
+
+[[timing.port]]
+name = "scan_out[8]"
+modes = ["func"]
+output_ns = [-0.2, 20.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.2, 6.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.2, 6.0]
+
+# Scan is added at the floorplan: scan_in and scan_out are rewired, and
+# scan_en reaches every SCE pin
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every register for a scan flop and stitches the chains after synthesis"
+
+# Crossings of the ring node's handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request"]
+reason = "the ring side's request, taken by the core through u_ring_node.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge"]
+reason = "the core side's acknowledge, taken by the ring side through u_ring_node.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.handshake_read_reg", "u_ring_node.handshake_address[*]_reg", "u_ring_node.handshake_data[*]_reg"]
+reason = "held command, address and data words, loaded with the request and used by the core, for its register writes, write clock gates and read select, only while the synchronised request stands"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_sample"]
+reason = "the read sample, loaded before the acknowledge rises and taken by the ring side when the synchronised acknowledge is seen"
+
+[[crossing]]
+scheme = "static"
+from = ["lane_index"]
+reason = "tied at the tile, so it never changes while a clock runs"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "held by case analysis in each mode; the tester changes them only between shift and capture"

@@ -1,0 +1,131 @@
+# Mondego-EDT build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+export TMPDIR := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+THREADS := 4
+OPENROAD := openroad -threads $(THREADS) -no_init -exit
+YOSYS := yosys -q
+STAMP := python3 scripts/stamp.py
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+MODES := func shift
+
+# Lane sources: the design file's list, else every RTL file
+LANE := build/edt_lane
+LANE_RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/edt_lane.json 2>/dev/null || echo rtl/edt_pkg.sv $(filter-out rtl/edt_pkg.sv,$(wildcard rtl/*.sv)))
+COMMON := flow/common/setup.tcl flow/common/scan.tcl
+LANE_SETTINGS := flow/edt_lane/settings.tcl constraints/edt_lane_func.sdc constraints/edt_lane_shift.sdc
+
+.PHONY: FORCE ci ci-flow lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-abstract \
+  check-floorplan check-floorplan-selftest clean-lane
+
+# Run a stage into its log, and keep its time
+define stage
+	@mkdir -p $(LANE)/logs
+	@echo "$(1): started"
+	@start=$$(date +%s); \
+	  if ! $(2) > $(LANE)/logs/$(1).log 2>&1; then tail -40 $(LANE)/logs/$(1).log; echo "$(1): FAILED, see $(LANE)/logs/$(1).log"; exit 1; fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "$(1) $$seconds" >> $(LANE)/logs/times.txt; \
+	  echo "$(1): done in $$seconds s"
+endef
+
+# Lane stages, each redone only when the content of its inputs changes
+lane-synth: $(LANE)/1_synth.v
+lane-floorplan: $(LANE)/2_floorplan.odb
+lane-pdn: $(LANE)/3_pdn.odb
+lane-gpl: $(LANE)/4_gpl.odb
+lane-place: $(LANE)/5_place.odb
+
+$(LANE)/stamps/synth: FORCE
+	@$(STAMP) $@ flow/synth.tcl $(LANE_RTL)
+
+$(LANE)/1_synth.v: $(LANE)/stamps/synth
+	$(call stage,synth,SYNTH_TOP=edt_lane SYNTH_NETLIST=$@ SYNTH_REPORTS=$(LANE)/reports SYNTH_PERIOD_PS=12000 \
+	  SYNTH_FILES="$(LANE_RTL)" $(YOSYS) -l $(LANE)/logs/synth.yosys.log -c flow/synth.tcl)
+
+$(LANE)/stamps/floorplan: $(LANE)/1_synth.v FORCE
+	@$(STAMP) $@ $< $(COMMON) $(LANE_SETTINGS) flow/edt_lane/floorplan.tcl
+
+$(LANE)/2_floorplan.odb: $(LANE)/stamps/floorplan
+	$(call stage,floorplan,BUILD=$(LANE) $(OPENROAD) flow/edt_lane/floorplan.tcl)
+
+$(LANE)/stamps/pdn: $(LANE)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(LANE_SETTINGS) flow/edt_lane/pdn.tcl
+
+$(LANE)/3_pdn.odb: $(LANE)/stamps/pdn
+	$(call stage,pdn,BUILD=$(LANE) $(OPENROAD) flow/edt_lane/pdn.tcl)
+
+$(LANE)/stamps/gpl: $(LANE)/3_pdn.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(LANE_SETTINGS) flow/edt_lane/global_place.tcl
+
+$(LANE)/4_gpl.odb: $(LANE)/stamps/gpl
+	$(call stage,gpl,BUILD=$(LANE) $(OPENROAD) flow/edt_lane/global_place.tcl)
+
+$(LANE)/stamps/spares: $(LANE)/4_gpl.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(LANE_SETTINGS) flow/edt_lane/spares.tcl
+
+$(LANE)/4_spares.odb: $(LANE)/stamps/spares
+	$(call stage,spares,BUILD=$(LANE) $(OPENROAD) flow/edt_lane/spares.tcl)
+
+$(LANE)/stamps/place: $(LANE)/4_spares.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(LANE_SETTINGS) flow/edt_lane/detail_place.tcl
+
+$(LANE)/5_place.odb: $(LANE)/stamps/place
+	$(call stage,place,BUILD=$(LANE) $(OPENROAD) flow/edt_lane/detail_place.tcl)
+
+# Abstract for the tile: the LEF and a timing view per mode and corner,
+# each written in a session of its own with one corner loaded
+LANE_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(LANE)/views/edt_lane_$(mode)_$(corner).lib))
+lane-abstract: $(LANE)/edt_lane.lef $(LANE_VIEWS)
+
+$(LANE)/stamps/abstract: $(LANE)/5_place.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(LANE_SETTINGS) flow/edt_lane/abstract.tcl
+
+$(LANE)/edt_lane.lef: $(LANE)/stamps/abstract
+	$(call stage,abstract_lef,BUILD=$(LANE) VIEW=lef $(OPENROAD) flow/edt_lane/abstract.tcl)
+
+define view_rule
+$(LANE)/views/edt_lane_$(1)_$(2).lib: $(LANE)/stamps/abstract
+	@mkdir -p $(LANE)/views
+	$$(call stage,view_$(1)_$(2),BUILD=$(LANE) VIEW=lib VIEW_MODE=$(1) FLOW_CORNERS=$(2) $(OPENROAD) flow/edt_lane/abstract.tcl)
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call view_rule,$(mode),$(corner)))))
+
+# Floorplan and scan check on the placed lane, and its self-test on a copy
+# with a pin moved to the wrong edge
+check-floorplan: $(LANE)/4_gpl.odb
+	CHECK_DESIGN=edt_lane CHECK_ODB=$< CHECK_STAGE=placed $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep check_floorplan
+
+check-floorplan-selftest: $(LANE)/4_gpl.odb
+	@mkdir -p build/flow_scratch/selftest
+	BAD_ODB=build/flow_scratch/selftest/pin_moved.odb $(OPENROAD) scripts/make_bad_floorplan.tcl 2>&1 | grep make_bad_floorplan
+	@if CHECK_DESIGN=edt_lane CHECK_ODB=build/flow_scratch/selftest/pin_moved.odb CHECK_STAGE=placed \
+	    $(OPENROAD) scripts/check_floorplan.tcl > build/flow_scratch/selftest/check.log 2>&1; then \
+	  cat build/flow_scratch/selftest/check.log; echo "check-floorplan-selftest: FAILED, the bad copy passed"; exit 1; fi
+	@grep -q "FAIL .*pins on the wrong edge.*cand_valid on west" build/flow_scratch/selftest/check.log || \
+	  { cat build/flow_scratch/selftest/check.log; echo "check-floorplan-selftest: FAILED, not for the moved pin"; exit 1; }
+	@grep "FAIL" build/flow_scratch/selftest/check.log
+	@echo "check-floorplan-selftest: PASS, the moved pin was caught"
+
+# The lane's flow in CI: through global placement, then the early sign-off
+# run and the floorplan check on that database
+ci-flow:
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory lane-gpl && \
+	  signoff run signoff/edt_lane.toml -j $(THREADS) --early $(LANE)/4_gpl.odb --out build/signoff_early_lane && \
+	  $(MAKE) --no-print-directory check-floorplan check-floorplan-selftest && \
+	  echo "ci-flow: done in $$(( $$(date +%s) - start )) s"
+
+ci: ci-flow
+
+clean-lane:
+	rm -rf $(LANE)
+
+-include flow/edt_tile.mk

@@ -1,0 +1,14 @@
+run,date,commit,level,stage,WNS,TNS,hold WNS,overflow,DRC count,area,utilization
+tile_first_placement,2026-12-25,0733d62,edt_tile,place,3.893,0.000,0.027,0.0995,,81253,70.4
+tile_first_placement_rerun,2026-12-25,8b679d1,edt_tile,place,3.878,0.000,0.030,0.0991,,80520,70.4
+lane_synthesis_mapping_yosys_abc,2026-12-25,7f710db,edt_lane,synth,-0.870,,,,,250801,
+lane_synthesis_mapping_abc_area,2026-12-25,7f710db,edt_lane,synth,4.803,0.000,,,,265532,
+lane_first_placement,2026-12-25,88f9b22,edt_lane,place,3.280,0.000,0.016,,,262759,39.1
+lane_scan_enable_core_input,2026-12-25,0733d62,edt_lane,place,-5.501,-4466.314,0.023,,,260606,45.4
+lane_scan_enable_fanout_held,2026-12-25,0733d62,edt_lane,place,2.536,0.000,0.018,,,260853,45.5
+lane_scan_enable_fanout_freed,2026-12-25,5b3cca0,edt_lane,place,2.536,0.000,0.018,,,262363,45.7
+lane_scan_enable_own_tree,2026-12-25,5b3cca0,edt_lane,place,3.190,0.000,0.016,,,261937,45.6
+lane_ci_flow,2026-12-25,5b3cca0,edt_lane,gpl,3.562,0.000,0.015,0.0994,,258522,45.1
+lane_placement,2026-12-25,5b3cca0,edt_lane,gpl,3.562,0.000,0.015,0.0994,,258522,45.1
+lane_placement,2026-12-25,5b3cca0,edt_lane,place,3.565,0.000,0.015,0.0994,,262218,45.7
+lane_placement_grt_estimate,2026-12-25,5b3cca0,edt_lane,place,-1.212,-3.650,0.023,0,,262218,45.7

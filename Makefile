@@ -22,7 +22,7 @@ LANE_RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(s
 COMMON := flow/common/setup.tcl flow/common/scan.tcl
 LANE_SETTINGS := flow/edt_lane/settings.tcl constraints/edt_lane_func.sdc constraints/edt_lane_shift.sdc
 
-.PHONY: FORCE ci ci-flow lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-abstract \
+.PHONY: FORCE ci ci-model ci-tile-function ci-lane-function ci-flow lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-abstract \
   check-floorplan check-floorplan-selftest clean-lane
 
 # Run a stage into its log, and keep its time
@@ -123,7 +123,25 @@ ci-flow:
 	  $(MAKE) --no-print-directory check-floorplan check-floorplan-selftest && \
 	  echo "ci-flow: done in $$(( $$(date +%s) - start )) s"
 
-ci: ci-flow
+# Continuous integration: the model and its cases, the bench and mutants at
+# both levels, the lane through global placement and the tile's early check
+CI := build/ci
+
+ci:
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -j 4 --output-sync=line ci-model ci-tile-function ci-lane-function ci-flow tile-early && \
+	  echo "ci: done in $$(( $$(date +%s) - start )) s" && \
+	  echo "ci: 5 passed, 0 failed"
+
+ci-model:
+	python3 model/edt_model.py --self-test
+	python3 model/make_cases.py --check
+
+ci-tile-function:
+	signoff run signoff/edt_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI)/tile_function
+
+ci-lane-function:
+	signoff run signoff/edt_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI)/lane_function
 
 clean-lane:
 	rm -rf $(LANE)

@@ -4,22 +4,23 @@ Mondego-EDT interface
 This document gives what you see at every port and register of the tile
 (``edt_tile``) and of its lane partition (``edt_lane``). It is written so that
 you can verify the tile from it. The sizes below are given for
-``LANE_COLUMNS`` = 64; the package ``edt_pkg`` holds every size as a function
-of ``LANE_COLUMNS``.
+``LANE_COLUMNS`` = 48, the value the design is built with; the package
+``edt_pkg`` holds every size as a function of ``LANE_COLUMNS``, which may be
+48 to 80 in steps of 8.
 
 Sizes
 -----
 
 ==========================  ========================  ==========
-Quantity                    Formula                   At C = 64
+Quantity                    Formula                   At C = 48
 ==========================  ========================  ==========
-Columns per lane            ``C = LANE_COLUMNS``      64
-Quadrant width              ``W = 4*C``               256
-Beats per row               ``B = W/8``               32
-Beats captured by a lane    ``C/8 + 2``               10
+Columns per lane            ``C = LANE_COLUMNS``      48
+Quadrant width              ``W = 4*C``               192
+Beats per row               ``B = W/8``               24
+Beats captured by a lane    ``C/8 + 2``               8
 Rows per frame              at most 256               256
 Pixel width                 12 bits                   12
-List deadline               ``B - 2`` cycles          30
+List deadline               ``B - 2`` cycles          22
 Skid entries per lane       4                         4
 Lane queue entries          16                        16
 ==========================  ========================  ==========
@@ -164,12 +165,12 @@ framing error get none either, since no row is accepted until the next frame
 start. The tile never shows ``evt_valid`` and ``evt_end_of_row`` in the same
 cycle, and shows at most one word a cycle.
 
-Row ``r``'s list closes at the latest ``DEADLINE_CYCLES`` (``B-2``, 30 at 64
+Row ``r``'s list closes at the latest ``DEADLINE_CYCLES`` (``B-2``, 22 at 48
 columns) cycles after the first start of either kind, accepted or not, that
 follows the start of row ``r+1`` at the west port. That start is normally
 the start of row ``r+2``, and for the last row of a frame it is the next
 frame start. Counted at the west port, a start in cycle ``T`` closes the
-row for candidates that would reach the east port in cycle ``T+32`` or
+row for candidates that would reach the east port in cycle ``T+B`` or
 later. Candidates of row ``r``
 that reach the merge step after it closed are dropped and counted in the
 tile register ``EVENTS_DROPPED``. The end-of-row word of a row closed by its
@@ -177,8 +178,8 @@ deadline is shown as usual. A lane whose candidate queue is full drops the
 new candidate and counts it in its register ``CANDIDATES_DROPPED``. When
 only some of a beat's candidates fit, the lowest columns are kept. Without
 contention no candidate is dropped. Note that a single lane can deliver one
-candidate a cycle, so a row with more than about 28 candidates in lane 3 and
-none elsewhere loses its last candidates to the deadline.
+candidate a cycle, so a row with more than about 18 candidates in lane 3 and
+none elsewhere (at 48 columns) loses its last candidates to the deadline.
 
 Repeat rejection
 ~~~~~~~~~~~~~~~~

@@ -87,7 +87,7 @@ $(TILE)/5_place.odb: $(TILE)/stamps/place
 # Early sign-off on the synthesized netlist, which needs no lane run
 tile-early: $(TILE)/1_synth.v $(TILE_SRAM_LEF)
 	@start=$$(date +%s); \
-	  signoff run signoff/edt_tile.toml -j $(THREADS) --early $< --out build/signoff_early_tile; \
+	  signoff run signoff/edt_tile.toml -j $(THREADS) --early $< --out build/signoff_early_tile && \
 	  echo "tile-early: done in $$(( $$(date +%s) - start )) s"
 
 tile-check-floorplan: $(TILE)/5_place.odb

@@ -1,56 +1,88 @@
 #!/usr/bin/env python3
 # Mondego-EDT reference model
 
+import os
+import re
 import sys
 
+PACKAGE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "edt_pkg.sv")
+
+
+def clog2(value):
+    return max(0, (value - 1).bit_length())
+
+
+def read_package(path=PACKAGE):
+    """Evaluates the localparams of edt_pkg in the order they are declared."""
+    with open(path) as f:
+        text = re.sub(r"//.*", "", f.read())
+    declaration = re.compile(r"localparam\s+(?:int|logic\s*\[[^\]]*\])\s+(\w+)\s*=\s*([^;]+);")
+    literal = re.compile(r"\d*'([hdb])([0-9a-fA-F_]+)")
+    radix = {"h": 16, "d": 10, "b": 2}
+    values = {}
+    for name, expression in declaration.findall(text):
+        expression = literal.sub(lambda match: str(int(match.group(2).replace("_", ""), radix[match.group(1)])), expression)
+        expression = expression.replace("$clog2", "clog2").replace("/", "//")
+        values[name] = eval(expression, {"__builtins__": {}, "clog2": clog2}, dict(values))
+    return values
+
+
+_package = read_package()
+
 # sizes
-LANE_COLUMNS = 64
-LANES = 4
-QUADRANT_COLUMNS = LANES * LANE_COLUMNS
-BEAT_PIXELS = 8
-BEATS_PER_ROW = QUADRANT_COLUMNS // BEAT_PIXELS
-LOCAL_COLUMNS = LANE_COLUMNS + 2
-MAX_ROWS = 256
-PIXEL_MAX = 4095
-SUM_SATURATION = 8191
-HISTORY_SLOTS = 3
-DEADLINE_CYCLES = BEATS_PER_ROW - 2
-RING_STAGES = 6
-READ_HOLD_CYCLES = 256
-RESET_RELEASE_CYCLES = 8
+LANE_COLUMNS = _package["LANE_COLUMNS"]
+if LANE_COLUMNS % 8 or not 48 <= LANE_COLUMNS <= 80:
+    raise ValueError("LANE_COLUMNS %d is outside 48 to 80 in steps of 8" % LANE_COLUMNS)
+LANES = _package["LANES"]
+QUADRANT_COLUMNS = _package["QUADRANT_COLUMNS"]
+BEAT_PIXELS = _package["BEAT_PIXELS"]
+BEATS_PER_ROW = _package["BEATS_PER_ROW"]
+LOCAL_COLUMNS = _package["LOCAL_COLUMNS"]
+MAX_ROWS = _package["MAX_ROWS"]
+PIXEL_BITS = _package["PIXEL_BITS"]
+GAIN_BITS = _package["GAIN_BITS"]
+REGISTER_DATA_BITS = _package["REGISTER_DATA_BITS"]
+PIXEL_MAX = (1 << PIXEL_BITS) - 1
+SUM_SATURATION = (1 << _package["RECORD_SUM_BITS"]) - 1
+HISTORY_SLOTS = _package["HISTORY_SLOTS"]
+DEADLINE_CYCLES = _package["DEADLINE_CYCLES"]
+RING_STAGES = LANES + 2
+READ_HOLD_CYCLES = _package["READ_HOLD_CYCLES"]
+RESET_RELEASE_CYCLES = _package["RESET_RELEASE_CYCLES"]
+LANE_QUEUE_DEPTH = _package["LANE_QUEUE_DEPTH"]
 
 # ring commands
-COMMAND_IDLE = 0
-COMMAND_WRITE = 1
-COMMAND_READ = 2
-COMMAND_DONE = 3
-MISSING_UNIT_REPLY = 0xFFFF
+COMMAND_IDLE = _package["COMMAND_IDLE"]
+COMMAND_WRITE = _package["COMMAND_WRITE"]
+COMMAND_READ = _package["COMMAND_READ"]
+COMMAND_DONE = _package["COMMAND_DONE"]
+MISSING_UNIT_REPLY = _package["MISSING_UNIT_REPLY"]
 
 # lane registers
-LANE_OFFSET_BASE = 0x000
-LANE_GAIN_BASE = 0x080
-LANE_PIXEL_THRESHOLD = 0x100
-LANE_CLASS2_THRESHOLD = 0x101
-LANE_CANDIDATES_FOUND = 0x110
-LANE_CANDIDATES_DROPPED = 0x111
-LANE_FRAMING_ERRORS = 0x112
-LANE_OVERRUN_BEATS = 0x113
+LANE_OFFSET_BASE = _package["LANE_OFFSET_BASE"]
+LANE_GAIN_BASE = _package["LANE_GAIN_BASE"]
+LANE_PIXEL_THRESHOLD = _package["LANE_PIXEL_THRESHOLD"]
+LANE_CLASS2_THRESHOLD = _package["LANE_CLASS2_THRESHOLD"]
+LANE_CANDIDATES_FOUND = _package["LANE_CANDIDATES_FOUND"]
+LANE_CANDIDATES_DROPPED = _package["LANE_CANDIDATES_DROPPED"]
+LANE_FRAMING_ERRORS = _package["LANE_FRAMING_ERRORS"]
+LANE_OVERRUN_BEATS = _package["LANE_OVERRUN_BEATS"]
 
 # tile registers
-TILE_MATCH_ENABLE = 0x000
-TILE_EVENTS_SENT = 0x010
-TILE_EVENTS_REJECTED = 0x011
-TILE_EVENTS_DROPPED = 0x012
-TILE_FRAMING_ERRORS = 0x013
+TILE_MATCH_ENABLE = _package["TILE_MATCH_ENABLE"]
+TILE_EVENTS_SENT = _package["TILE_EVENTS_SENT"]
+TILE_EVENTS_REJECTED = _package["TILE_EVENTS_REJECTED"]
+TILE_EVENTS_DROPPED = _package["TILE_EVENTS_DROPPED"]
+TILE_FRAMING_ERRORS = _package["TILE_FRAMING_ERRORS"]
 
 # Drop prediction, counted at the east port: a start in cycle T closes the
-# row before it for words that would leave in cycle T+32 or later. A row
+# row before it for words that would leave in cycle T+B or later. A row
 # whose ideal order leaves less than the margin, or whose lane burst is
 # longer than the queue holds, is marked contended and checked loosely.
 PREDICTED_LATENCY = 15
 DEADLINE_EAST = DEADLINE_CYCLES + 2
 DEADLINE_MARGIN = 3
-LANE_BURST_LIMIT = 16
+LANE_BURST_LIMIT = LANE_QUEUE_DEPTH
 
 # Cycles before a core reset within which outputs may be lost.
 RESET_FLUSH_CYCLES = 48
@@ -59,24 +91,24 @@ RESET_FLUSH_CYCLES = 48
 def lane_registers():
     registers = {}
     for i in range(LOCAL_COLUMNS):
-        registers[LANE_OFFSET_BASE + i] = ("OFFSET[%d]" % i, 12, 0, True)
-        registers[LANE_GAIN_BASE + i] = ("GAIN[%d]" % i, 10, 256, True)
-    registers[LANE_PIXEL_THRESHOLD] = ("PIXEL_THRESHOLD", 12, 0, True)
-    registers[LANE_CLASS2_THRESHOLD] = ("CLASS2_THRESHOLD", 16, 0xFFFF, True)
-    registers[LANE_CANDIDATES_FOUND] = ("CANDIDATES_FOUND", 16, 0, False)
-    registers[LANE_CANDIDATES_DROPPED] = ("CANDIDATES_DROPPED", 16, 0, False)
-    registers[LANE_FRAMING_ERRORS] = ("FRAMING_ERRORS", 16, 0, False)
-    registers[LANE_OVERRUN_BEATS] = ("OVERRUN_BEATS", 16, 0, False)
+        registers[LANE_OFFSET_BASE + i] = ("OFFSET[%d]" % i, PIXEL_BITS, 0, True)
+        registers[LANE_GAIN_BASE + i] = ("GAIN[%d]" % i, GAIN_BITS, 256, True)
+    registers[LANE_PIXEL_THRESHOLD] = ("PIXEL_THRESHOLD", PIXEL_BITS, 0, True)
+    registers[LANE_CLASS2_THRESHOLD] = ("CLASS2_THRESHOLD", REGISTER_DATA_BITS, 0xFFFF, True)
+    registers[LANE_CANDIDATES_FOUND] = ("CANDIDATES_FOUND", REGISTER_DATA_BITS, 0, False)
+    registers[LANE_CANDIDATES_DROPPED] = ("CANDIDATES_DROPPED", REGISTER_DATA_BITS, 0, False)
+    registers[LANE_FRAMING_ERRORS] = ("FRAMING_ERRORS", REGISTER_DATA_BITS, 0, False)
+    registers[LANE_OVERRUN_BEATS] = ("OVERRUN_BEATS", REGISTER_DATA_BITS, 0, False)
     return registers
 
 
 def tile_registers():
     return {
         TILE_MATCH_ENABLE: ("MATCH_ENABLE", 1, 1, True),
-        TILE_EVENTS_SENT: ("EVENTS_SENT", 16, 0, False),
-        TILE_EVENTS_REJECTED: ("EVENTS_REJECTED", 16, 0, False),
-        TILE_EVENTS_DROPPED: ("EVENTS_DROPPED", 16, 0, False),
-        TILE_FRAMING_ERRORS: ("FRAMING_ERRORS", 16, 0, False),
+        TILE_EVENTS_SENT: ("EVENTS_SENT", REGISTER_DATA_BITS, 0, False),
+        TILE_EVENTS_REJECTED: ("EVENTS_REJECTED", REGISTER_DATA_BITS, 0, False),
+        TILE_EVENTS_DROPPED: ("EVENTS_DROPPED", REGISTER_DATA_BITS, 0, False),
+        TILE_FRAMING_ERRORS: ("FRAMING_ERRORS", REGISTER_DATA_BITS, 0, False),
     }
 
 
@@ -544,20 +576,21 @@ def self_test():
     image = blank(5)
     image[2][100] = image[2][101] = 50
     image[2][150] = image[3][150] = 60
-    image[1][200] = image[2][199] = 70
+    image[1][180] = image[2][179] = 70
     tile = image_tile(image)
-    assert [(r, c) for k, r, c, s in events(tile)] == [(1, 200), (2, 100), (2, 150)], events(tile)
+    assert [(r, c) for k, r, c, s in events(tile)] == [(1, 180), (2, 100), (2, 150)], events(tile)
 
     # border rows and columns never give events
     image = blank(5)
     image[0][50] = 90
     image[4][60] = 90
+    east = QUADRANT_COLUMNS - 1
     image[2][0] = 90
-    image[2][255] = 90
+    image[2][east] = 90
     image[2][1] = 80
-    image[3][254] = 95
+    image[3][east - 1] = 95
     tile = image_tile(image)
-    assert events(tile) == [(1, 3, 254, 185)], events(tile)
+    assert events(tile) == [(1, 3, east - 1, 185)], events(tile)
     assert ends(tile) == [0, 1, 2, 3]
 
     # class at the threshold and one above, saturated sum
@@ -595,17 +628,19 @@ def self_test():
             cycle += idle
         return cycle
 
+    row = BEATS_PER_ROW
+    short = row * 5 // 8
     tile = Tile()
-    stream(tile, [("frame", 32, 0), ("row", 20, 12), ("row", 40, 0), ("row", 10, 0), ("frame", 32, 0)])
+    stream(tile, [("frame", row, 0), ("row", short, row - short), ("row", row + 8, 0), ("row", 10, 0), ("frame", row, 0)])
     assert tile.read(0, TILE_FRAMING_ERRORS) == 2
     assert tile.read(1, LANE_OVERRUN_BEATS) == 8
     assert ends(tile) == [0, 1, 2]
     tile = Tile()
-    stream(tile, [("frame", 32, 0), ("row", 32, 0), ("row", 2, 0), ("row", 32, 0), ("row", 32, 0)])
+    stream(tile, [("frame", row, 0), ("row", row, 0), ("row", 2, 0), ("row", row, 0), ("row", row, 0)])
     assert tile.read(0, TILE_FRAMING_ERRORS) == 1 and ends(tile) == [0, 1] and not tile.in_frame
     tile = Tile()
-    stream(tile, [("row", 32, 0), ("frame", 32, 0)] + [("row", 32, 0)] * 256)
-    assert tile.read(0, TILE_FRAMING_ERRORS) == 1 and ends(tile) == list(range(255))
+    stream(tile, [("row", row, 0), ("frame", row, 0)] + [("row", row, 0)] * MAX_ROWS)
+    assert tile.read(0, TILE_FRAMING_ERRORS) == 1 and ends(tile) == list(range(MAX_ROWS - 1))
 
     # repeat match: frames of 256, 256, 201 and 256 rows
     def frame(tile, rows, hits, cycle):
@@ -621,10 +656,10 @@ def self_test():
         return cycle
 
     tile = Tile()
-    cycle = frame(tile, 256, [(200, 100)], 0)
-    cycle = frame(tile, 256, [], cycle)
+    cycle = frame(tile, MAX_ROWS, [(200, 100)], 0)
+    cycle = frame(tile, MAX_ROWS, [], cycle)
     cycle = frame(tile, 201, [], cycle)
-    frame(tile, 256, [(199, 101)], cycle)
+    frame(tile, MAX_ROWS, [(199, 101)], cycle)
     assert events(tile)[-1] == (1, 199, 101, 500) and tile.read(0, TILE_EVENTS_REJECTED) == 0
     tile = Tile()
     cycle = frame(tile, 24, [(5, 10), (5, 20), (5, 30), (5, 40)], 0)

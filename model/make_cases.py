@@ -75,12 +75,24 @@ def row_beats(line, count=B, start="row", gaps=None):
     return beats
 
 
-def frame_beats(image):
-    """A whole frame at eight pixels a cycle."""
+def frame_beats(image, stretch=0):
+    """A whole frame at eight pixels a cycle, with stretch idle cycles before the last beat of each row."""
     beats = []
     for number, line in enumerate(image):
-        beats.extend(row_beats(line, start="frame" if number == 0 else "row"))
+        row = row_beats(line, start="frame" if number == 0 else "row")
+        row[-1].gap = stretch
+        beats.extend(row)
     return beats
+
+
+def deadline_stretch(first_column, count):
+    """Idle cycles before the last beat of a row that keep count candidates of
+    the row above, the first at first_column, within the model's deadline margin.
+
+    The model takes a complete row to be followed by a start in the next cycle,
+    so only a longer row, not a later start, moves the deadline it predicts."""
+    first_beat = (first_column + 1) // 8
+    return max(0, first_beat + m.PREDICTED_LATENCY + count + m.DEADLINE_MARGIN - 2 * B)
 
 
 class Case:
@@ -346,6 +358,7 @@ class Case:
         self.end_batch()
 
     def read_counters(self):
+        self.require_exact()
         self.begin_batch()
         for address in (m.TILE_EVENTS_SENT, m.TILE_EVENTS_REJECTED, m.TILE_EVENTS_DROPPED, m.TILE_FRAMING_ERRORS):
             self.read(0, address)
@@ -354,7 +367,13 @@ class Case:
                 self.read(1 + lane, address)
         self.end_batch()
 
+    def require_exact(self):
+        """The model counts no candidate of a contended row, so its counters are then only sums."""
+        if self.tile.inexact:
+            raise ValueError("%s: counters read after a contended row" % self.name)
+
     def counters(self):
+        self.require_exact()
         values = {}
         for address in (m.TILE_EVENTS_SENT, m.TILE_EVENTS_REJECTED, m.TILE_EVENTS_DROPPED, m.TILE_FRAMING_ERRORS):
             values[(0, address)] = self.tile.read(0, address)
@@ -474,12 +493,12 @@ def case_workload():
     previous = []
     for frame in range(3):
         image = [[offsets[c] + rnd.randrange(0, 18) for c in range(W)] for _ in range(m.MAX_ROWS)]
-        hits = [(rnd.randrange(m.MAX_ROWS), rnd.randrange(W)) for _ in range(640)]
+        hits = [(rnd.randrange(m.MAX_ROWS), rnd.randrange(W)) for _ in range(W * 5 // 2)]
         if previous:
-            for r, c in rnd.sample(previous, 160):
+            for r, c in rnd.sample(previous, W * 5 // 8):
                 hits.append((r + rnd.randint(-1, 1), c + rnd.randint(-2, 2)))
-        hits += [(254, c) for c in (20, 63, 64, 127, 128, 191, 192, 250)]
-        hits += [(1, c) for c in (1, 62, 65, 130, 254)]
+        hits += [(m.MAX_ROWS - 2, c) for c in (20, C - 1, C, 2 * C - 1, 2 * C, 3 * C - 1, 3 * C, W - 6)]
+        hits += [(1, c) for c in (1, C - 2, C + 1, 2 * C + 2, W - 2)]
         placed = []
         for r, c in hits:
             if 0 <= r < m.MAX_ROWS and 0 <= c < W:
@@ -490,10 +509,10 @@ def case_workload():
         beats += frame_beats(image)
 
     before = case.counters()
-    case.say("workload: three 256-row frames at eight pixels a cycle")
+    case.say("workload: three %d-row frames at eight pixels a cycle" % m.MAX_ROWS)
     case.emit("noise", 1)
     case.pixels(beats, background=True)
-    case.idle(9000)
+    case.idle(m.MAX_ROWS * B * 9 // 8)
     case.read_counter_ranges(before, case.counters())
     case.pixels_wait()
     case.drain()
@@ -512,8 +531,8 @@ def case_latency():
     columns = []
     for lane in range(m.LANES):
         for position in range(8):
-            columns.append(lane * C + 8 * rnd.randrange(1, 7) + position - 1)
-    columns += [1, 62, 63, 64, 65, 126, 127, 128, 129, 190, 191, 192, 193, 254]
+            columns.append(lane * C + 8 * rnd.randrange(1, C // 8 - 1) + position - 1)
+    columns += [1] + [boundary + d for boundary in (C, 2 * C, 3 * C) for d in (-2, -1, 0, 1)] + [W - 2]
 
     # one event every second row, then the same with pix_valid gaps
     for frame in range(2):
@@ -544,11 +563,12 @@ def case_classes():
     class2_thresholds = [1000, 2000, 36850, 0]
     offsets = [0] * W
     gains = [256] * W
-    offsets[40] = 4095
-    gains[44] = 1023
-    gains[48] = 0
-    offsets[52] = 300
-    gains[52] = 384
+    clamped = [C - 24, C - 20, C - 16, C - 12]
+    offsets[clamped[0]] = 4095
+    gains[clamped[1]] = 1023
+    gains[clamped[2]] = 0
+    offsets[clamped[3]] = 300
+    gains[clamped[3]] = 384
     case.program(offsets, gains, pixel_thresholds, class2_thresholds)
 
     def frame(thresholds, pixel):
@@ -576,13 +596,14 @@ def case_classes():
                 row += 3
 
         # saturated sums in lane 2
-        add_hit(image, row, 2 * C + 30, 4095, [4094, 4094, 4094, 4094, 4095, 4095, 4095, 4095])
-        add_hit(image, row, 2 * C + 40, 4095, [4093, 4094, 4094, 4094, 4095, 4095, 4095, 4095])
-        add_hit(image, row, 2 * C + 50, 4095, [4000] * 8)
+        middle = 2 * C + C // 2
+        add_hit(image, row, middle - 2, 4095, [4094, 4094, 4094, 4094, 4095, 4095, 4095, 4095])
+        add_hit(image, row, middle + 8, 4095, [4093, 4094, 4094, 4094, 4095, 4095, 4095, 4095])
+        add_hit(image, row, middle + 18, 4095, [4000] * 8)
         row += 3
 
         # clamped columns
-        for column in (40, 44, 48, 52):
+        for column in clamped:
             add_hit(image, row, column, 1100, [200] * 8)
         row += 3
 
@@ -633,7 +654,8 @@ def case_halo():
     # offsets and gains that swap the order of raw and corrected values
     offsets = [rnd.randrange(0, 64) for _ in range(W)]
     gains = [rnd.randrange(200, 320) for _ in range(W)]
-    for boundary in (64, 128, 192):
+    boundaries = (C, 2 * C, 3 * C)
+    for boundary in boundaries:
         offsets[boundary - 1] = 300
         offsets[boundary] = 0
         gains[boundary - 1] = 512
@@ -647,7 +669,7 @@ def case_halo():
 
     image = [[offsets[c] for c in range(W)] for _ in range(72)]
     row = 2
-    for boundary in (64, 128, 192):
+    for boundary in boundaries:
         for centre in (boundary - 2, boundary - 1, boundary, boundary + 1):
             peak = 900
             for dr in (-1, 0, 1):
@@ -664,7 +686,7 @@ def case_halo():
         row += 3
 
     # border columns and rows
-    for column in (0, 1, 254, 255):
+    for column in (0, 1, W - 2, W - 1):
         image[row][column] = corrected_raw(column, 800 + column)
         row += 3
     image[1][100] = corrected_raw(100, 500)
@@ -680,7 +702,7 @@ def case_halo():
     for frame in range(2):
         image = [[offsets[c] + rnd.randrange(0, 8) for c in range(W)] for _ in range(48)]
         for r in range(2, 46, 2):
-            boundary = rnd.choice((64, 128, 192))
+            boundary = rnd.choice(boundaries)
             column = boundary + rnd.randint(-3, 2)
             add_hit(image, r, column, rnd.randrange(300, 1200), [rnd.randrange(0, 400) for _ in range(8)])
         case.pixels(frame_beats(image))
@@ -703,7 +725,7 @@ def case_halo():
     for frame in range(2):
         image = [[offsets[c] + rnd.randrange(0, 120) for c in range(W)] for _ in range(48)]
         for r in range(2, 46, 2):
-            boundary = rnd.choice((64, 128, 192))
+            boundary = rnd.choice(boundaries)
             column = boundary + rnd.randint(-2, 1)
             add_hit(image, r, column, rnd.randrange(150, 900), [rnd.randrange(0, 300) for _ in range(8)])
         case.pixels(frame_beats(image))
@@ -723,13 +745,14 @@ def lone_hits(rows, hits, peak=700):
 def case_repeat():
     case = Case("repeat", 15, watchdog_us=3000)
     case.say("repeat: first frame after reset, then matching across frames")
+    east = 3 * C + 8
 
     # first frame; row 5 holds five candidates, of which three are kept
     first = [(5, 40), (5, 60), (5, 80), (5, 100), (5, 120), (10, 50), (12, 70), (14, 90), (16, 110), (18, 150)]
     case.pixels(frame_beats(lone_hits(24, first)))
 
     # repeats at distance one, misses at distance two, and the unkept fourth and fifth
-    second = [(4, 80), (5, 41), (5, 62), (5, 121), (6, 99), (9, 50), (14, 72), (15, 91), (18, 150), (20, 200)]
+    second = [(4, 80), (5, 41), (5, 62), (5, 121), (6, 99), (9, 50), (14, 72), (15, 91), (18, 150), (20, east)]
     case.pixels(frame_beats(lone_hits(24, second)))
 
     # rejected candidates are kept too
@@ -745,7 +768,7 @@ def case_repeat():
     case.drain()
     case.write(0, m.TILE_MATCH_ENABLE, 1)
     case.read(0, m.TILE_MATCH_ENABLE)
-    fourth = [(5, 42), (20, 201), (3, 31), (12, 12)]
+    fourth = [(5, 42), (20, east + 1), (3, 31), (12, 12)]
     case.pixels(frame_beats(lone_hits(24, fourth)))
     case.drain()
     case.read_counters()
@@ -772,21 +795,22 @@ def case_repeat():
     # Each previous row keeps three candidates, the last one at the tested column.
     case.say("repeat: previous-frame events two and three rows away")
     rows = list(range(6, 14))
+    step = W // 10
     previous = []
     for k, r in enumerate(rows):
-        previous += [(r, 4 + 4 * (r % 2)), (r, 14 + 4 * (r % 2)), (r, 30 + 25 * k)]
+        previous += [(r, 4 + 4 * (r % 2)), (r, 14 + 4 * (r % 2)), (r, 30 + step * k)]
     case.pixels(frame_beats(lone_hits(24, previous)))
     near = []
     for k, r in enumerate(rows):
-        near += [(r - 2, 30 + 25 * k), (r + 2, 30 + 25 * k), (r + 3, 31 + 25 * k)]
+        near += [(r - 2, 30 + step * k), (r + 2, 30 + step * k), (r + 3, 31 + step * k)]
     case.pixels(frame_beats(lone_hits(24, near)))
     case.drain()
     case.read_counters()
 
     # frames of 256, 256, 201 and 256 rows; row 200 of the third is never written
     case.say("repeat: frames of 256, 256, 201 and 256 rows")
-    case.pixels(frame_beats(lone_hits(256, [(200, 100), (253, 200), (120, 30)])))
-    case.pixels(frame_beats(lone_hits(256, [(254, 201), (254, 60), (121, 31)])))
+    case.pixels(frame_beats(lone_hits(256, [(200, 100), (253, east), (120, 30)])))
+    case.pixels(frame_beats(lone_hits(256, [(254, east + 1), (254, 60), (121, 31)])))
     case.pixels(frame_beats(lone_hits(201, [(100, 150), (199, 20)])))
     case.pixels(frame_beats(lone_hits(256, [(199, 101), (254, 50), (198, 21)])))
     case.drain()
@@ -795,7 +819,7 @@ def case_repeat():
     # a short frame leaves the same-parity rows of an older frame in the banks
     case.say("repeat: short frame over stale history")
     case.pixels(frame_beats(lone_hits(100, [(97, 60)])))
-    case.pixels(frame_beats(lone_hits(256, [(98, 61), (99, 151), (99, 99), (100, 200)])))
+    case.pixels(frame_beats(lone_hits(256, [(98, 61), (99, 151), (99, 99), (100, east)])))
     case.drain()
     case.read_counters()
     return case
@@ -816,8 +840,12 @@ def case_drops():
     for k in range(16):
         image[24][3 + 2 * k] = 500 + k
         image[24][C + 9 + 2 * k] = 600 + k
+
+    # At 48 columns lane 3's burst and the two-lane row would meet the list
+    # deadline at the minimum row spacing, so the rows are stretched there.
+    stretch = max(deadline_stretch(3 * C + 9, 16), deadline_stretch(3, 32))
     start = len(case.tile.outputs)
-    case.pixels(frame_beats(image))
+    case.pixels(frame_beats(image, stretch))
     case.drain()
 
     # every event of a lane burst follows the one before in the next cycle
@@ -835,7 +863,7 @@ def case_drops():
     for k, r in enumerate(range(2, 38, 4)):
         lane = k % 3
         for i in range(16):
-            image[r][lane * C + 33 + 2 * i] = 500 + i
+            image[r][lane * C + C - 31 + 2 * i] = 500 + i
         for i in range(4 + k % 5):
             image[r][(lane + 1) * C + 1 + 2 * i] = 400 + i
     for r in range(4, 38, 4):
@@ -843,8 +871,10 @@ def case_drops():
             image[r][2 * C + 1 + 4 * i] = 300 + r + i
         for i in range((r // 4) % 3 + 1):
             image[r][3 * C + 1 + 4 * i] = 200 + r + i
+    # stretch rows below 64 columns, as above
+    stretch = deadline_stretch(3 * C - 31, 24)
     for frame in range(3):
-        case.pixels(frame_beats(image))
+        case.pixels(frame_beats(image, stretch))
     case.drain()
     case.read_counters()
 
@@ -875,7 +905,9 @@ def case_drops():
     for lane in range(m.LANES):
         case.emit("sum", case.tile.lane_totals[lane], (1 << lane) | (1 << (4 + lane)), 0)
     case.emit("sum", 0, 0xF, 0x700)
-    case.emit("at_least", 60, 0x4F0)
+
+    # Row 10's list passes about 2B words, so most of its W/2 - 1 candidates are dropped.
+    case.emit("at_least", C - 4, 0x4F0)
 
     # checkerboard frames: counters into their upper bits, checked by sums
     case.say("drops: dense frames")
@@ -905,7 +937,7 @@ def case_drops():
     # the next frame after a reset is checked exactly again
     case.say("drops: exact checking after a reset")
     case.reset(CORE)
-    case.pixels(frame_beats(lone_hits(24, [(5, 5), (6, 100), (7, 200)])))
+    case.pixels(frame_beats(lone_hits(24, [(5, 5), (6, 100), (7, 3 * C + 8)])))
     case.drain()
     case.read_counters()
     return case
@@ -936,21 +968,22 @@ def case_framing():
         beats[0].gap = gap
         return beats
 
-    # rows cut after 20 beats by correctly spaced starts
-    case.say("framing: rows of 20 beats")
-    case.pixels(rows_of(hits_image(12, 30), 20, idle_after=12))
-    case.pixels(after(frame_beats(hits_image(6, 6)), 12))
+    # rows cut short by correctly spaced starts
+    short = B * 5 // 8
+    case.say("framing: rows of %d beats" % short)
+    case.pixels(rows_of(hits_image(12, 30), short, idle_after=B - short))
+    case.pixels(after(frame_beats(hits_image(6, 6)), B - short))
     case.drain()
     case.read_counters()
 
-    # rows of 40 beats: eight overrun beats each
-    case.say("framing: rows of 40 beats")
-    case.pixels(rows_of(hits_image(10, 20), 40))
+    # rows with eight overrun beats each
+    case.say("framing: rows of %d beats" % (B + 8))
+    case.pixels(rows_of(hits_image(10, 20), B + 8))
     case.pixels(frame_beats(hits_image(4, 3)))
     case.drain()
     case.read_counters()
 
-    # a missing row start makes a row of 64 beats
+    # a missing row start makes a row of 2B beats
     case.say("framing: missing row start")
     beats = frame_beats(hits_image(12, 20))
     beats[6 * B].row_start = False
@@ -960,19 +993,19 @@ def case_framing():
 
     # frame starts in mid-row, after a gap and not, and a frame of one beat
     case.say("framing: frame starts in mid-row")
-    beats = frame_beats(hits_image(8, 12))[:5 * B + 16]
-    case.pixels(beats + after(frame_beats(hits_image(8, 12)), 16))
-    beats = frame_beats(hits_image(8, 12))[:5 * B + 16]
+    beats = frame_beats(hits_image(8, 12))[:5 * B + B // 2]
+    case.pixels(beats + after(frame_beats(hits_image(8, 12)), B // 2))
+    beats = frame_beats(hits_image(8, 12))[:5 * B + B // 2]
     case.pixels(beats + frame_beats(hits_image(8, 12))[:1] + frame_beats(hits_image(8, 12)))
     case.drain()
     case.read_counters()
 
     # a row start closer than a row, rows ignored after it, then a frame start
-    case.say("framing: row starts closer than 32 cycles")
+    case.say("framing: row starts closer than %d cycles" % B)
     image = hits_image(10, 16)
-    beats = frame_beats(image)[:4 * B + 20] + row_beats(image[5]) + row_beats(image[6], count=10)
+    beats = frame_beats(image)[:4 * B + short] + row_beats(image[5]) + row_beats(image[6], count=10)
     beats += frame_beats(hits_image(6, 8))
-    beats += frame_beats(hits_image(4, 8))[:B + 31] + row_beats(image[2])
+    beats += frame_beats(hits_image(4, 8))[:2 * B - 1] + row_beats(image[2])
     beats += frame_beats(hits_image(6, 8))
     case.pixels(beats)
     case.drain()
@@ -982,20 +1015,20 @@ def case_framing():
     case.say("framing: one-row, two-row and 257-row frames")
     beats = frame_beats(hits_image(1, 2)) + frame_beats(hits_image(2, 2)) + frame_beats(hits_image(2, 1)) + frame_beats(hits_image(1, 1))
     case.pixels(beats)
-    image = hits_image(256, 40)
+    image = hits_image(m.MAX_ROWS, 40)
     case.pixels(frame_beats(image) + row_beats(image[7]) + row_beats(image[9], count=12, start=None))
-    image = hits_image(256, 40)
+    image = hits_image(m.MAX_ROWS, 40)
     case.pixels(frame_beats(image) + row_beats(image[3], count=20, start=None))
     case.pixels(frame_beats(hits_image(4, 3)))
     case.drain()
     case.read_counters()
 
-    # row 10 at cycle 0, row 11 at 32, row 12 at 64 and row 13 at 66
+    # row 10 at cycle 0, row 11 at B, row 12 at 2B and row 13 two cycles later
     case.say("framing: early start two beats into row 12")
-    case.pixels(frame_beats(lone_hits(20, [(12, 225), (13, 235), (9, 245), (11, 252), (12, 6)])))
-    current = lone_hits(20, [(10, 225), (10, 235), (10, 245), (10, 252), (11, 5), (11, 20)])
+    case.pixels(frame_beats(lone_hits(20, [(12, W - 31), (13, W - 21), (9, W - 11), (11, W - 4), (12, 6)])))
+    current = lone_hits(20, [(10, W - 31), (10, W - 21), (10, W - 11), (10, W - 4), (11, 5), (11, 20)])
     case.pixels(frame_beats(current)[:12 * B + 2] + row_beats(current[13]))
-    case.pixels(frame_beats(lone_hits(20, [(10, 246), (11, 253), (12, 6), (13, 6)])))
+    case.pixels(frame_beats(lone_hits(20, [(10, W - 10), (11, W - 3), (12, 6), (13, 6)])))
     case.drain()
     case.read_counters()
 
@@ -1007,14 +1040,16 @@ def case_framing():
     case.drain()
     case.read_counters()
 
-    # rows 0 to 10 whole, row 11 cut after column 159, row 12 whole
+    # rows 0 to 10 whole, row 11 cut half-way through lane 2, row 12 whole
     case.say("framing: stale columns after a cut-short row")
-    image = lone_hits(16, [(10, 180), (9, 200), (10, 100), (11, 150), (11, 158), (12, 170), (14, 170)])
+    cut = (2 * C + C // 2) // 8
+    last = 8 * cut - 1
+    image = lone_hits(16, [(10, last + 21), (9, 3 * C + 8), (10, C + 36), (11, last - 9), (11, last - 1), (12, last + 11), (14, last + 11)])
     beats = []
     for number, line in enumerate(image):
-        row = row_beats(line, count=20 if number == 11 else B, start="frame" if number == 0 else "row")
+        row = row_beats(line, count=cut if number == 11 else B, start="frame" if number == 0 else "row")
         if number == 12:
-            row[0].gap = B - 20
+            row[0].gap = B - cut
         beats += row
     case.pixels(beats)
     case.drain()
@@ -1041,7 +1076,7 @@ def case_ring():
     case.say("ring: unused addresses of every unit")
     unused = {0: [0x001, 0x00F, 0x014, 0x0FF, 0x100, 0x110, 0x1FF]}
     for lane in range(m.LANES):
-        unused[1 + lane] = [0x042, 0x07F, 0x0C2, 0x0FF, 0x102, 0x103, 0x10F, 0x114, 0x1FF]
+        unused[1 + lane] = [m.LANE_OFFSET_BASE + m.LOCAL_COLUMNS, 0x07F, m.LANE_GAIN_BASE + m.LOCAL_COLUMNS, 0x0FF, 0x102, 0x103, 0x10F, 0x114, 0x1FF]
     for unit in unused:
         while len(unused[unit]) < 14:
             address = rnd.randrange(512)
@@ -1154,7 +1189,9 @@ def case_ring():
 
     # streams of back-to-back reads to one node
     case.say("ring: streams of reads to one node")
-    for unit, addresses in ((2, [0x000, 0x001, 0x041, 0x080, 0x0C1, 0x100, 0x101, 0x110]), (0, [0x000, 0x010, 0x011, 0x012, 0x013])):
+    last_offset = m.LANE_OFFSET_BASE + m.LOCAL_COLUMNS - 1
+    last_gain = m.LANE_GAIN_BASE + m.LOCAL_COLUMNS - 1
+    for unit, addresses in ((2, [0x000, 0x001, last_offset, 0x080, last_gain, 0x100, 0x101, 0x110]), (0, [0x000, 0x010, 0x011, 0x012, 0x013])):
         case.emit("stream")
         for address in addresses:
             case.read(unit, address)
@@ -1204,11 +1241,15 @@ def case_resets():
         case.strict = False
 
     # a few calibration entries of every lane and the tile's own register
+    samples = [m.LANE_OFFSET_BASE, m.LANE_OFFSET_BASE + C // 2 + 1, m.LANE_OFFSET_BASE + m.LOCAL_COLUMNS - 1,
+               m.LANE_GAIN_BASE, m.LANE_GAIN_BASE + C // 2 + 2, m.LANE_GAIN_BASE + m.LOCAL_COLUMNS - 1,
+               m.LANE_PIXEL_THRESHOLD, m.LANE_CLASS2_THRESHOLD]
+
     def read_sample():
         case.begin_batch()
         case.read(0, m.TILE_MATCH_ENABLE)
         for unit in range(1, 5):
-            for address in (0x000, 0x021, 0x041, 0x080, 0x0A2, 0x0C1, 0x100, 0x101):
+            for address in samples:
                 case.read(unit, address)
         case.end_batch()
 
@@ -1268,8 +1309,8 @@ def case_resets():
 
     # both resets together
     case.say("resets: both resets together in mid-frame")
-    case.pixels_with_reset(frame_beats(hits_image(24, 30, 150)) + frame_beats(hits_image(24, 30, 150)), 9 * B + 31, BOTH,
-                           then=lambda: case.read(1, m.LANE_GAIN_BASE + 65))
+    case.pixels_with_reset(frame_beats(hits_image(24, 30, 150)) + frame_beats(hits_image(24, 30, 150)), 10 * B - 1, BOTH,
+                           then=lambda: case.read(1, m.LANE_GAIN_BASE + m.LOCAL_COLUMNS - 1))
     case.drain()
     case.read_counters()
     read_sample()

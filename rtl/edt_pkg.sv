@@ -3,7 +3,7 @@
 package edt_pkg;
 
   // sizing
-  localparam int LANE_COLUMNS = 64;
+  localparam int LANE_COLUMNS = 48;
   localparam int LANES = 4;
   localparam int QUADRANT_COLUMNS = LANES * LANE_COLUMNS;
   localparam int BEAT_PIXELS = 8;

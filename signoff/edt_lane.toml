@@ -1,6 +1,10 @@
 include = "signoff/edt_lane.limits.toml"
 design = "designs/edt_lane.json"
 
+# The lane is tested where it stands in the tile, whose history banks need their model
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
 [files]
 synth = "build/edt_lane/1_synth.v"
 odb = "build/edt_lane/5_place.odb"

@@ -6,12 +6,13 @@ set shift_sdc constraints/edt_lane_shift.sdc
 if {[info exists ::env(FUNC_SDC)]} { set func_sdc $::env(FUNC_SDC) }
 
 # Outline
-# 134 rows of 2.72 um, one row of margin at the north and south edges and
+# 129 rows of 2.72 um, one row of margin at the north and south edges and
 # twelve sites at the west and east edges. The core is sized for the
-# scan-inserted netlist at 43% (see the plan, Lane floorplan).
+# scan-inserted netlist at 48 columns (226,920 um2) at 43% (see the plan,
+# Lane floorplan).
 set row_height 2.72
-set core_rows 134
-set core_width 1634.84
+set core_rows 129
+set core_width 1501.90
 set margin_x 5.52
 set margin_y 2.72
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -12,3 +12,7 @@ lane_ci_flow,2026-12-25,5b3cca0,edt_lane,gpl,3.562,0.000,0.015,0.0994,,258522,45
 lane_placement,2026-12-25,5b3cca0,edt_lane,gpl,3.562,0.000,0.015,0.0994,,258522,45.1
 lane_placement,2026-12-25,5b3cca0,edt_lane,place,3.565,0.000,0.015,0.0994,,262218,45.7
 lane_placement_grt_estimate,2026-12-25,5b3cca0,edt_lane,place,-1.212,-3.650,0.023,0,,262218,45.7
+lane_columns_48_synth,2026-12-25,985ffc7,edt_lane,synth,,,,,,198599,
+lane_columns_48,2026-12-25,985ffc7,edt_lane,place,3.755,0.000,0.015,,,232492,45.8
+lane_columns_48_grt_estimate,2026-12-25,985ffc7,edt_lane,place,-0.015,-0.015,0.021,0,,232492,45.8
+tile_columns_48,2026-12-25,985ffc7,edt_tile,place,3.738,0.000,0.027,,,,

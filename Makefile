@@ -121,10 +121,13 @@ ci-flow:
 	  $(MAKE) --no-print-directory lane-gpl && \
 	  signoff run signoff/edt_lane.toml -j $(THREADS) --early $(LANE)/4_gpl.odb --out build/signoff_early_lane && \
 	  $(MAKE) --no-print-directory check-floorplan check-floorplan-selftest && \
+	  $(MAKE) --no-print-directory tile-place && \
+	  $(MAKE) --no-print-directory tile-check-floorplan tile-check-floorplan-selftest && \
 	  echo "ci-flow: done in $$(( $$(date +%s) - start )) s"
 
 # Continuous integration: the model and its cases, the bench and mutants at
-# both levels, the lane through global placement and the tile's early check
+# both levels, the lane through global placement, the tile through placement
+# with the lane's abstract, the floorplan checks and the early sign-off checks
 CI := build/ci
 
 ci:
@@ -147,3 +150,4 @@ clean-lane:
 	rm -rf $(LANE)
 
 -include flow/edt_tile.mk
+-include flow/edt_lane_backend.mk

@@ -22,7 +22,7 @@ TILE_LANE_VIEWS := $(TILE_LANE_LEF) $(filter %.lib,$(TILE_LANE_LIBS))
 TILE_ENV := BUILD=$(TILE) FLOW_CORNERS="$(TILE_CORNERS)" TILE_SRAM_LEF=$(TILE_SRAM_LEF) TILE_SRAM_LIB=$(TILE_SRAM_LIB) \
   TILE_LANE_LEF=$(TILE_LANE_LEF) TILE_LANE_LIBS="$(TILE_LANE_LIBS)"
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-gpl tile-place tile-early tile-check-floorplan clean-tile
+.PHONY: tile-synth tile-floorplan tile-pdn tile-gpl tile-place tile-early tile-check-floorplan tile-check-floorplan-selftest clean-tile
 
 # Run a tile stage into its log, and keep its time
 define tile_stage
@@ -92,6 +92,15 @@ tile-early: $(TILE)/1_synth.v $(TILE_SRAM_LEF)
 
 tile-check-floorplan: $(TILE)/5_place.odb
 	CHECK_DESIGN=edt_tile CHECK_ODB=$< CHECK_STAGE=placed $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep check_floorplan
+
+tile-check-floorplan-selftest: $(TILE)/5_place.odb
+	@mkdir -p build/flow_scratch/selftest
+	BAD_ODB=build/flow_scratch/selftest/tile_bad.odb $(OPENROAD) scripts/make_bad_tile.tcl 2>&1 | grep make_bad_tile
+	@if CHECK_DESIGN=edt_tile CHECK_ODB=build/flow_scratch/selftest/tile_bad.odb CHECK_STAGE=placed \
+	    $(OPENROAD) scripts/check_floorplan.tcl > build/flow_scratch/selftest/tile_check.log 2>&1; then \
+	  cat build/flow_scratch/selftest/tile_check.log; echo "tile-check-floorplan-selftest: FAILED, the bad copy passed"; exit 1; fi
+	@grep -E "FAIL (chains|lane channels)" build/flow_scratch/selftest/tile_check.log
+	@echo "tile-check-floorplan-selftest: PASS, the wide channel and the broken chain were caught"
 
 clean-tile:
 	rm -rf $(TILE)

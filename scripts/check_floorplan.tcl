@@ -246,8 +246,8 @@ if {$design eq "edt_lane"} {
   foreach inst $macros {
     set master [[$inst getMaster] getName]
     set orient [$inst getOrient]
-    lassign [$inst getLocation] x y
-    set centre_y [expr {$y + [[$inst getBBox] dy] / 2}]
+    set box [$inst getBBox]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {[string match sky130_sram* $master]} {
       set wanted [expr {$centre_y > [$die yMax] / 2 ? "MX" : "R0"}]
       if {$orient ne $wanted} { lappend bad "[$inst getName] $orient, not $wanted" }
@@ -285,6 +285,7 @@ if {[llength $plain]} {
 proc scan_reach {net} {
   set flops {}
   set ports {}
+  set blocks {}
   set nets [list $net]
   while {[llength $nets]} {
     set net [lindex $nets 0]
@@ -296,14 +297,16 @@ proc scan_reach {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SCD"} {
+      if {[[$inst getMaster] getName] eq "edt_lane"} {
+        if {[string match scan_in* $pin]} { lappend blocks [list $inst $pin] }
+      } elseif {$pin eq "SCD"} {
         lappend flops $inst
-      } elseif {[string match *__buf_* [[$inst getMaster] getName]]} {
+      } elseif {[regexp {__(buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d+|dlymetal6s\d+s)_\d+$} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm X] getNet]
       }
     }
   }
-  return [list $flops $ports]
+  return [list $flops $ports $blocks]
 }
 
 if {$design eq "edt_lane" && $stage eq "placed"} {
@@ -355,6 +358,84 @@ if {$design eq "edt_lane" && $stage eq "placed"} {
     fail "chains: [lrange $chain_faults 0 4]"
   } else {
     pass "chains stitched, lengths $lengths"
+  }
+}
+
+# Tile chains: the top's segment, then lanes 0 to 3 in order
+if {$design eq "edt_tile" && $stage eq "placed"} {
+  set seen {}
+  set chain_faults {}
+  set lengths {}
+  for {set chain 0} {$chain <= [need core_chains]} {incr chain} {
+    set in [$block findBTerm "scan_in\[$chain\]"]
+    if {$in eq "NULL"} {
+      lappend chain_faults "chain $chain has no scan_in port"
+      continue
+    }
+    set net [$in getNet]
+    set length 0
+    set lane 0
+    set ended 0
+    while {1} {
+      lassign [scan_reach $net] loads ports blocks
+      if {[llength $loads] + [llength $blocks] > 1} {
+        lappend chain_faults "chain $chain forks at [$net getName]"
+        break
+      }
+      if {[llength $loads]} {
+        set inst [lindex $loads 0]
+        if {[dict exists $seen $inst]} {
+          lappend chain_faults "chain $chain meets [$inst getName] again"
+          break
+        }
+        dict set seen $inst $chain
+        incr length
+        set net [[$inst findITerm Q] getNet]
+        continue
+      }
+      if {[llength $blocks]} {
+        lassign [lindex $blocks 0] inst pin
+        if {[$inst getName] ne "u_lane$lane" || $pin ne "scan_in\[$chain\]"} {
+          lappend chain_faults "chain $chain enters [$inst getName]/$pin, not u_lane$lane/scan_in\[$chain\]"
+          break
+        }
+        set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+        incr lane
+        continue
+      }
+      set ended [expr {$lane == 4 && "scan_out\[$chain\]" in $ports}]
+      break
+    }
+    if {!$ended} {
+      lappend chain_faults "chain $chain stops at [$net getName] after $length top flops and $lane lanes"
+    }
+    lappend lengths $length
+  }
+  set missing [expr {[llength $flops] - [dict size $seen]}]
+  if {$missing} { lappend chain_faults "$missing top scan flops on no chain" }
+  if {[llength $chain_faults]} {
+    fail "chains: [lrange $chain_faults 0 4]"
+  } else {
+    pass "chains run through the top's [join $lengths /] flops and lanes 0 to 3"
+  }
+
+  # Channels between the lanes
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "edt_lane"} continue
+    set box [$inst getBBox]
+    lappend edges [list [$box yMin] [$box yMax]]
+  }
+  set edges [lsort -integer -index 0 $edges]
+  set widest 0
+  for {set index 1} {$index < [llength $edges]} {incr index} {
+    set gap [um [expr {[lindex $edges $index 0] - [lindex $edges [expr {$index - 1}] 1]}]]
+    set widest [expr {max($widest, $gap)}]
+  }
+  if {[llength $edges] != 4 || $widest > 30.0} {
+    fail "lane channels: [llength $edges] lanes, widest channel $widest um (at most 30 um)"
+  } else {
+    pass "lane channels at most $widest um"
   }
 }
 

@@ -10,9 +10,10 @@ four instances of the lane partition ``edt_lane``, four history SRAMs
 to met5 with a power grid of their own. What the tile does at its ports is
 specified in Mondego-EDT interface, and how it is built in Mondego-EDT plan.
 
-Figures marked as estimates come from the plan. Each one is replaced by a
-measured figure, with the name of the run that measured it, as runs produce
-them.
+A measured figure is given with the name of the run that measured it and
+the commit it was run on. A figure marked as an estimate either comes from
+the plan or rests on ideal clocks or on the SRAM's typical-only timing
+model, and it is replaced as runs produce the measured figure.
 
 Hand-off
 --------
@@ -48,13 +49,16 @@ Figures that rest on this view are estimates.
 Placing the tile
 ----------------
 
-The tile is 3,100 x 1,550 um, long east-west (estimate from the plan). The
-outline is frozen at RTL freeze and replaces this figure. The tile routes li1
-to met5 over its whole area, so chip routing goes around it. The tile is
-timed without any assumption about its orientation, and you can place it R0,
-MX, MY or R180. Place the tiles so that each tile's south ring pins face the
-next tile's north ring pins where you can, for example by stacking them north
-to south, to keep the ring and scan hops short.
+The tile is 3,166.08 x 1,583.04 um, long east-west, as placed in run
+tile_columns_48 (commit 985ffc7). The die is built from the lane outline,
+which is frozen at RTL freeze from the routed lane and has not been frozen
+yet. The tile's size can therefore still change, and the frozen outline
+replaces this figure. The tile routes li1 to met5 over its whole area, so chip
+routing goes around it. The tile is timed without any assumption about its
+orientation, and you can place it R0, MX, MY or R180. Place the tiles so that
+each tile's south ring pins face the next tile's north ring pins where you
+can, for example by stacking them north to south, to keep the ring and scan
+hops short.
 
 Pins are on met3 on the west and east edges and on met2 on the north and
 south edges:
@@ -139,8 +143,9 @@ Scan
 Each tile has nine chains. Chains 0 to 7 are on ``clk`` and chain 8 on
 ``ring_clk``, and a chain never mixes the two. Tile chain k runs from
 ``scan_in[k]`` on the north edge through the top's flops and then lanes 0 to
-3 to ``scan_out[k]`` on the south edge. The chains are about 2,830 flops long
-for chains 0 to 7 and about 490 for chain 8 (estimates from the plan).
+3 to ``scan_out[k]`` on the south edge. Chains 0 to 7 hold 2,393 to 2,398
+flops and chain 8 holds 476, as read from the placed databases of runs
+lane_columns_48 and tile_columns_48 (see Mondego-EDT plan, Scan).
 
 In ``func`` mode hold ``scan_en`` and ``test_mode`` low. To shift, set
 ``test_mode`` and ``scan_en`` high and run both clocks at 25 MHz. In
@@ -148,9 +153,9 @@ In ``func`` mode hold ``scan_en`` and ``test_mode`` low. To shift, set
 pins through and the SRAMs are deselected. The SRAMs are not in the chains.
 
 You can join tile k's ``scan_out[c]`` to tile k+1's ``scan_in[c]`` to keep
-nine chip chains. Chains 0 to 7 are then about 11,320 flops long, and one
-load takes about 450 us at 25 MHz. Bringing out all 36 chains cuts this to
-about 113 us. Never join chain 8 to a chain on ``clk``.
+nine chip chains. Chains 0 to 7 are then at most 9,592 flops long, and one
+load takes about 384 us at 25 MHz. Bringing out all 36 chains cuts this to
+96 us. Never join chain 8 to a chain on ``clk``.
 
 Power
 -----
@@ -173,8 +178,9 @@ Port budgets
 
 Every port of the tile and of the lane is driven as from
 ``sky130_fd_sc_hd__buf_4`` and loaded with 20 fF. Every budget counts from
-the mean clock arrival at the block's registers, and the minimum delays
-are 0 (0.3 ns at lane inputs) for hold.
+the mean clock arrival at the block's registers. The tables give the
+maximum delays for setup, and the minimum delays for hold are below each
+table.
 
 Tile ports
 ~~~~~~~~~~
@@ -197,10 +203,11 @@ Ports                                                          Clock     ``func`
                                                                          synchroniser      synchroniser
 =============================================================  ========  ================  ===================
 
-``scan_en`` and ``test_mode`` are held constant in each mode. The reset
-ports are asynchronous, so each one carries only a bound of 12.0 ns to its
-synchroniser (or, in ``test_mode``, to the first register behind the bypass)
-and no hold check.
+The minimum delay at every clocked tile port is 0 in both modes. ``scan_en``
+and ``test_mode`` are held constant in each mode. The reset ports are
+asynchronous, so each one carries only a bound of 12.0 ns to its synchroniser
+(or, in ``test_mode``, to the first register behind the bypass) and no hold
+check.
 
 Lane partition
 ~~~~~~~~~~~~~~
@@ -222,6 +229,11 @@ Ports                                                          Clock     ``func`
 ``scan_in[8]``, ``scan_out[8]``                                ring_clk  20.0 ns           20.0 ns
 ``lane_index[1:0]``                                            none      12.0 ns, tied     12.0 ns, tied
 =============================================================  ========  ================  ===================
+
+In both modes the minimum delay is 0.2 ns at every clocked lane input and
+-0.2 ns at every lane output. A lane input may therefore change 0.2 ns after
+the clock edge at the earliest, and a lane output must hold its value for
+0.2 ns after the edge.
 
 ``cand_credit`` comes from the credit register of the lane's skid buffer in
 the top, so both sides of each lane port path are a register and a wire.

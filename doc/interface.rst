@@ -169,9 +169,10 @@ Row ``r``'s list closes at the latest ``DEADLINE_CYCLES`` (``B-2``, 22 at 48
 columns) cycles after the first start of either kind, accepted or not, that
 follows the start of row ``r+1`` at the west port. That start is normally
 the start of row ``r+2``, and for the last row of a frame it is the next
-frame start. Counted at the west port, a start in cycle ``T`` closes the
-row for candidates that would reach the east port in cycle ``T+B`` or
-later. Candidates of row ``r``
+frame start. Counted at the west port from a start in cycle ``T``, a
+candidate that would reach the east port before cycle ``T+B`` is sent, one
+that would reach it in cycle ``T+B+2`` or later is dropped, and in between
+either outcome is allowed. Candidates of row ``r``
 that reach the merge step after it closed are dropped and counted in the
 tile register ``EVENTS_DROPPED``. The end-of-row word of a row closed by its
 deadline is shown as usual. A lane whose candidate queue is full drops the

@@ -20,36 +20,46 @@ node and exit register, and the reset synchronisers.
 This plan is the specification of the units, the latency, the resets, the
 clocks, scan and the floorplan. Ports, stream rules, the record and ring
 word formats, the register map and the serving rules are specified in
-Mondego-EDT interface, and this plan refers to them there. Figures that
-rest on cell counts or areas are estimates from the plan. Each one is
-replaced by a measured figure, with the name of the run that measured it,
-as runs produce them.
+Mondego-EDT interface, and this plan refers to them there. A measured
+figure is given with the name of the run that measured it and the commit it
+was run on. A figure marked as an estimate either comes from the plan or
+rests on ideal clocks or on the SRAM's typical-only timing model, and it is
+replaced as runs produce the measured figure.
 
 Sizes
 -----
 
 The sizing parameter is ``LANE_COLUMNS`` (C below) in the package
-``edt_pkg``. It is 64 as planned and can be set from 48 to 80 in steps of 8.
-A beat carries eight pixels and a quadrant row has 4C of them, so a row is
-B = C/2 beats and takes B cycles. A frame has at most 256 rows.
+``edt_pkg``. It can be set from 48 to 80 in steps of 8, and the design is
+built with C = 48. A beat carries eight pixels and a quadrant row has 4C of
+them, so a row is B = C/2 beats and takes B cycles. A frame has at most 256
+rows.
 
-=======================================  ===============  ========  ========  =========
-Quantity                                 Formula          C = 48    C = 64    C = 80
-=======================================  ===============  ========  ========  =========
-Quadrant width (columns)                 4C               192       256       320
-Beats per row, B                         C/2              24        32        40
-Row time                                 B x 12.0 ns      288 ns    384 ns    480 ns
-Frame time, 256 rows                     256 B cycles     73.7 us   98.3 us   122.9 us
-Beats captured by lanes 1 and 2          C/8 + 2          8         10        12
-Cycles a lane idles in each row          B - (C/8 + 2)    16        22        28
-Local columns of a lane                  C + 2            50        66        82
-=======================================  ===============  ========  ========  =========
+=======================================  ===============  ========
+Quantity                                 Formula          C = 48
+=======================================  ===============  ========
+Quadrant width (columns)                 4C               192
+Beats per row, B                         C/2              24
+Row time                                 B x 12.0 ns      288 ns
+Frame time, 256 rows                     256 B cycles     73.7 us
+Beats captured by lanes 1 and 2          C/8 + 2          8
+Cycles a lane idles in each row          B - (C/8 + 2)    16
+Local columns of a lane                  C + 2            50
+List deadline (``DEADLINE_CYCLES``)      B - 2 cycles     22
+=======================================  ===============  ========
 
 Lanes 0 and 3 have no outer neighbour and capture one beat fewer. A lane
 processes each captured beat in one cycle, so its work never queues and
-eight pixels a cycle are sustained at all sizes. The estimate of a lane is
-18,000 cells at 64 columns. If the first synthesis is far from it, C is set
-to the value in range that comes nearest.
+eight pixels a cycle are sustained at all sizes.
+
+The planned value of C was 64, with an estimate of 18,000 cells for a lane,
+and C was to be set to the value in range nearest that estimate if the first
+synthesis came out far from it. The first synthesis of the complete lane
+gave 29,272 cells at 64 columns and 26,361 at 48 (see the run record Lane
+width). Only the parts that scale with the columns shrink (calibration, line
+buffers and the calibration select), while the eight pixel correctors and
+the window logic stay the same. A narrower lane is therefore always nearer
+the estimate, and C is 48.
 
 Latency
 -------
@@ -100,12 +110,13 @@ Lane
 Capture window
 ~~~~~~~~~~~~~~
 
-Lane L (``lane_index``) owns quadrant columns L*C to L*C+C-1 and keeps one
-halo column on each side. Its local columns 0 to C+1 are numbered as in
-Mondego-EDT interface, Lane registers. With j0 = L*C/8, the lane captures
-beats j0-1 to j0+C/8 of each row and keeps only the halo column from the two
-outer beats. It also sees the start flags of all beats, so that its frame
-tracker follows the same stream as the top's.
+Lane L (``lane_index``) owns quadrant columns L*C to L*C+C-1 (48L to
+48L+47) and keeps one halo column on each side. Its local columns 0 to C+1
+are numbered as in Mondego-EDT interface, Lane registers. With j0 = L*C/8
+(6L), the lane captures beats j0-1 to j0+C/8 of each row (6L-1 to 6L+6) and
+keeps only the halo column from the two outer beats. It also sees the start
+flags of all beats, so that its frame tracker follows the same stream as the
+top's.
 
 The window of beat j holds ten columns: the beat's eight and the last two of
 beat j-1. With it the lane evaluates centres 8j-1 to 8j+6 of the row above,
@@ -124,21 +135,21 @@ by the gain and reduces the partial products to two rows. Stage 5 adds them,
 drops the eight fractional bits, clamps the result to 4095 and sets values
 below ``PIXEL_THRESHOLD`` to 0, as in Mondego-EDT interface, Events.
 
-Calibration is C+2 offsets of 12 bits and C+2 gains of 10 bits, held in
-core-domain flops and reset to offset 0 and gain 256 (1.0). The halo entries
-are separate copies that you program with the neighbour lane's values. Each
-lane holds its own ``PIXEL_THRESHOLD`` and ``CLASS2_THRESHOLD``, and the host
-writes all four lanes. A lane thresholds its halo columns with its value too,
-so the whole neighbourhood of an event follows the threshold of the lane that
-owns its centre column.
+Calibration is C+2 offsets of 12 bits and C+2 gains of 10 bits (50 of each),
+held in core-domain flops and reset to offset 0 and gain 256 (1.0). The halo
+entries are separate copies that you program with the neighbour lane's values.
+Each lane holds its own ``PIXEL_THRESHOLD`` and ``CLASS2_THRESHOLD``, and the
+host writes all four lanes. A lane thresholds its halo columns with its value
+too, so the whole neighbourhood of an event follows the threshold of the lane
+that owns its centre column.
 
 Line buffers and neighbourhood validity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two rows of C+2 corrected 12-bit values are kept in flops without reset. The
-window register of stage 6 takes the new beat together with the two stored
-rows at the same ten columns, and stage 5's result replaces the oldest row
-at the beat's columns.
+Two rows of C+2 (50) corrected 12-bit values are kept in flops without reset.
+The window register of stage 6 takes the new beat together with the two stored
+rows at the same ten columns, and stage 5's result replaces the oldest row at
+the beat's columns.
 
 A row can end before its last beat, and the buffers are not reset, so the
 lane records for each stored row how many beats of it were received (a
@@ -183,14 +194,14 @@ in one lane:
   of 20 candidates, five full beats, without loss.
 * The merge step passes one word a cycle for the whole tile, and a row closes
   at its deadline. At the minimum row spacing the first candidate of row r in
-  lane 3 reaches the merge register 3C/8 + 12 cycles after row r+1 starts,
-  and the row's end-of-row word is there at the latest 2B - 1 cycles after it.
-  Lane 3 alone can therefore pass about 5C/8 - 13 candidates of one row: 17,
-  27 and 37 at 48, 64 and 80 columns.
-* At 48 columns the FIFO is not the limit. At 64 and 80 columns a dense
-  burst of more than 20 candidates loses its last ones at the FIFO, which a
-  deeper FIFO would move to the deadline. Either way they are counted as
-  dropped.
+  lane 3 reaches the merge register 3C/8 + 12 cycles (30) after row r+1
+  starts, and the row's end-of-row word is there at the latest 2B - 1 cycles
+  (47) after it. Lane 3 alone can therefore pass about 5C/8 - 13 candidates
+  of one row, which is 17.
+* At 48 columns the deadline, not the FIFO, limits a dense row in one lane,
+  because 17 is below the 20 that the FIFO passes. The candidates lost at
+  the deadline are counted as dropped. At 64 columns and more the FIFO would
+  have been the limit.
 
 Row-done markers do not take FIFO entries. A marker waits in a separate
 marker store of ``LANE_MARKER_DEPTH`` (4) entries, with its row, its parity
@@ -216,14 +227,14 @@ Row framing
 
 Each lane runs a ``frame_tracker`` of its own on the broadcast flags with the
 rules of Mondego-EDT interface, Framing rules, so that the lanes and the top
-agree on the row and beat of each pixel. A row ends at the lane at the
-lane's last captured beat (beat (L+1)*C/8, or B-1 for lane 3), or at the
-start that cuts the row short if that comes first. The lane then writes the
-marker of the previous row, for each row that has a following row in the
-frame. The marker goes behind the
-candidates of a row's last beat, or ahead of those of a start beat, since
-those belong to the next row. The lane counts framing errors in
-``FRAMING_ERRORS`` and beats after beat B-1 in ``OVERRUN_BEATS``.
+agree on the row and beat of each pixel. A row ends at the lane at the lane's
+last captured beat (beat (L+1)*C/8, which is 6L+6, or B-1 for lane 3), or at
+the start that cuts the row short if that comes first. The lane then writes
+the marker of the previous row, for each row that has a following row in the
+frame. The marker goes behind the candidates of a row's last beat, or ahead of
+those of a start beat, since those belong to the next row. The lane counts
+framing errors in ``FRAMING_ERRORS`` and beats after beat B-1 in
+``OVERRUN_BEATS``.
 
 Ring node and registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -313,7 +324,7 @@ are popped there. The candidates among them are counted in
 ``EVENTS_DROPPED``. Word order and the end-of-row rules at the port are those
 of Mondego-EDT interface, Event order and framing.
 
-The deadline is ``DEADLINE_CYCLES`` (B - 2, 30 at 64 columns) cycles after
+The deadline is ``DEADLINE_CYCLES`` (B - 2, see Sizes) cycles after
 the first start of either kind, accepted or not, that follows the start of
 row r+1. That is normally row r+2's start, and for the last row of a frame
 the next frame start. A frame start may follow a row start by less than B
@@ -323,8 +334,8 @@ between two bounds:
 
 * Without contention row r+1 ends at all lanes by S, and the markers of row
   r reach the merge register by S+12. The deadline puts the end-of-row word
-  there at S+B-1, which leaves B-13 cycles (11, 19 and 27 at 48, 64 and 80
-  columns) for words held back by contention.
+  there at S+B-1, which leaves B-13 cycles (11) for words held back by
+  contention.
 * The merger holds two open rows. Row r+2 opens when row r+3 starts, which is
   at least B cycles after S, because S is at or before row r+2's start and a
   row start must follow the previous accepted start by B cycles. A deadline
@@ -347,19 +358,19 @@ same word, and the macro's undefined read of a word being written cannot
 occur. Only the class and the column of a candidate are stored, at their
 record positions.
 
-=========================================  ========  ========  ========
-Quantity                                   C = 48    C = 64    C = 80
-=========================================  ========  ========  ========
-Highest quadrant column                    191       255       319
-Column bits needed (record field: 9)       8         8         9
-Row bits in the address (256 rows / 4)     6         6         6
-Words used in a bank (2 x 64 x 3)          384       384       384
-Port-0 writes per bank, per 4B cycles      3         3         3
-Port-1 reads per row start, per bank       3         3         3
-=========================================  ========  ========  ========
+=========================================  ===============  ========
+Quantity                                   Formula          C = 48
+=========================================  ===============  ========
+Highest quadrant column                    4C - 1           191
+Column bits needed (record field: 9)       ceil(log2(4C))   8
+Row bits in the address                    256 rows / 4     6
+Words used in a bank                       2 x 64 x 3       384
+Port-0 writes per bank, per 4B cycles      3                3
+Port-1 reads per row start, per bank       3                3
+=========================================  ===============  ========
 
-The addressing does not depend on C, and the column field holds any
-quadrant width in range.
+The addressing does not depend on C, and the 9-bit column field holds any
+quadrant width in range (319 at C = 80).
 
 Prefetch
 ~~~~~~~~
@@ -646,9 +657,11 @@ Duty-cycle distortion of the falling edge in the tree             -0.20
 Left                                                              4.26
 ================================================================  ===========
 
-The path fails only if the real read delay at ss is about eight times the
-typical model's. This margin is what lets the design use the typical model,
-and it is why no logic may sit between ``dout1`` and its register.
+At the first placement of the tile (run tile_first_placement, commit
+0733d62, at 64 columns) these reads were the worst setup paths, at +3.89 ns
+with ideal clocks (estimate). The path fails only if the real read delay at
+ss is about eight times the typical model's. This margin is what lets the
+design use the typical model, and it is why no logic may sit between ``dout1`` and its register.
 
 Scan
 ----
@@ -663,18 +676,19 @@ that chain, then through lanes 0 to 3 in order, to the tile's ``scan_out[k]``.
 The latches of the clock gates are not scanned. The SRAMs are deselected in
 ``test_mode`` because scan shift toggles the registers that drive them.
 
-The chain lengths are estimates from the plan (about 5,300 core flops and 90
-ring flops in a lane, 1,470 core flops and 130 ring flops in the top):
+The chain lengths below were read by the floorplan check from the placed
+databases of runs lane_columns_48 and tile_columns_48 (commit 985ffc7).
+Every one of the lane's 4,527 flops and the top's 1,530 flops is on a chain.
 
-==========================  =====================  ===========
-Segment                     Chains 0 to 7 (each)   Chain 8
-==========================  =====================  ===========
-Top                         about 180              about 130
-Each lane                   about 660              about 90
-Tile chain                  about 2,830            about 490
-==========================  =====================  ===========
+================================  =====================  ===========
+Segment                           Chains 0 to 7 (each)   Chain 8
+================================  =====================  ===========
+Top                               177 or 178             112
+Each lane                         554 or 555             91
+Tile chain                        2,393 to 2,398         476
+================================  =====================  ===========
 
-At 25 MHz one load of the longest chain takes about 113 us.
+At 25 MHz one load of the longest chain (2,398 flops) takes 95.9 us.
 
 Floorplan
 ---------
@@ -682,26 +696,52 @@ Floorplan
 Lane floorplan
 ~~~~~~~~~~~~~~
 
-The lane estimate is 18,000 cells, about 5,400 of them flops: 1,452 for
-calibration, 1,584 for the line buffers, about 1,500 in the pipeline, about
-570 in the FIFO and marker store, and about 300 in the registers, counters
-and ring node. After scan insertion that is about 5,400 x 26.3 um2
-(``sdfxtp_1``) and 12,600 other cells at about 6.2 um2, or about 220,000 um2
-(estimate).
+The synthesized lane (see the table below) is well above the plan's
+estimate of 18,000 cells and inside the specification's ceiling of 36,000.
+Swapping every flop for its scan twin brings its area to 226,920 um2.
 
 Partition utilization counts the final cells: taps, clock tree, repair
-buffers and spares as well. The first outline is therefore sized for the
+buffers and spares as well. The outline is therefore sized for the
 scan-inserted netlist at about 43%, which leaves about nine points for taps
 (about 2%), the clock tree and gates (about 1%), timing and hold repair
-(about 4 to 5%) and spares (about 1%). The first outline is 1,480 x 348.16 um,
-128 rows of 2.72 um, or 515,300 um2, which the estimate fills to 42.7%.
+(about 4 to 5%) and spares (about 1%). The planned first outline was 1,480 x
+348.16 um (128 rows), sized for an estimate of 220,000 um2. The outline in use
+is one row higher and, to keep the tile at 2:1, eight times that wider: 129
+rows of 2.72 um (350.88 um) by 1,501.9 um (3,265 sites), or 526,990 um2,
+which the scan-inserted netlist fills to 43.1%. With one row of margin at the
+north and south edges and twelve sites at the west and east edges, the lane
+die is 1,512.94 x 356.32 um.
 
-The frozen outline is derived at RTL freeze from the routed lane. If the lane
-routed in the first outline reaches u% with all cells counted, the frozen
-outline has u/52 times its area. It keeps an even number of rows and the
-27.2 um channels, and to keep the die at 2:1 the lane width grows by eight
-times the growth in its height (four lanes add to the die height, which
-counts twice against the width). The frozen outline then joins the limits.
+The lane has been taken through global placement, spares and detailed
+placement in this outline. The figures below were measured at commit
+985ffc7. The timing figures rest on ideal clocks and are estimates.
+
+====================================  ============  ==============================
+Figure                                Value         Run
+====================================  ============  ==============================
+Cells after synthesis                 26,361        lane_columns_48_synth
+Cell area after synthesis             198,599 um2   lane_columns_48_synth
+Cells placed, taps aside              26,722        lane_columns_48
+Utilization after placement           45.8%         lane_columns_48
+Setup WNS at ss, placement wires      +3.755 ns     lane_columns_48
+Setup WNS at ss, global-route wires   -0.015 ns     lane_columns_48_grt_estimate
+Hold WNS at ff                        +0.015 ns     lane_columns_48
+Global-route overflow                 0             lane_columns_48_grt_estimate
+====================================  ============  ==============================
+
+The placed lane leaves about six points below 52% for the clock tree and
+repair. With global-route wires the worst path is the register read across
+the ring node's handshake, from the held address through the lane's
+register select to the read sample, 15 ps short of its 12.0 ns bound before
+any repair.
+
+The frozen outline is derived at RTL freeze from the routed lane, and it has
+not been derived yet. If the lane routed in the current outline reaches u%
+with all cells counted, the frozen outline has u/52 times its area. It keeps
+an even number of rows and the 27.2 um channels, and to keep the die at 2:1
+the lane width grows by eight times the growth in its height (four lanes add
+to the die height, which counts twice against the width). The frozen outline
+then joins the limits.
 
 The lane routes li1 to met4. Its pins are:
 
@@ -724,42 +764,58 @@ Tile floorplan
 ~~~~~~~~~~~~~~
 
 The die is built from the lanes, the channels, the banks and the strips that
-hold the top's logic, and is 3,100 x 1,550 um, a 2:1 rectangle long east-west.
-Its height is set by the lane stack, 4 x 348.16 + 3 x 27.2 = 1,474.2 um, with
-about 10.9 um of die margin and 27 um of rows above and below it, which makes
-1,550 um. The width of 3,100 um is then shared from west to east as follows,
-and the 84 um left between the lanes and the banks is enough for the banks'
-port-0 side pins:
+hold the top's logic, and is 3,166.08 x 1,583.04 um, a 2:1 rectangle long
+east-west. Its height is set by the lane stack, 4 x 356.32 + 3 x 27.2 =
+1,506.88 um, with a strip of 27.2 um of rows above and below it and 10.88 um
+of die margin, which makes 1,583.04 um. The width is twice that, and it is
+shared from west to east as follows. The 115.92 um left between the lanes
+and the banks is enough for the banks' port-0 side pins.
 
 =====================  ===========  ==================================================================
 Region                 Width (um)   Contents
 =====================  ===========  ==================================================================
-Die margin, west       10.1
-West strip             70           Input register, broadcast drivers, frame tracker, reset
+Die margin, west       10.12
+West strip             70.38        Input register, broadcast drivers, frame tracker, reset
                                     synchronisers and distribution, clock tree roots
-Lanes                  1,480        ``u_lane0`` at the top to ``u_lane3`` at the bottom, R0, centred
+Lanes                  1,512.94     ``u_lane0`` at the top to ``u_lane3`` at the bottom, R0, centred
                                     on the core height, 27.2 um channels kept free of logic
-Lanes to banks         about 84     Port-0 side pins of the west banks, candidate wires
-West bank column       683.1        ``u_bank0`` north (MX), ``u_bank2`` south (R0)
-Gap between columns    60           Port-1 side pins of the west banks, port-0 side pins of the
+Lanes to banks         115.92       Port-0 side pins of the west banks, candidate wires
+West bank column       683.10       ``u_bank0`` north (MX), ``u_bank2`` south (R0)
+Gap between columns    60.26        Port-1 side pins of the west banks, port-0 side pins of the
                                     east banks
-East bank column       683.1        ``u_bank1`` north (MX), ``u_bank3`` south (R0), flush with the
+East bank column       683.10       ``u_bank1`` north (MX), ``u_bank3`` south (R0), flush with the
                                     east core edge
-Die margin, east       30           Port-1 side pins of the east banks
+Die margin, east       30.26        Port-1 side pins of the east banks
 =====================  ===========  ==================================================================
 
-From north to south the bank side holds a write strip of about 55 um (the
+The macros are placed as below, by the lower-left corner of each outline:
+
+==================  ===========  ===========  ===========
+Instance            x (um)       y (um)       Orientation
+==================  ===========  ===========  ===========
+``u_lane0``         80.50        1,188.64     R0
+``u_lane1``         80.50        805.12       R0
+``u_lane2``         80.50        421.60       R0
+``u_lane3``         80.50        38.08        R0
+``u_bank0.u_sram``  1,709.36     1,102.26     MX
+``u_bank1.u_sram``  2,452.72     1,102.26     MX
+``u_bank2.u_sram``  1,709.36     67.26        R0
+``u_bank3.u_sram``  2,452.72     67.26        R0
+==================  ===========  ===========  ===========
+
+From north to south the bank side holds a write strip of 53.36 um (the
 write registers of the north banks), the north bank row, the merger channel
-of about 584 um, the south bank row and a second write strip. The channel
-holds the skid buffers at its west mouth, then the merger, the repeat match,
+from y = 483.80 to 1,102.26 um (618.46 um), the south bank row and a second
+write strip of 56.38 um. The channel holds the skid buffers at its west mouth, then the merger, the repeat match,
 the prefetch sets and the history writer, and the east output register at
 its east end. The gaps beside the bank columns are kept free of logic.
 
-The top's logic, 11,000 cells as estimated, fills only a small part of the
-west strip, the channel and the strips, so the die is set by the lanes and
-the banks, and the top's area serves routing.
+The top's logic, 8,197 cells at 48 columns (run tile_columns_48, commit
+985ffc7) against the plan's estimate of 11,000, fills only a small part of
+the west strip, the channel and the strips. The die is therefore set by the
+lanes and the banks, and the top's area serves routing.
 
-The banks are 683.1 x 416.54 um. In R0 a bank has ``dout1``, ``clk1`` and two
+The banks are 683.10 x 416.54 um. In R0 a bank has ``dout1``, ``clk1`` and two
 ``addr1`` bits on its north edge, ``din0``, ``wmask0`` and the low ``addr0``
 bits on its south edge, the rest of port 0 (``addr0``, ``csb0``, ``web0``,
 ``clk0``) as met3 pins on its west side and most of ``addr1`` with ``csb1`` on
@@ -771,10 +827,16 @@ kept east of the east column. The ``dout1`` registers sit along the channel
 edges, over the middle of each bank.
 
 Lanes 1 and 2 face the channel's west mouth, and the ``cand_`` pins of lanes
-0 and 3 are about 270 um above and below it, so each lane reaches its skid
-buffer within about 360 um. The broadcast runs from the input register at
-mid-height about 560 um to lanes 0 and 3 and 190 um to lanes 1 and 2. Both
+0 and 3 are about 265 um above and below it, so each lane reaches its skid
+buffer within about 380 um. The broadcast runs from the input register at
+mid-height about 575 um to lanes 0 and 3 and 190 um to lanes 1 and 2. Both
 are full-cycle paths, and no repeater register is planned on either.
+
+The tile has been placed at this size with the abstract of the placed lane,
+with 27.2 um channels between the lanes. Its setup WNS at ss is +3.738 ns
+and its hold WNS at ff +0.027 ns (run tile_columns_48, commit 985ffc7). Both
+are estimates, because the clocks are ideal and the SRAMs have only a
+typical timing model.
 
 The tile pins are:
 
@@ -817,7 +879,7 @@ threshold, as an ECO on the signed-off lane. The plan leaves room for it:
 
 * the class compare sits at the FIFO output, so the change adds one
   comparator and one threshold register there, about 100 cells against the
-  2% limit (360 cells at 18,000);
+  2% limit (527 cells at the 26,361 of the synthesized lane);
 * lane register address 0x102 is kept free for the threshold;
 * stage 10 keeps slack for a second comparator beside the first;
 * the lane carries spare cells, about 1% of its cells (flops, gates and

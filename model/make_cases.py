@@ -940,6 +940,24 @@ def case_drops():
     case.pixels(frame_beats(lone_hits(24, [(5, 5), (6, 100), (7, 3 * C + 8)])))
     case.drain()
     case.read_counters()
+
+    # Lane 0's burst holds lane 1's candidates of the same row back, so that
+    # lane 1's marker waits in its store until the row after next has started
+    # and lane 1's candidates of the next row have arrived. Rows 3, 6, 9 and
+    # 12 put the waiting marker in each entry of the store.
+    case.say("drops: lane 1 markers held behind a lane 0 burst")
+    case.reset(CORE)
+    image = blank(24)
+    for row in (3, 6, 9, 12):
+        for k in range(14):
+            image[row][1 + 2 * k] = 400 + k
+        for k in range(12):
+            image[row][C + 23 + 2 * k] = 300 + k
+        for column in (C + 1, C + 5, C + 9):
+            image[row + 1][column] = 350
+    case.pixels(frame_beats(image))
+    case.drain()
+    case.read_counters()
     return case
 
 
@@ -1340,6 +1358,21 @@ def case_resets():
     case.strict = True
     case.write(2, m.LANE_OFFSET_BASE + 9, 0x333)
     case.read(2, m.LANE_OFFSET_BASE + 9)
+
+    # The ring copy of rst_n takes two synchroniser edges, the hold stage, the
+    # distribution register and the lane's boundary register after the core
+    # synchroniser releases, so lane 0's node serves from the sixth ring edge.
+    case.say("resets: first core-register word served after the ring copy's release")
+    case.emit("assert", CORE)
+    case.tile.reset_core(case.now + 1)
+    case.emit("wait_ns", 120)
+    case.raw_access(1, m.LANE_OFFSET_BASE + 11, m.COMMAND_WRITE, 0x2C4, core_in_reset=True)
+    case.raw_access(1, m.LANE_OFFSET_BASE + 12, m.COMMAND_WRITE, 0x3D5)
+    case.emit("release", CORE)
+    case.emit("segment")
+    case.emit("raw_after_core", 3)
+    case.read(1, m.LANE_OFFSET_BASE + 11)
+    case.read(1, m.LANE_OFFSET_BASE + 12)
 
     # random registers and random traffic, then both resets at their minimum length
     case.say("resets: both resets from a random state")

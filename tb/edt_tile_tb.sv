@@ -146,6 +146,22 @@ module edt_tile_tb;
     ->core_tick;
   end
 
+  // Ring cycle of the core synchroniser's release: the second core edge that
+  // samples rst_n high. The ring copy of the core reset is timed from it.
+  int core_high_edges = 0;
+  int core_release_ring_cycle = -100;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_high_edges = 0;
+    end else begin
+      core_high_edges = core_high_edges + 1;
+      if (core_high_edges == 2) begin
+        core_release_ring_cycle = ring_cycle;
+      end
+    end
+  end
+
   always @(posedge ring_clk) begin
     ring_cycle = ring_cycle + 1;
     if (!ring_rst_n) begin
@@ -828,6 +844,22 @@ module edt_tile_tb;
       end else if (command == "raw_at") begin
         // Send the raw words so that the first is sampled at the given edge after a ring reset.
         while (ring_cycle < ring_reset_last + int'(argument[0])) begin
+          @(ring_tick);
+        end
+        raw_next = 0;
+        raw_go = 1'b1;
+        while (raw_next < raw_count) begin
+          @(ring_tick);
+        end
+        raw_go = 1'b0;
+        raw_count = 0;
+        wait_ring(RING_STAGES + 1);
+      end else if (command == "raw_after_core") begin
+        // Send the raw words from the given ring cycle after the core synchroniser's release.
+        while (core_high_edges < 2) begin
+          @(core_tick);
+        end
+        while (ring_cycle < core_release_ring_cycle + int'(argument[0])) begin
           @(ring_tick);
         end
         raw_next = 0;

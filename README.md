@@ -58,17 +58,15 @@ model, so it is an estimate.
 | Channels between partitions | at most 30 um | 27.2 um | `tile_columns_48` |
 | Lane cells | 18,000 planned, 36,000 ceiling | 26,361 synthesized, 26,722 placed | `lane_columns_48` |
 | Top's own cells | 11,000 planned, 22,000 ceiling | 8,197 synthesized | `tile_columns_48` |
-| Mutants, tile | 85% and 70% | 96.7% (29 of 30) and 90% (18 of 20) | CI at commit 6316621 |
-| Mutants, lane | 85% and 70% | 96.7% (29 of 30) and 90% (18 of 20) | CI at commit 6316621 |
+| Mutants, tile | 85% and 70% | 100% (30 of 30) and 95% (19 of 20) | Mutant survivors |
+| Mutants, lane | 85% and 70% | 96.7% (29 of 30) and 90% (18 of 20) | Mutant survivors |
 | Port budgets in all four instances, flat timing | met | not measured yet | |
 | Static IR drop | at most 3% per rail | not measured yet | |
 
-Mutants that survive the bench: at the tile, a clock-gate enable stuck on in a
-lane's marker queue, the ring copy of the core reset released one ring cycle
-early, and a read sample register that reloads every ring cycle; at the
-lane, the lane's row-open flag stuck on, the pipeline busy count's compare
-inverted, and the output word gate's reset term inverted. Each still needs a
-better test or a written proof that no port shows it.
+Of the mutants that survived the first draws, two are now caught by directed
+tests and three change nothing that a port shows. One, the lane's row-open
+flag stuck on, remains a survivor without a test. The record "Mutant
+survivors" in `runs/` gives each with its reason.
 
 ## Tools
 
@@ -89,9 +87,12 @@ lock,design,bench,mutants` at both levels; the lane's flow through global
 placement, which fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal placement or an open supply pin, then
 `signoff run --early` on the placed lane and `scripts/check_floorplan.tcl`
-with its own failing self-test; and the tile's synthesis with
-`signoff run --early` on its netlist. `.ci/run` calls it. From a clean checkout it took 3 minutes 33 seconds on
-this machine (15 cores) at commit 6316621.
+with its own failing self-test; the tile's placement with the lane's
+abstract and the same check on the placed tile (chains through lanes 0 to 3,
+channels, macro orientations) with its self-test; and the tile's synthesis
+with `signoff run --early` on its netlist. `.ci/run` calls it. From a clean
+checkout it took 5 minutes 20 seconds on this machine (15 cores) at commit
+1e9f8c8.
 
 ## Building
 

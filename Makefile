@@ -123,11 +123,13 @@ ci-flow:
 	  $(MAKE) --no-print-directory check-floorplan check-floorplan-selftest && \
 	  $(MAKE) --no-print-directory tile-place && \
 	  $(MAKE) --no-print-directory tile-check-floorplan tile-check-floorplan-selftest && \
+	  $(MAKE) --no-print-directory check-scan-lane check-scan-selftest check-four-state check-four-state-selftest && \
 	  echo "ci-flow: done in $$(( $$(date +%s) - start )) s"
 
 # Continuous integration: the model and its cases, the bench and mutants at
 # both levels, the lane through global placement, the tile through placement
-# with the lane's abstract, the floorplan checks and the early sign-off checks
+# with the lane's abstract, the floorplan, scan shift and four-state checks,
+# and the early sign-off checks
 CI := build/ci
 
 ci:
@@ -151,3 +153,4 @@ clean-lane:
 
 -include flow/edt_tile.mk
 -include flow/edt_lane_backend.mk
+-include flow/checks.mk

@@ -37,7 +37,8 @@ cannot pass yet is listed in `signoff/pending` with its reason.
 | Lane flow: synthesis, scan, floorplan, grid, placement, spares | closed through detailed placement |
 | Tile flow with four lane copies and four SRAMs | closed through detailed placement |
 | Clock trees, routing, antenna repair, fill, GDS | open |
-| Whole `signoff run` at each level, flat timing, own sign-off scripts | open |
+| Scan shift through every chain (lane and tile), four-state check after reset | closed on the placed netlists; the tile shift (`make check-scan-tile`, 3.5 minutes) runs outside CI |
+| Whole `signoff run` at each level, flat timing, IR and utilization scripts | open |
 | Coverage in CI, RTL freeze, late change (ECO) | open |
 
 ## Targets
@@ -68,6 +69,21 @@ tests and three change nothing that a port shows. One, the lane's row-open
 flag stuck on, remains a survivor without a test. The record "Mutant
 survivors" in `runs/` gives each with its reason.
 
+## Known weaknesses
+
+* The tile is timed with lane views written before the lane's clock tree,
+  so paths across the lane boundary are not judged yet.
+* In the lane, the register read across the ring node's handshake (bounded
+  at 12.0 ns) is 15 ps short with global-route wires before repair.
+* `scan_en` is held constant in both modes by the sign-off's case analysis,
+  so its own delay through the buffer tree the flow builds is not timed.
+* Icarus cannot compile some of the RTL's indexed part-selects, so the
+  four-state check's RTL run uses a Yosys elaboration of the RTL, whose
+  multiplexers are stricter about an unknown select than the RTL.
+* A row with more candidates in one lane than the list deadline leaves time
+  for (about 18 in lane 3 at 48 columns) loses its last candidates, which
+  the interface specification states.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
@@ -89,8 +105,10 @@ matches nothing, an illegal placement or an open supply pin, then
 `signoff run --early` on the placed lane and `scripts/check_floorplan.tcl`
 with its own failing self-test; the tile's placement with the lane's
 abstract and the same check on the placed tile (chains through lanes 0 to 3,
-channels, macro orientations) with its self-test; and the tile's synthesis
-with `signoff run --early` on its netlist. `.ci/run` calls it. From a clean
+channels, macro orientations) with its self-test; a scan shift through
+every chain of the placed lane and a four-state simulation of the tile after
+reset, each with its self-test; and the tile's synthesis with
+`signoff run --early` on its netlist. `.ci/run` calls it. From a clean
 checkout it took 5 minutes 20 seconds on this machine (15 cores) at commit
 1e9f8c8.
 
@@ -102,6 +120,8 @@ checkout it took 5 minutes 20 seconds on this machine (15 cores) at commit
 | `make lane-abstract` | the lane's LEF abstract and a Liberty view per corner and mode |
 | `make tile-place` | the tile placed with four lane copies in `build/edt_tile/` |
 | `make check-floorplan` | the placed lane held to its floorplan and scan targets |
+| `make check-scan-lane`, `make check-scan-tile` | a pattern shifted through every chain of the placed netlist |
+| `make check-four-state` | no control output unknown after reset, in Icarus |
 
 Each stage saves its database and is redone only when the content of its
 inputs changes. `build/` may be a link to a cache folder.

@@ -16,3 +16,9 @@ lane_columns_48_synth,2026-12-25,985ffc7,edt_lane,synth,,,,,,198599,
 lane_columns_48,2026-12-25,985ffc7,edt_lane,place,3.755,0.000,0.015,,,232492,45.8
 lane_columns_48_grt_estimate,2026-12-25,985ffc7,edt_lane,place,-0.015,-0.015,0.021,0,,232492,45.8
 tile_columns_48,2026-12-25,985ffc7,edt_tile,place,3.738,0.000,0.027,,,,
+lane_clock_tree,2026-12-25,c713c79,edt_lane,cts,1.899,0.000,0.115,,,259450,50.9
+lane_routing_tile_adjustments,2026-12-25,c713c79,edt_lane,grt,,,,1166,,259450,50.9
+lane_routing,2026-12-25,c713c79,edt_lane,grt,0.237,0.000,0.090,0,,262028,51.4
+lane_routing,2026-12-25,994b539,edt_lane,route,-0.257,-0.257,0.074,0,0,262180,51.4
+lane_routed_repair_shared_buffer,2026-12-25,994b539,edt_lane,eco,0.491,0.000,0.038,,0,263051,51.6
+lane_routed_repair,2026-12-25,994b539,edt_lane,final,0.477,0.000,0.056,,0,263074,51.6

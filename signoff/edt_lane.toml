@@ -7,7 +7,8 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 [files]
 synth = "build/edt_lane/1_synth.v"
-odb = "build/edt_lane/5_place.odb"
+odb = "build/edt_lane/8_final.odb"
+gds = "build/edt_lane/8_final.gds"
 
 # Modes
 [[mode]]

@@ -75,10 +75,10 @@ First review
      - high
      - The first outline holds the scan-inserted netlist at about 43%, and
        the frozen outline is derived from the routed lane at 52%.
-     - Layout run: the placed lane's utilization read by
-       ``scripts/check_floorplan.tcl``. Utilization after the clock tree and
-       repair is not measured yet, because the lane has not been taken
-       through the clock tree.
+     - Layout runs: the placed lane's utilization read by
+       ``scripts/check_floorplan.tcl`` (45.8%), then 50.9% after the clock
+       tree and repair and 51.6% on the final routed lane, below 52% (runs
+       lane_clock_tree and lane_routed_repair).
    * - R7
      - A two-entry skid buffer lost or delayed candidates of a 20-candidate
        burst from one lane.
@@ -96,8 +96,9 @@ First review
        cells sit near the queue output and the ring decode, and address
        0x102 is kept free.
      - ``classes`` (sums at, above and below the threshold, saturated
-       sums). The trial of the change on the first routed lane database
-       has not been run yet.
+       sums). The spare cells are placed and checked near the queue output
+       and the register decode. The trial of the change on the routed lane
+       database has not been run yet.
    * - R9
      - Words for units 5 to 7 or for unused addresses came back unserved
        and were resent for ever.

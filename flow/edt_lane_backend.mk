@@ -3,7 +3,7 @@
 BACKEND_THREADS := 6
 BACKEND_OPENROAD := FLOW_THREADS=$(BACKEND_THREADS) openroad -threads $(BACKEND_THREADS) -no_init -exit
 
-.PHONY: lane-cts lane-route lane-eco lane-final
+.PHONY: lane-cts lane-route lane-eco lane-final lane-signoff
 
 # Stages after placement, each redone only when the content of its inputs changes
 lane-cts: $(LANE)/6_cts.odb
@@ -41,3 +41,7 @@ $(LANE)/8_final.odb: $(LANE)/stamps/final
 
 $(LANE)/8_final.gds: $(LANE)/8_final.odb
 	$(call stage,gds,python3 flow/common/stream_gds.py $(LANE)/8_final.def $@ $(LANE)/8_final.lyt)
+
+# Whole sign-off of the lane, where the tile's levels check finds it
+lane-signoff: lane-final
+	signoff run signoff/edt_lane.toml -j $(THREADS)

@@ -41,8 +41,10 @@ def read_def(path):
 def group_of(name, master):
     if "sram" in master or master == "edt_lane":
         return "macro"
-    if "tap" in master or "fill" in master or "decap" in master:
+    if "tap" in master or "fill" in master or "decap" in master or "diode" in master:
         return "physical"
+    if "clkbuf" in master or "clkinv" in master:
+        return "clock tree"
     parts = re.split(r"[./]", name.replace("\\", ""))
     return parts[0] if len(parts) > 1 else "top"
 

@@ -119,8 +119,8 @@ channels, macro orientations) with its self-test; a scan shift through
 every chain of the placed lane and a four-state simulation of the tile after
 reset, each with its self-test; and the tile's synthesis with
 `signoff run --early` on its netlist. `.ci/run` calls it. From a clean
-checkout it took 5 minutes 20 seconds on this machine (15 cores) at commit
-1e9f8c8.
+checkout it took 4 minutes 57 seconds on this machine (15 cores) at commit
+425e5c8.
 
 ## Building
 

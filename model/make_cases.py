@@ -331,7 +331,7 @@ class Case:
         self.emit("raw_go")
         self.timing_exact = False
 
-    # register helpers
+    # register access
     def program_lane(self, lane, offsets=None, gains=None, pixel_threshold=None, class2_threshold=None):
         unit = 1 + lane
         for i in range(m.LOCAL_COLUMNS):

@@ -595,7 +595,7 @@ module edt_tile_tb;
     end
   end
 
-  // script interpreter helpers
+  // script commands
   task automatic wait_core(input int count);
     repeat (count) @(core_tick);
   endtask

@@ -33,3 +33,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.36]
+
+# frozen outline: 1,512.94 x 356.32 um, the routed lane at 52% or below
+[[goal]]
+figure = "die_area_um2"
+min = 539000
+max = 539200

@@ -70,3 +70,9 @@ min = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 17
+
+# frozen outline: 3,166.08 x 1,583.04 um, four lanes at 52% with 27.2 um channels, the banks and the top's strips
+[[goal]]
+figure = "die_area_um2"
+min = 5011000
+max = 5013000

@@ -24,7 +24,9 @@ module skid_buffer
   logic [COUNT_BITS-1:0] write_position;
   logic [SKID_DEPTH-1:0] entry_marker;
   logic [SKID_DEPTH-1:0] entry_parity;
-  logic [31:0]           entry_data [SKID_DEPTH];
+  // Keep the entries packed: as an unpacked array they were inferred as a
+  // memory, and synthesis merged them into 64-bit words under new names.
+  logic [SKID_DEPTH-1:0][31:0] entry_data;
   logic                  gated_clk;
 
   // count the entries

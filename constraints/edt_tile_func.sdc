@@ -54,13 +54,17 @@ set_output_delay {*}$ring_edge -max 18.0 [get_ports ring_out_*]
 set_output_delay {*}$ring_edge -min 0.0 [get_ports ring_out_*]
 
 # scan chains, 0 to 7 on clk and 8 on ring_clk
+# The scan inputs drive lane 0's scan_in pins over the north strip with no
+# register between, and the last repair pads them to the lane's hold budget.
+# Their budget is smaller than the other ports' to leave the lane's 6.0 ns
+# and 20.0 ns for that wire and its padding. Nothing is shifted in this mode.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_edge -max 5.4 $core_scan_inputs
+set_input_delay {*}$core_edge -max 2.0 $core_scan_inputs
 set_input_delay {*}$core_edge -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_edge -max 4.8 $core_scan_outputs
 set_output_delay {*}$core_edge -min 0.0 $core_scan_outputs
-set_input_delay {*}$ring_edge -max 18.0 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring_edge -max 15.0 [get_ports {scan_in[8]}]
 set_input_delay {*}$ring_edge -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_edge -max 18.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[8]}]

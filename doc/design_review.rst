@@ -8,7 +8,9 @@ hazards around cut-short rows and ring resets. The third (V1 to V18) read the
 changes made after the first review, together with the interface
 specification. The fourth (W1 to W6) read the clock trees by region, the
 wider west strip, the frozen outlines and RTL freeze, after the tile's
-first routing runs. Each row gives the failing case in short, its severity, what
+first routing runs. The fifth (S1 to S5) read the changed scan chain order,
+in which each tile chain runs through the lanes before the top's segment.
+Each row gives the failing case in short, its severity, what
 was done and the testbench run or layout run that would fail on the fault.
 The runs are the plusargs of the tile testbench (``+test=NAME``) unless a
 layout run is named.
@@ -365,4 +367,61 @@ Review of the tile's clock trees and floorplan
        derives: the trial of the change fills the outline in use to 51.8%,
        and would fill the narrower one to 52.2%.
      - Utilization goal of the late change's sign-off
+
+Review of the scan chain order
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Lane 0's ``scan_in[7:0]`` pins are now driven from the tile's ports
+       with no register between. With the ports' functional budget of
+       5.4 ns, the wire across the north strip and the hold padding that
+       the last repair adds, the arrival exceeds the lane's 6.0 ns budget
+       (flat timing read -1.535 ns at ss on ``scan_in[0]``).
+     - high
+     - The tile's functional budget of the scan inputs is 2.0 ns for
+       chains 0 to 7 and 15.0 ns for chain 8. Nothing is shifted in that
+       mode. The shift mode keeps its 10.0 ns.
+     - ``make flat-timing`` (lane 0 budgets, ``func`` at ss)
+   * - S2
+     - The tile's figures in the plan came from databases stitched in the
+       old order, and no database with the new order had been timed.
+     - medium
+     - The tile was rebuilt from synthesis with the new order and signed
+       off again. The figures name that run (record Tile closure).
+     - Sign-off of the tile, ``make check-final``, ``make flat-timing``
+   * - S3
+     - The integration notes and the sign-off's ``[[inserted]]`` reason
+       still described the top's segment ahead of lane 0, so a test
+       program built from them would put every pattern bit on the wrong
+       flop.
+     - medium
+     - Both now give the new order. The ``rtl:macros`` and
+       ``equiv:macros`` rows are out of ``signoff/pending``, since both
+       checks pass.
+     - ``make check-scan-final`` (shift through every chain in order)
+   * - S4
+     - The shift mode does not say what the reset ports hold. With
+       ``rst_n`` low, the reset synchronisers' ``sdfrtp`` stages unload as
+       0 whatever was shifted in.
+     - low
+     - The plan (Clocks, shift mode) and the integration notes (Scan) say
+       that both reset ports are held high while shifting, as the scan
+       shift check does.
+     - ``make check-scan-final``
+   * - S5
+     - The plan said that lane 0's ``scan_in`` pins keep the RTL's port
+       nets, but the port buffers and hold padding sit between.
+     - low
+     - The plan now says that they are driven from the ports through
+       buffers only, as the chain checks trace them.
+     - Floorplan check, tile chains
 

@@ -372,54 +372,91 @@ if {$design eq "edt_lane" && $stage ne "floorplan"} {
   }
 }
 
-# Tile chains: the top's segment, then lanes 0 to 3 in order
+# Tile chains: lanes 0 to 3 in order, then the top's segment to scan_out
 if {$design eq "edt_tile" && $stage ne "floorplan"} {
   set seen {}
   set chain_faults {}
   set lengths {}
   for {set chain 0} {$chain <= [need core_chains]} {incr chain} {
     set in [$block findBTerm "scan_in\[$chain\]"]
-    if {$in eq "NULL"} {
-      lappend chain_faults "chain $chain has no scan_in port"
+    if {$in eq "NULL" || [$block findBTerm "scan_out\[$chain\]"] eq "NULL"} {
+      lappend chain_faults "chain $chain lacks its scan_in or scan_out port"
       continue
     }
+
+    # hop from the scan_in port through each lane
     set net [$in getNet]
-    set length 0
+    set from "the scan_in\[$chain\] port"
     set lane 0
-    set ended 0
-    while {1} {
+    for {} {$lane < 4} {incr lane} {
+      set due "u_lane$lane/scan_in\[$chain\]"
       lassign [scan_reach $net] loads ports blocks
-      if {[llength $loads] + [llength $blocks] > 1} {
-        lappend chain_faults "chain $chain forks at [$net getName]"
+      set ports [lsearch -all -inline -glob $ports scan_out*]
+      if {[llength $loads]} {
+        lappend chain_faults "chain $chain runs from $from into the top's flop [[lindex $loads 0] getName], not $due"
         break
       }
-      if {[llength $loads]} {
-        set inst [lindex $loads 0]
-        if {[dict exists $seen $inst]} {
-          lappend chain_faults "chain $chain meets [$inst getName] again"
-          break
-        }
-        dict set seen $inst $chain
-        incr length
-        set net [[$inst findITerm Q] getNet]
-        continue
+      if {[llength $blocks] > 1 || ([llength $blocks] && [llength $ports])} {
+        lappend chain_faults "chain $chain forks at [$net getName] after $from"
+        break
       }
+      if {![llength $blocks]} {
+        lappend chain_faults "chain $chain stops at [$net getName] after $from, short of $due"
+        break
+      }
+      lassign [lindex $blocks 0] inst pin
+      if {"[$inst getName]/$pin" ne $due} {
+        lappend chain_faults "chain $chain runs from $from into [$inst getName]/$pin, not $due"
+        break
+      }
+      set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+      set from "u_lane$lane/scan_out\[$chain\]"
+    }
+    if {$lane < 4} continue
+
+    # follow the top's segment from lane 3 to the scan_out port
+    set length 0
+    set fault ""
+    set clock_fault ""
+    set expected_clock [expr {$chain == [need ring_chain] ? "ring_clk" : "clk"}]
+    while {1} {
+      lassign [scan_reach $net] loads ports blocks
+      set ports [lsearch -all -inline -glob $ports scan_out*]
+      set after "after u_lane3 and $length of the top's flops"
       if {[llength $blocks]} {
         lassign [lindex $blocks 0] inst pin
-        if {[$inst getName] ne "u_lane$lane" || $pin ne "scan_in\[$chain\]"} {
-          lappend chain_faults "chain $chain enters [$inst getName]/$pin, not u_lane$lane/scan_in\[$chain\]"
-          break
-        }
-        set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
-        incr lane
-        continue
+        set fault "chain $chain enters [$inst getName]/$pin $after"
+        break
       }
-      set ended [expr {$lane == 4 && "scan_out\[$chain\]" in $ports}]
-      break
+      if {[llength $loads] + [llength $ports] > 1} {
+        set fault "chain $chain forks at [$net getName] $after"
+        break
+      }
+      if {![llength $loads]} {
+        if {[lindex $ports 0] ne "scan_out\[$chain\]"} {
+          set fault "chain $chain stops at [$net getName] $after, short of scan_out\[$chain\]"
+        }
+        break
+      }
+      set inst [lindex $loads 0]
+      if {[dict exists $seen $inst]} {
+        set fault "chain $chain meets [$inst getName] again"
+        break
+      }
+      dict set seen $inst $chain
+      set root [clock_root $inst]
+      if {$root ne $expected_clock && $clock_fault eq ""} {
+        if {$root eq ""} { set root "no clock port" }
+        set clock_fault "chain $chain holds [$inst getName], clocked from $root, not $expected_clock"
+      }
+      incr length
+      set net [[$inst findITerm Q] getNet]
     }
-    if {!$ended} {
-      lappend chain_faults "chain $chain stops at [$net getName] after $length top flops and $lane lanes"
+    if {$fault ne ""} {
+      lappend chain_faults $fault
+      continue
     }
+    if {$clock_fault ne ""} { lappend chain_faults $clock_fault }
     lappend lengths $length
   }
   set missing [expr {[llength $flops] - [dict size $seen]}]
@@ -427,7 +464,7 @@ if {$design eq "edt_tile" && $stage ne "floorplan"} {
   if {[llength $chain_faults]} {
     fail "chains: [lrange $chain_faults 0 4]"
   } else {
-    pass "chains run through the top's [join $lengths /] flops and lanes 0 to 3"
+    pass "chains run through lanes 0 to 3 and then the top's [join $lengths /] flops"
   }
 
   # Channels between the lanes

@@ -12,6 +12,7 @@ import time
 import sim_kit
 
 CHAINS = 9
+LANES = 4
 CELL_PREFIX = "sky130_fd_sc_hd__"
 BUFFERS = ("buf_", "clkbuf_", "dlygate", "clkdlybuf", "dlymetal")
 INVERTERS = ("inv_", "clkinv_")
@@ -151,8 +152,9 @@ def kind_of(cell):
 def trace_chains(module, lane_lengths=None, lane_module=None):
     """Follow each chain from its scan-in port to its scan-out port.
 
-    Returns the total length of each chain, the flops of this module on it
-    and the scan flops on no chain."""
+    In the tile a chain must pass lanes 0 to 3 in order and then the top's
+    own flops. Returns the total length of each chain, the flops of this
+    module on it and the scan flops on no chain."""
     loads = {}
     for index, (cell, name, pins) in enumerate(module.instances):
         for pin, bits in pins.items():
@@ -208,22 +210,36 @@ def trace_chains(module, lane_lengths=None, lane_module=None):
             what, where, inverted = found[0]
             if inverted:
                 fail(f"chain {chain} is inverted after {length} flops at net {net}")
+
+            # A tile chain passes u_lane0 to u_lane3 first, then the top's segment
+            lanes_due = lane_module is not None and len(lanes) < LANES
             if what == "port":
                 if where != target:
                     fail(f"chain {chain} ends on {where} after {length} flops")
+                if lanes_due:
+                    fail(f"chain {chain} reaches {target} after {len(lanes)} lanes, short of u_lane{len(lanes)}")
                 break
             if what == "flop":
+                name = module.instances[where][1]
+                if lanes_due:
+                    fail(f"chain {chain} reaches the top's flop {name} after {len(lanes)} lanes, "
+                         f"ahead of u_lane{len(lanes)}/scan_in[{chain}]")
                 if where in on_chain:
-                    fail(f"chain {chain} loops at {module.instances[where][1]}")
+                    fail(f"chain {chain} loops at {name}")
                 on_chain.add(where)
-                own.append(module.instances[where][1])
+                own.append(name)
                 length += 1
                 net = module.instances[where][2]["Q"][0]
             else:
                 index, pin = where
+                name = module.instances[index][1]
                 if pin != f"scan_in[{chain}]":
-                    fail(f"chain {chain} enters {module.instances[index][1]} at its {pin}")
-                lanes.append(module.instances[index][1])
+                    fail(f"chain {chain} enters {name} at its {pin}")
+                if own:
+                    fail(f"chain {chain} enters {name} after {len(own)} of the top's flops, which must follow u_lane3")
+                if name != f"u_lane{len(lanes)}":
+                    fail(f"chain {chain} enters {name}/{pin} where u_lane{len(lanes)}/{pin} is due")
+                lanes.append(name)
                 length += lane_lengths[chain]
                 pins = module.instances[index][2]["scan_out"]
                 net = pins[lane_out.index(f"scan_out[{chain}]")]
@@ -345,9 +361,7 @@ def main():
         lengths, members, unchained = trace_chains(tile, lane_lengths, lane)
         for chain, length in enumerate(lengths):
             own, lanes = members[chain]
-            say(f"tile chain {chain}: {length} flops, {len(own)} in the top then {len(lanes)} lanes ({' '.join(lanes)})")
-            if len(lanes) != 4:
-                fail(f"tile chain {chain} passes {len(lanes)} lanes, not 4")
+            say(f"tile chain {chain}: {length} flops, {len(lanes)} lanes ({' '.join(lanes)}) then {len(own)} in the top")
         if unchained:
             fail(f"{len(unchained)} tile scan flops are on no chain, {unchained[0]} first")
         top = tile

@@ -44,24 +44,29 @@ foreach group [split_units [chain_units $core_flops] $core_chains] {
 }
 lappend segments [serpentine [chain_units $ring_flops] 2.72]
 
-# stitch each chain from its scan-in port through the top's segment to the first lane
-set first_lane [lindex [instances_of $lane_master] 0]
+# stitch each chain from the last lane's scan_out through the top's segment to its scan-out port
+# Lane 0's scan_in pins keep the port nets that the RTL gives them.
+set last_lane [lindex [instances_of $lane_master] end]
 for {set chain 0} {$chain <= $ring_chain} {incr chain} {
-  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set lane_pin [$first_lane findITerm "scan_in\[$chain\]"]
+  set out_bterm [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$out_bterm getNet]
+  set lane_pin [$last_lane findITerm "scan_out\[$chain\]"]
   if {[$lane_pin getNet] ne $port_net} {
-    error "global_place: scan_in\[$chain\] does not reach [$first_lane getName]/scan_in\[$chain\]"
+    error "global_place: [$last_lane getName]/scan_out\[$chain\] does not drive scan_out\[$chain\]"
   }
   $lane_pin disconnect
-  set source $port_net
+  set source [odb::dbNet_create $block "scan_lane_out_$chain"]
+  $lane_pin connect $source
   foreach inst [lindex $segments $chain] {
     set iterm [$inst findITerm SCD]
     if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
     $iterm connect $source
     set source [[$inst findITerm Q] getNet]
   }
-  $lane_pin connect $source
-  puts "global_place: chain $chain takes [llength [lindex $segments $chain]] top flops before [$first_lane getName]"
+  $out_bterm disconnect
+  $out_bterm connect $source
+  odb::dbNet_destroy $port_net
+  puts "global_place: chain $chain takes [llength [lindex $segments $chain]] top flops after [$last_lane getName]"
 }
 
 # buffer the ports and repair slew, capacitance and long wires

@@ -135,8 +135,28 @@ than each of its three neighbours in row ``r-1`` and its neighbour at column
 never adjacent, in any of the eight directions.
 
 The charge sum is the sum of the nine corrected values of the neighbourhood
-(16 bits, at most 36,855). The class is 1 when the sum is not above
-``CLASS2_THRESHOLD`` of the lane that owns the column, and 2 when it is.
+(16 bits, at most 36,855). The class counts the electrons of the hit and is
+set by the two class thresholds of the lane that owns the column:
+
+==========  ====================================================================
+Class       Sum
+==========  ====================================================================
+3           above ``CLASS3_THRESHOLD``, whatever ``CLASS2_THRESHOLD`` holds
+2           above ``CLASS2_THRESHOLD`` and not above ``CLASS3_THRESHOLD``
+1           not above either threshold
+==========  ====================================================================
+
+Class 3 is decided first, so a sum above ``CLASS3_THRESHOLD`` is class 3 even
+when ``CLASS3_THRESHOLD`` is at or below ``CLASS2_THRESHOLD``. In that case no
+event is class 2, and every sum that is above ``CLASS3_THRESHOLD`` but not above
+``CLASS2_THRESHOLD`` is class 3 rather than 1. This follows the rule that a
+sum above the class-three threshold counts as three electrons, and for any
+pair of thresholds the class never falls as the sum rises. You should program
+``CLASS3_THRESHOLD`` above ``CLASS2_THRESHOLD``.
+
+Class 3 and ``CLASS3_THRESHOLD`` come with the late change, which is applied
+to the signed-off lane as an ECO (Mondego-EDT plan, Late change). Before it,
+the lane knows classes 1 and 2 only and address 0x102 is unused.
 
 Event record
 ~~~~~~~~~~~~
@@ -144,7 +164,7 @@ Event record
 ==========  =========  =====================================================
 Bits        Field      Meaning
 ==========  =========  =====================================================
-``31:30``   class      1 or 2 (0 marks an empty history slot, never sent)
+``31:30``   class      1, 2 or 3 (0 marks an empty history slot, never sent)
 ``29:22``   row        row ``r`` of the event
 ``21:13``   column     column ``c`` across the quadrant
 ``12:0``    sum        charge sum, saturated at 8,191
@@ -335,6 +355,20 @@ event that is processed within ten ``clk`` cycles of a write's pass may see
 the old or the new value. You should program calibration, thresholds and
 ``MATCH_ENABLE`` between frames.
 
+The class thresholds are read only by the lane's class compare, which
+classes a candidate as the lane loads it into its output register, the
+register that drives ``cand_data``. A write to a class threshold takes effect
+at one ``clk`` edge. A candidate that is loaded into the output register at
+that same edge is classed with the old value, and every candidate loaded at
+a later edge with the new value. A candidate is never classed with a mix of
+old and new bits, and in each lane the candidates classed with the new value
+all leave after those classed with the old one. At the east edge, an event
+whose lane sent it before the write's pass has the old class, one sent more
+than ten ``clk`` cycles after the pass has the new class, and one sent in
+between has either, in that order. Writes to ``CLASS2_THRESHOLD`` and
+``CLASS3_THRESHOLD`` take effect at separate edges, and candidates between
+them are classed with one new and one old value.
+
 Lane registers (units 1 to 4)
 -----------------------------
 
@@ -348,6 +382,7 @@ Name                      Address     Bits   Reset   Meaning
 ``GAIN[i]``               0x080 + i   10     256     gain of local column i (1.0 = 256)
 ``PIXEL_THRESHOLD``       0x100       12     0       corrected values below it become 0
 ``CLASS2_THRESHOLD``      0x101       16     0xFFFF  sums above it are class 2
+``CLASS3_THRESHOLD``      0x102       16     0xFFFF  sums above it are class 3
 ``CANDIDATES_FOUND``      0x110       16     0       candidates put into the lane queue
 ``CANDIDATES_DROPPED``    0x111       16     0       candidates dropped at a full queue
 ``FRAMING_ERRORS``        0x112       16     0       framing errors seen by the lane
@@ -357,8 +392,12 @@ Name                      Address     Bits   Reset   Meaning
 Local column ``i`` (0 to ``C+1``) of lane ``L`` is quadrant column
 ``L*C - 1 + i``. Entries 0 and ``C+1`` are the halo columns, which the host
 programs with the neighbouring lane's values. Counters are read-only, wrap at
-16 bits and ignore writes. Address 0x102 is kept free for the class-three
-threshold of the late change.
+16 bits and ignore writes.
+
+The class thresholds take and read back all 16 bits. ``CLASS3_THRESHOLD``
+resets to 0xFFFF, which is above the largest charge sum (36,855), so no
+event is class 3 after a core reset until the host writes a lower value.
+Any value of 36,855 or more keeps class 3 off in the same way.
 
 Tile registers (unit 0)
 -----------------------

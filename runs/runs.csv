@@ -23,6 +23,7 @@ lane_routing,2026-12-25,994b539,edt_lane,route,-0.257,-0.257,0.074,0,0,262180,51
 lane_routed_repair_shared_buffer,2026-12-25,994b539,edt_lane,eco,0.491,0.000,0.038,,0,263051,51.6
 lane_routed_repair,2026-12-25,994b539,edt_lane,final,0.477,0.000,0.056,,0,263074,51.6
 lane_eco_trial,2026-12-25,908fc17,edt_lane,class_three,0.439,0.000,0.050,,0,264193,51.8
+class_three_eco,2026-12-25,f3c9340,edt_lane,class_three,0.452,0.000,0.047,,0,264236,51.8
 tile_route_stock_tree,2026-12-25,908fc17,edt_tile,route,-0.368,-0.434,-0.843,0,18,,70.2
 tile_route_port_driver,2026-12-25,908fc17,edt_tile,final,0.063,0.000,0.010,0,0,105700,70.2
 tile_route_regions,2026-12-25,908fc17,edt_tile,final,2.328,0.000,0.084,0,0,102670,70.1

@@ -14,6 +14,22 @@ edt_lane,setup_slack_ns,0.476666
 edt_lane,synth_cells,26361
 edt_lane,timed_endpoints,18530
 edt_lane,wire_length_um,1.18887e+06
+edt_lane_class_three,bench_latency_cycles,14
+edt_lane_class_three,bench_pixels_per_cycle,8
+edt_lane_class_three,cell_area_um2,264236
+edt_lane_class_three,cells_changed,137
+edt_lane_class_three,core_area_um2,526987
+edt_lane_class_three,die_area_um2,539091
+edt_lane_class_three,excepted_endpoints,5148
+edt_lane_class_three,exceptions,24
+edt_lane_class_three,hold_slack_ns,0.046588
+edt_lane_class_three,max_delays_ns,12
+edt_lane_class_three,period_ns,12
+edt_lane_class_three,power_mw,12.6521
+edt_lane_class_three,setup_slack_ns,0.451885
+edt_lane_class_three,synth_cells,26648
+edt_lane_class_three,timed_endpoints,18598
+edt_lane_class_three,wire_length_um,1.22069e+06
 edt_tile,bench_latency_cycles,14
 edt_tile,bench_pixels_per_cycle,8
 edt_tile,cell_area_um2,102876

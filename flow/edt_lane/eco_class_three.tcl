@@ -4,6 +4,8 @@ source flow/common/setup.tcl
 source flow/edt_lane/settings.tcl
 set build $::env(BUILD)
 set frozen $::env(FROZEN)
+set stage 9_class_three
+if {[info exists ::env(ECO_STAGE)]} { set stage $::env(ECO_STAGE) }
 set reports $build/reports
 file mkdir $reports
 if {[info exists ::env(FLOW_THREADS)]} { set_thread_count $::env(FLOW_THREADS) }
@@ -60,8 +62,19 @@ proc pin_net {inst pin} {
   if {$net eq "NULL"} { error "eco_class_three: [$inst getName]/$pin is open" }
   return $net
 }
-proc port_net {name} {
-  return [[$::block findBTerm $name] getNet]
+# Take an input port's buffered net, since sign-off wants a buffer between
+# every port and the logic
+proc buffered_port_net {name} {
+  set loads {}
+  foreach iterm [[[$::block findBTerm $name] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![string match *__diode_* [[$inst getMaster] getName]]} { lappend loads $inst }
+  }
+  set buffer [lindex $loads 0]
+  if {[llength $loads] != 1 || ![string match *__buf_* [[$buffer getMaster] getName]]} {
+    error "eco_class_three: port $name has no single input buffer"
+  }
+  return [pin_net $buffer X]
 }
 
 # Create a cell with its pin connections, at the mean place of the placed
@@ -133,11 +146,20 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   lappend spares [list [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}] $inst]
 }
-set threshold_flops {}
+set nearest {}
 foreach entry [lrange [lsort -integer -index 0 $spares] 0 15] {
-  lappend threshold_flops [lindex $entry 1]
+  set inst [lindex $entry 1]
+  lappend nearest [list {*}[$inst getLocation] $inst]
 }
-if {[llength $threshold_flops] != 16} { error "eco_class_three: [llength $threshold_flops] free spare flops" }
+if {[llength $nearest] != 16} { error "eco_class_three: [llength $nearest] free spare flops" }
+
+# Order the flops west to east and then south to north, so that bits 0 to 7
+# and 8 to 15 each form one column of the spare kits with its own clock gate
+set by_x [lsort -integer -index 0 $nearest]
+set threshold_flops {}
+foreach half [list [lrange $by_x 0 7] [lrange $by_x 8 15]] {
+  foreach entry [lsort -integer -index 1 $half] { lappend threshold_flops [lindex $entry 2] }
+}
 
 # Decode the held core address 0x102 and the core write and read of it
 for {set bit 0} {$bit < 9} {incr bit} {
@@ -167,9 +189,11 @@ add_cell sky130_fd_sc_hd__and3_4 ${prefix}_read_gate [list A $take B $handshake_
 # Open the register's clock gate on a write, and in reset like every
 # other gate
 add_cell sky130_fd_sc_hd__or2b_1 ${prefix}_enable_gate [list A $write B_N $core_reset_n X $enable]
-set gated_clock [new_net u_registers.class3_threshold_clk]
-$gated_clock setSigType CLOCK
-set spare_clock [pin_net [lindex $threshold_flops 0] CLK]
+foreach half {west east} first {0 8} {
+  set gated_clock($half) [new_net u_registers.class3_threshold_clk_$half]
+  $gated_clock($half) setSigType CLOCK
+  set spare_clock($half) [pin_net [lindex $threshold_flops $first] CLK]
+}
 
 # Rewire the spare flops as the register. Each takes the class-two
 # register's data net, which is the same write data with the same reset
@@ -189,7 +213,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
   add_cell sky130_fd_sc_hd__buf_2 ${prefix}_data_buffer_$bit [list A $class2_data X $data] [list $class2_data]
   set threshold($bit) [new_net "u_registers.class3_threshold\[$bit\]"]
   foreach pin {CLK D SCD SCE} { [$flop findITerm $pin] disconnect }
-  [$flop findITerm CLK] connect $gated_clock
+  [$flop findITerm CLK] connect $gated_clock([expr {$bit < 8 ? "west" : "east"}])
   [$flop findITerm D] connect $data
   [$flop findITerm SCD] connect $scan_data
   [$flop findITerm SCE] connect $scan_enable
@@ -205,10 +229,15 @@ for {set bit 0} {$bit < 16} {incr bit} {
 # by 0.03 ns without it
 add_cell sky130_fd_sc_hd__dlygate4sd3_1 ${prefix}_scan_delay [list A $scan_source X $scan_entry] [list $scan_entry]
 
-# Clock the register from the spare flops' own leaf of the tree
+# Clock each column of the register from its spare flops' own leaf of the
+# tree. One sdlclkp_2 for all 16 flops gave 273 ps of clock slew at tt,
+# against 150 ps.
 set class2_gate [find_inst u_registers.u_class2_threshold_gate.u_gate]
-add_cell sky130_fd_sc_hd__sdlclkp_2 u_registers.u_class3_threshold_gate.u_gate \
-  [list CLK $spare_clock GATE $enable SCE [pin_net $class2_gate SCE] GCLK $gated_clock] [list $gated_clock]
+foreach half {west east} {
+  add_cell sky130_fd_sc_hd__sdlclkp_4 u_registers.u_class3_threshold_gate.u_gate_$half \
+    [list CLK $spare_clock($half) GATE $enable SCE [pin_net $class2_gate SCE] GCLK $gated_clock($half)] \
+    [list $gated_clock($half)]
+}
 
 # Read back the register: the frozen read data is 0 at 0x102. Each gate
 # sits beside its sample flop, so that the frozen read path keeps its
@@ -227,7 +256,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
 lassign [dict get $frozen_nets address_used] used_name used_inverted
 set used [find_net $used_name]
 for {set bit 0} {$bit < 9} {incr bit} {
-  set ring_address($bit) [port_net "ring_in_data\[[expr {16 + $bit}]\]"]
+  set ring_address($bit) [buffered_port_net "ring_in_data\[[expr {16 + $bit}]\]"]
 }
 set ring_low [new_net ${prefix}_ring_address_low]
 set ring_middle [new_net ${prefix}_ring_address_middle]
@@ -346,27 +375,27 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_class_three: rerouting [llength $touched] nets"
-global_route -end_incremental -congestion_report_file $reports/9_class_three_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
 # Route the touched nets, then protect any long net again. The frozen
 # cells stay locked, since the diode placement moved one of them.
-detailed_route -output_drc $reports/9_class_three_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
 set antenna_rounds 0
 while 1 {
-  tee -variable antenna_log [list check_antennas -report_file $reports/9_class_three_antenna.rpt]
+  tee -variable antenna_log [list check_antennas -report_file $reports/${stage}_antenna.rpt]
   set antenna_nets 0
   regexp -line {Found (\d+) net violations} $antenna_log -> antenna_nets
   if {$antenna_nets == 0 || $antenna_rounds == 2} break
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
   connect_supplies {*}$supply_nets
-  detailed_route -output_drc $reports/9_class_three_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
   incr antenna_rounds
 }
 
 # Count the router's markers
 set drc_count 0
-if {[file exists $reports/9_class_three_drc.rpt]} {
-  set file [open $reports/9_class_three_drc.rpt]
+if {[file exists $reports/${stage}_drc.rpt]} {
+  set file [open $reports/${stage}_drc.rpt]
   set drc_count [regexp -all -line {^violation type} [read $file]]
   close $file
 }
@@ -404,7 +433,7 @@ dict for {name was} $before_cells {
 }
 set changed_cells [expr {$cells_added + $cells_removed + $cells_moved}]
 set share [expr {100.0 * $changed_cells / $lane_cells}]
-set handle [open $reports/9_class_three_cells.txt w]
+set handle [open $reports/${stage}_cells.txt w]
 foreach line [list \
   "lane_cells $lane_cells" "cells_added $cells_added" "cells_removed $cells_removed" \
   "cells_resized $cells_resized" "cells_moved $cells_moved" "spare_flops_used 16" \
@@ -422,7 +451,7 @@ check_placement -verbose
 connect_supplies {*}$supply_nets
 check_constraints
 
-write_db $build/9_class_three.odb
-write_def $build/9_class_three.def
-write_verilog $build/9_class_three.v
-puts "eco_class_three: wrote $build/9_class_three.odb and $build/9_class_three.def"
+write_db $build/$stage.odb
+write_def $build/$stage.def
+write_verilog $build/$stage.v
+puts "eco_class_three: wrote $build/$stage.odb and $build/$stage.def"

@@ -86,6 +86,15 @@ $(LANE)/5_place.odb: $(LANE)/stamps/place
 # placed one (5_place), as CI does to place the tile without routing a lane.
 LANE_ABSTRACT_STAGE ?= 8_final
 LANE_ABSTRACT := $(LANE)/abstract_$(LANE_ABSTRACT_STAGE)
+
+# The tile is built and signed off with the lane after the class-three ECO,
+# whose build folder has the lane's own layout. CI places the tile with the
+# placed lane instead (CI_TILE).
+LANE_ECO := build/edt_lane_eco
+CHANGE := build/eco
+TILE_LANE ?= $(LANE_ECO)
+TILE_LANE_ABSTRACT ?= $(TILE_LANE)/abstract_$(LANE_ABSTRACT_STAGE)
+TILE_LANE_SIGNOFF ?= build/signoff/edt_lane_class_three
 LANE_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(LANE_ABSTRACT)/edt_lane_$(mode)_$(corner).lib))
 LANE_SPEFS := $(foreach corner,$(CORNERS),$(LANE)/8_final_$(corner).spef)
 LANE_ABSTRACT_INPUTS := $(LANE)/$(LANE_ABSTRACT_STAGE).odb $(if $(filter 8_final,$(LANE_ABSTRACT_STAGE)),$(LANE_SPEFS))
@@ -128,7 +137,7 @@ check-floorplan-selftest: $(LANE)/4_gpl.odb
 	@echo "check-floorplan-selftest: PASS, the moved pin was caught"
 
 # CI places the tile with the placed lane's abstract
-CI_TILE := LANE_ABSTRACT_STAGE=5_place
+CI_TILE := LANE_ABSTRACT_STAGE=5_place TILE_LANE=$(LANE)
 
 # The lane's flow in CI: through global placement, then the early sign-off
 # run and the floorplan check on that database
@@ -154,29 +163,36 @@ ci:
 	  echo "ci: done in $$(( $$(date +%s) - start )) s" && \
 	  echo "ci: 5 passed, 0 failed"
 
-ci-model:
+ci-model: $(CHANGE)/patched
 	python3 model/edt_model.py --self-test
-	python3 model/make_cases.py --check
+	$(MAKE) --no-print-directory frozen-cases-check lane-eco-model
 
-ci-tile-function:
+ci-tile-function: $(CHANGE)/patched
 	signoff run signoff/edt_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/tile_function
 
 ci-lane-function:
 	signoff run signoff/edt_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/lane_function
 
-# Sign-off: every level rebuilt from its sources to GDS, the sign-off
-# command on each, then the project's own checks. Every step runs, and the
-# target fails at the end if any of them failed.
+# Sign-off: the lane rebuilt from its sources to GDS, the class-three ECO
+# on it, the tile built with the changed lane, the sign-off command on all
+# three, then the project's own checks and the hand-off views. Every step
+# runs, and the target fails at the end if any of them failed.
 SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory lane-final lane-abstract" \
   "signoff run signoff/edt_lane.toml -j $(THREADS)" \
-  "$(MAKE) --no-print-directory tile-final tile-views" \
+  "$(MAKE) --no-print-directory lane-eco-views" \
+  "signoff run signoff/edt_lane_class_three.toml -j $(THREADS)" \
+  "$(MAKE) --no-print-directory lane-eco-budget-selftest" \
+  "$(MAKE) --no-print-directory lane-eco-bench" \
+  "$(MAKE) --no-print-directory tile-final tile-views tile-arrivals" \
   "signoff run signoff/edt_tile.toml -j $(THREADS)" \
   "$(MAKE) --no-print-directory check-final" \
   "$(MAKE) --no-print-directory check-four-state check-four-state-selftest check-scan-selftest" \
   "$(MAKE) --no-print-directory check-ir-sum check-ir-sum-selftest" \
   "$(MAKE) --no-print-directory flat-timing" \
-  "$(MAKE) --no-print-directory flat-timing-selftest"
+  "$(MAKE) --no-print-directory flat-timing-selftest" \
+  "$(MAKE) --no-print-directory handoff" \
+  "$(MAKE) --no-print-directory handoff-check handoff-check-selftest"
 
 signoff:
 	@failed=0; \
@@ -195,3 +211,4 @@ clean-lane:
 -include flow/checks.mk
 -include flow/edt_lane_eco.mk
 -include flow/flat.mk
+-include flow/handoff.mk

@@ -7,175 +7,224 @@ on its west edge, sends event records to the packetizer on its east edge, and
 sits on the register ring between its north and south edges. Inside it are
 four instances of the lane partition ``edt_lane``, four history SRAMs
 (``sky130_sram_2kbyte_1rw1r_32x512_8``) and the top's own logic, routed up
-to met5 with a power grid of their own. What the tile does at its ports is
-specified in Mondego-EDT interface, and how it is built in Mondego-EDT plan.
+to met5 with a power grid of their own. What the tile does at its ports and
+registers is specified in Mondego-EDT interface, and how it is built in
+Mondego-EDT plan.
 
-A measured figure is given with the name of the run that measured it and
-the commit it was run on. A figure marked as an estimate either comes from
-the plan or rests on ideal clocks or on the SRAM's typical-only timing
-model, and it is replaced as runs produce the measured figure.
+Unless a figure names another run, it comes from the record "Hand-off
+views", which built and read back the views at commit f3c9340 from the final
+databases of the recorded sign-off runs (flow of commit 55ef54a, rebuilt
+byte for byte from a clean checkout at commit 2926e66). Figures that rest on
+the SRAM's typical-only timing model are estimates.
 
-Hand-off
---------
+Hand-off views
+--------------
 
-The Makefile builds these views from a clean checkout. Timing views are made
-for each mode (``func`` and ``shift``) at each corner (ss_100C_1v60,
-tt_025C_1v80 and ff_n40C_1v95) and are named by level, mode and corner, for
-example ``edt_lane_func_ss_100C_1v60.lib``. ``make tile-views`` writes the
-tile's LEF, netlist and timing views into ``build/edt_tile/handoff/`` and its
-SPEF beside its final database, and ``make lane-abstract`` writes the lane's
-into ``build/edt_lane/abstract_8_final/``. The GDS of each level is
-``8_final.gds`` in its build folder.
+``make handoff`` collects the views of both levels into ``build/handoff/``
+from the final databases, and ``make handoff-check`` reads each of them back
+in the tool that consumes it and writes ``build/handoff/readback.txt``. The
+check fails on any warning, unmatched object or missing file.
 
-=====================  =====================================  ===========================================================
-View                   Level                                  Use
-=====================  =====================================  ===========================================================
-GDS                    tile, with the lanes and SRAMs         chip assembly, DRC and LVS
-                       merged in
-LEF abstract           tile                                   chip floorplan and routing: pins, met5 supply straps as
-                                                              pins, obstructions from li1 to met5
-LEF abstract           lane                                   the tile's floorplan, if you rebuild the top
-Liberty timing view    tile and lane, by mode and corner      chip timing, and the top's timing of the lanes
-Netlist                tile top (lanes and SRAMs as           chip netlist, LVS and equivalence, scan-inserted and
-                       instances) and lane                    after routing, spare cells included
-SPEF                   tile top and lane, by corner           timing with extracted parasitics across both levels
-SDC                    tile and lane, ``func`` and ``shift``  the clocks, budgets and exceptions that each level is
-                                                              closed with
-=====================  =====================================  ===========================================================
+===============================================  ===================================================================
+File                                             Contents
+===============================================  ===================================================================
+``edt_tile.gds``                                 the tile with the lanes and SRAMs merged in, for chip assembly,
+                                                 DRC and LVS
+``edt_tile.lef``, ``edt_lane.lef``               abstracts: pins, supply straps as pins, obstructions over the
+                                                 whole outline on every routing layer the level uses
+``edt_tile.v``, ``edt_lane.v``                   netlists for timing and simulation, without taps and fill
+``edt_tile.pg.v``, ``edt_lane.pg.v``             netlists with supply pins and every cell, for LVS
+``LEVEL_MODE_CORNER.lib``                        Liberty timing views, for ``func`` and ``shift`` at ss_100C_1v60,
+                                                 tt_025C_1v80 and ff_n40C_1v95
+``LEVEL_CORNER.spef``                            extracted parasitics at each corner
+``LEVEL_MODE.sdc``                               the constraints each level was closed with, by mode
+===============================================  ===================================================================
+
+The SDC files stand alone and source no file. The project's constraints
+measure the mean clock arrival at the registers when they are read, and
+every port budget counts from it. In the hand-off copies each budget names
+the register clock pin nearest that mean at all three corners as
+``-reference_pin``, and the clocks are propagated, so time them with the
+SPEF. Each file's header lists the pin and the mean arrival it stands for.
+Read back on the final netlists, they give the sign-off's slack exactly
+(lane setup +0.477 ns, tile setup +2.218 ns and hold +0.013 ns).
 
 The timing views are written without port drivers, so that the drivers you
-place in front of the tile are not counted twice. The SRAM views (LEF,
-Liberty and GDS) come from the PDK's sky130_sram_macros. The SRAM has a
-typical timing view only, which the tile's SDC uses at all corners with a
-derate of 10%, twice the cells' 5%. Use the same derate at chip level.
-Figures that rest on this view are estimates.
+place in front of the tile are not counted twice. The SRAM views come from
+the PDK's sky130_sram_macros and are not copied. The SRAM has a typical
+timing view only, which the tile's SDC uses at all corners with a derate of
+10%, twice the cells' 5%. Use the same derate at chip level.
 
-Placing the tile
-----------------
-
-The tile is 3,166.08 x 1,583.04 um, long east-west, as placed in run
-tile_columns_48 (commit 985ffc7). The die is built from the lane outline,
-which is frozen at RTL freeze from the routed lane and has not been frozen
-yet. The tile's size can therefore still change, and the frozen outline
-replaces this figure. The tile routes li1 to met5 over its whole area, so chip
-routing goes around it. The tile is timed without any assumption about its
-orientation, and you can place it R0, MX, MY or R180. Place the tiles so that
-each tile's south ring pins face the next tile's north ring pins where you
-can, for example by stacking them north to south, to keep the ring and scan
-hops short.
-
-Pins are on met3 on the west and east edges and on met2 on the north and
-south edges:
-
-=====  ============================================================  ============================================
-Edge   Pins                                                          Position
-=====  ============================================================  ============================================
-West   ``pix_valid``, ``pix_row_start``, ``pix_frame_start``,        mid-height
-       ``pix_data[95:0]``
-West   ``clk``, ``rst_n``, ``scan_en``, ``test_mode``                just above the pixel pins
-West   ``ring_clk``, ``ring_rst_n``                                  just below the pixel pins
-East   ``evt_valid``, ``evt_end_of_row``, ``evt_data[31:0]``         at the height of the merger channel
-North  ``ring_in_valid``, ``ring_in_data[31:0]``, ``scan_in[8:0]``   over the middle of the lanes, chains east
-South  ``ring_out_valid``, ``ring_out_data[31:0]``,                  at the x of the north pins
-       ``scan_out[8:0]``
-=====  ============================================================  ============================================
-
-Register ring
--------------
-
-The four tiles form one ring segment each, in a chain: the host drives tile
-0's north pins, each tile's south pins drive the next tile's north pins, and
-tile 3's south pins return to the host. A word for tile k enters the chain
-with ``hops = k``. Each tile's exit register decrements the count by one,
-modulo four, so a word comes back to the host with the hop count it was sent
-with, and the host tells a served word from an unserved one by its command
-(see Mondego-EDT interface, Ring words and Serving a word).
-
-Each tile adds six ring stages, so a word passes the chain in 24 ``ring_clk``
-cycles (960 ns at 25 MHz), plus any ring registers that the chip adds between
-tiles. A read takes two passes, and the node keeps the sample for
-``READ_HOLD_CYCLES`` (256) ring cycles. The host must send an unserved read
-again within 200 ring cycles of it leaving the tile (see Mondego-EDT
-interface, Serving a word). The other three tiles take 18 of these, which
-leaves about 180 ring cycles for the chip's ring registers and the host's
-turnaround together. If the loop is longer, every resend arrives after the
-sample has been dropped and opens a new handshake instead, and the read never
-completes.
-
-Words of tile k for units 5 to 7 come back done with data ``0xFFFF``, so a
-host that addresses a missing unit is not left resending. Words in the ring
-during a ring reset are lost, and the host sends them again.
-
-The tile uses little of its 18 ns ring budgets, because ``ring_out_*`` comes
-straight from the exit register and ``ring_in_*`` passes the entry node's
-decode into one register (estimate from the plan). A direct hop between
-tiles should therefore need no chip register. Check it with the timing views,
-including hold, which depends on how closely the chip's ``ring_clk`` tree
-matches at the four tiles.
-
-Clocks and resets
+Placing the tiles
 -----------------
 
-==============  =================================  ==============================================
-Signal          Requirement                        Note
-==============  =================================  ==============================================
-``clk``         83.3 MHz (12.0 ns), 25 MHz in      Setup uncertainty 0.36 ns and hold 50 ps in
-                ``shift``                          the tile's constraints
-``ring_clk``    25 MHz (40.0 ns) in both modes     Asynchronous to ``clk``
-``rst_n``       Active low, asynchronous, at       Core reset, synchronised inside the tile
-                least 120 ns
-``ring_rst_n``  Active low, asynchronous, at       Ring reset, synchronised inside the tile
-                least 120 ns
-==============  =================================  ==============================================
+The tile is 3,166.08 x 1,583.04 um, the frozen outline (Mondego-EDT plan,
+Lane floorplan). It routes li1 to met5, and its abstract blocks every layer
+over the whole outline, so chip routing, the chip grid and chip cells must
+stay outside it. The tile is timed without any assumption about its
+orientation, and you can place it R0, MX, MY or R180.
 
-Both clocks must run while either reset is asserted. The two resets are
-independent and may be asserted and released in any order. What each one
-does, and how many cycles after release the tile takes beats and ring words
-again, is specified in Mondego-EDT interface, Resets. After a core reset the
-tile ignores pixels until a frame start, and ``evt_valid`` and
-``evt_end_of_row`` stay low until events arrive.
+Pins sit on the die edge, on met3 on the west and east edges and on met2 on
+the north and south edges. Positions are from the tile's lower-left corner
+in R0.
 
-The tile's timing views carry its clock insertion delay. Treat each tile's
-``clk`` and ``ring_clk`` pins as sinks with that delay when you build the
-chip's trees, so that the tile's port registers are clocked in step with the
-chip's. The tile's port budgets count from its registers' mean clock arrival
-and assume this.
+=====  ===============================================================  ====================================
+Edge   Pins                                                             Position (um)
+=====  ===============================================================  ====================================
+West   ``ring_clk``, ``ring_rst_n``                                     y = 659.94 to 661.30
+West   ``pix_data[95:0]``, ``pix_frame_start``, ``pix_row_start``,      y = 776.90 to 910.18
+       ``pix_valid``
+West   ``rst_n``, ``test_mode``, ``scan_en``, ``clk``                   y = 922.42 to 960.50
+East   ``evt_data[31:0]``, ``evt_end_of_row``, ``evt_valid``            y = 779.62 to 824.50
+North  ``ring_in_valid``, ``ring_in_data[31:0]``, ``scan_in[8:0]``      x = 867.79 to 980.03
+South  ``ring_out_valid``, ``ring_out_data[31:0]``, ``scan_out[8:0]``   x = 867.79 to 980.03, each under its
+                                                                        north pin
+=====  ===============================================================  ====================================
 
-Scan
-----
+Each tile's south pins drive the next tile's north pins, so the four tiles
+are placed to keep those hops short. The arrangement below keeps three of
+the four hops straight across the chip's centre lines:
 
-Each tile has nine chains. Chains 0 to 7 are on ``clk`` and chain 8 on
-``ring_clk``, and a chain never mixes the two. Tile chain k runs from
-``scan_in[k]`` on the north edge through the top's flops and then lanes 0 to
-3 to ``scan_out[k]`` on the south edge. Chains 0 to 7 hold 2,393 to 2,398
-flops and chain 8 holds 476, as read from the placed databases of runs
-lane_columns_48 and tile_columns_48 (see Mondego-EDT plan, Scan).
+======  ========  ===========  ==================================================================
+Tile    Quadrant  Orientation  Ring hop to the next tile
+======  ========  ===========  ==================================================================
+0       NW        R0           south pins straight down to tile 1 across the horizontal centre line
+1       SW        R0           along the chip's south side to tile 2, 3,166 um plus the gap
+                               between the columns
+2       SE        MX           south pins (now on top) straight up to tile 3
+3       NE        MX           south pins (now on top) back to the host
+======  ========  ===========  ==================================================================
 
-In ``func`` mode hold ``scan_en`` and ``test_mode`` low. To shift, set
-``test_mode`` and ``scan_en`` high and run both clocks at 25 MHz. In
-``test_mode`` the clock gates are open, the reset synchronisers pass their
-pins through and the SRAMs are deselected. The SRAMs are not in the chains.
+If the pixels of the east quadrants must enter from the chip's east side,
+place tiles 2 and 3 R180 instead. Their north pins still face down, and the
+hop from tile 1 grows by about 1,320 um.
 
-You can join tile k's ``scan_out[c]`` to tile k+1's ``scan_in[c]`` to keep
-nine chip chains. Chains 0 to 7 are then at most 9,592 flops long, and one
-load takes about 384 us at 25 MHz. Bringing out all 36 chains cuts this to
-96 us. Never join chain 8 to a chain on ``clk``.
+Register ring and scan chains
+-----------------------------
+
+The host drives tile 0's north pins, and tile 3's south pins return to the
+host. A word for tile k enters the chain with ``hops = k``. Each tile adds
+six ring stages, so a word passes the chain in 24 ``ring_clk`` cycles
+(960 ns at 25 MHz), plus any ring registers that the chip adds between tiles.
+The host must send an unserved read again within 200 ring cycles of it
+leaving the tile. The other three tiles take 18 of these, which leaves about
+180 ring cycles for the chip's ring registers and the host's turnaround. The
+ring words and serving rules are in Mondego-EDT interface, Register ring.
+
+Each tile has nine chains, 0 to 7 on ``clk`` and 8 on ``ring_clk``. Tile
+chain k runs from ``scan_in[k]`` through lanes 0 to 3 in order, then through
+the top's own segment, to ``scan_out[k]``. Chains 0 to 7 hold 2,393 to 2,398
+flops and chain 8 holds 476 (Mondego-EDT plan, Scan). Note that the views of
+the record "Hand-off views" come from a tile database built before this
+order, whose chains pass the top's segment ahead of lane 0. The lengths are
+the same.
+
+To shift, set ``test_mode`` and ``scan_en`` high, hold ``rst_n`` and
+``ring_rst_n`` high, and run both clocks at 25 MHz. A reset port held low
+clears the reset synchronisers' scan flops whatever is shifted through them. In ``func`` hold both low. The SRAMs are not in the chains and are
+deselected in ``test_mode``. You can join tile k's ``scan_out[c]`` to tile
+k+1's ``scan_in[c]`` to keep nine chip chains. Chains 0 to 7 are then at most
+9,592 flops long, and one load takes about 384 us at 25 MHz. Never join
+chain 8 to a chain on ``clk``.
+
+A hop needs no chip register. Timed by the tiles' views with the four tiles
+joined as above, ideal clocks and no wire between them, every ring hop and
+every chain hop while shifting meets setup with more than 32 ns to spare.
+The hold slack below is what the clock skew between neighbouring tiles may
+use:
+
+====================================  ============  =====================  ============
+Hop                                   Clock         Worst hold slack (ns)  Corner
+====================================  ============  =====================  ============
+``ring_out_*`` to ``ring_in_*``       ``ring_clk``  0.756                  ff_n40C_1v95
+chains 0 to 7, while shifting         ``clk``       0.512                  tt_025C_1v80
+chain 8                               ``ring_clk``  1.618                  ff_n40C_1v95
+====================================  ============  =====================  ============
+
+Clocks
+------
+
+==============  ==========================================  ================================
+Clock           Period                                      Note
+==============  ==========================================  ================================
+``clk``         12.0 ns (83.3 MHz), 40.0 ns in ``shift``    setup uncertainty 0.36 ns, hold
+                                                            50 ps
+``ring_clk``    40.0 ns (25 MHz) in both modes              asynchronous to ``clk``
+==============  ==========================================  ================================
+
+The tile's port budgets count from the mean clock arrival at its own
+registers, not from its clock pins. Treat each tile's ``clk`` and
+``ring_clk`` pins as tree sinks with the insertion delay that its timing
+views carry, so that the chip's registers at the pixel and event ports are
+clocked with the tile's. The views carry it as clock tree path arcs
+(``edt_tile_func_CORNER.lib``, the same in ``edt_tile_shift_CORNER.lib``).
+The mean arrival below was measured on the final tile with
+``sky130_fd_sc_hd__buf_4`` driving each clock pin, and is the one that the
+hand-off SDC names.
+
+==============  =================  =================  ===================  ===================
+Corner          ``clk`` in view    ``ring_clk``       ``clk`` mean at      ``ring_clk`` mean
+                (min to max, ns)   in view (ns)       registers (ns)       at registers (ns)
+==============  =================  =================  ===================  ===================
+ss_100C_1v60    4.794 to 6.514     1.761 to 2.758     5.926                2.611
+tt_025C_1v80    1.521 to 3.686     0.995 to 1.550     3.351                1.461
+ff_n40C_1v95    1.816 to 2.487     0.676 to 1.052     2.211                0.983
+==============  =================  =================  ===================  ===================
+
+Within the tile the lanes' own insertion delay (``clk`` 2.756 to 3.558 ns at
+ss in ``edt_lane_func_ss_100C_1v60.lib``) is matched by the top's tree, so
+lane and top registers are clocked together (Mondego-EDT plan, Clock trees).
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously, and each is released
+inside the tile through its own synchroniser. The port may take up to 12.0 ns
+to reach it. Bring a tile up as follows:
+
+#. Start ``clk`` and ``ring_clk``. Both must run while either reset is
+   asserted.
+#. Assert ``rst_n`` and ``ring_rst_n`` and hold each low for at least 120 ns
+   (three ``ring_clk`` periods and ten ``clk`` cycles).
+#. Release them in either order. The tile takes beats again from the eighth
+   rising ``clk`` edge after the first edge that samples ``rst_n`` high, and
+   ignores pixels until a frame start. The ring passes and serves words from
+   the eighth rising ``ring_clk`` edge after ``ring_rst_n`` is sampled high,
+   and serves core-register words once the core has left reset, at most
+   eight ``ring_clk`` cycles later.
+#. Program calibration and thresholds over the ring between frames.
+
+Either reset may also be used alone, at the same minimum length. What each
+one clears is in Mondego-EDT interface, Resets.
 
 Power
 -----
 
-The supply nets are ``vccd1`` and ``vssd1``. The tile's power pins are its
-met5 straps, which run across the whole tile, and the chip grid must connect
-to them along the tile. The SRAMs' supply pins join the same nets inside
-the tile.
+The supply nets are ``vccd1`` and ``vssd1``, and the SRAMs' supply pins join
+them inside the tile. The tile's power pins are 57 met5 straps of each net,
+1.6 um wide and running east-west from x = 10.12 to 3,135.82 um, one pair
+every 27.2 um with the two nets 13.6 um apart. The chip grid must reach them
+without crossing the tile's met5 obstruction, for example at their west
+ends. No chip grid has yet been built against this abstract.
 
-The specification's 3% static drop per rail is used up inside the tile: 1.0%
-within each lane and 2.0% in the top, from the tile's met5 pins to every cell
-and lane pin. The drop of the chip grid up to the tile's pins adds to this
-and must come out of the chip's own budget. IR analysis takes 5 mW for each
-SRAM, an estimate from typical-only models, and the logic's power from the
-activity of the testbench's sustained workload. The tile's total power is
-known only from that analysis.
+The specification's 3% static drop per rail is shared inside the tile, 1.0%
+in each lane and 2.0% in the top, from the tile's met5 pins to every cell.
+With ideal supplies at those pins the two levels together drop 0.106% on
+``vccd1`` and 0.055% on ``vssd1`` (``make check-ir-sum`` in the tile's
+sign-off runs). The drop of the chip grid up to the tile's pins adds to this.
+The tile draws 101.1 mW in the testbench's sustained workload, about 56 mA
+from 1.80 V, an estimate because the SRAMs are taken at 5 mW each from
+typical-only models.
+
+Registers
+---------
+
+The register map of every tile, with widths and reset values, is in
+Mondego-EDT interface, Lane registers (units 1 to 4) and Tile registers
+(unit 0). Each lane's class-three threshold ``CLASS3_THRESHOLD`` at address
+0x102 comes with the late change. The views of the record "Hand-off views"
+are of the lane before that change, in which 0x102 reads 0 and ignores
+writes, and they will be rebuilt from the changed lane.
 
 Port budgets
 ------------
@@ -208,18 +257,16 @@ Ports                                                          Clock     ``func`
 =============================================================  ========  ================  ===================
 
 The minimum delay at every clocked tile port is 0 in both modes. ``scan_en``
-and ``test_mode`` are held constant in each mode. The reset ports are
-asynchronous, so each one carries only a bound of 12.0 ns to its synchroniser
-(or, in ``test_mode``, to the first register behind the bypass) and no hold
-check.
+and ``test_mode`` are held constant in each mode. The reset ports carry only
+the bound to their synchroniser (or, in ``test_mode``, to the first register
+behind the bypass) and no hold check.
 
 Lane partition
 ~~~~~~~~~~~~~~
 
-The lane budgets are split from the tile's floorplan. Every lane input except
-the ring inputs is registered at the lane boundary, and every lane output
-comes from a flop, so each side of a boundary path holds one register and a
-wire, and the same budgets hold in all four instances.
+Every lane input except the ring inputs is registered at the lane boundary,
+and every lane output comes from a flop, so the same budgets hold in all four
+instances. The hand-off SDC of the lane holds them.
 
 =============================================================  ========  ================  ===================
 Ports                                                          Clock     ``func``          ``shift``
@@ -235,29 +282,19 @@ Ports                                                          Clock     ``func`
 =============================================================  ========  ================  ===================
 
 In both modes the minimum delay is 0.2 ns at every clocked lane input and
--0.2 ns at every lane output. A lane input may therefore change 0.2 ns after
-the clock edge at the earliest, and a lane output must hold its value for
-0.2 ns after the edge.
-
-``cand_credit`` comes from the credit register of the lane's skid buffer in
-the top, so both sides of each lane port path are a register and a wire.
-``lane_index`` is tied at the tile and is bounded only because it reaches
-registers of both clocks.
+-0.2 ns at every lane output. In flat timing of both levels the top misses
+the input side of this hold budget by up to 0.288 ns (``cand_credit`` of
+lane 2 at ss), while flat hold itself is met (``runs/flat_timing.txt``).
 
 Constraints by mode
 ~~~~~~~~~~~~~~~~~~~
 
-Each level has one SDC for each mode. Both set the clocks, the uncertainty of
-0.36 ns for setup and 50 ps for hold, 5% OCV on cells and nets, the drivers
-and loads, and the budgets above. ``func`` holds ``scan_en`` and
+Both modes set the clocks, the uncertainty, 5% OCV on cells and nets, the
+drivers and loads, and the budgets above. ``func`` holds ``scan_en`` and
 ``test_mode`` at 0, and ``shift`` holds them at 1 and runs both clocks at
-40.0 ns.
-
-The exceptions are the same in both modes, and each has its reason written
-beside it in the SDC. Every path between ``clk`` and ``ring_clk`` is bounded
-by ``set_max_delay 12.0 -ignore_clock_latency`` and has no hold check, because
+40.0 ns. Every path between ``clk`` and ``ring_clk`` is bounded by
+``set_max_delay 12.0 -ignore_clock_latency`` and has no hold check, because
 it enters a two-flop synchroniser or carries a word that is held until a
-synchronised signal qualifies it (see Mondego-EDT plan, Crossings). The reset
-ports and ``lane_index`` carry the bounds shown in the tables. The tile's SDC
-also doubles the derate of the SRAMs. There are no false paths beyond the
-hold checks named here and no multicycle paths.
+synchronised signal qualifies it (Mondego-EDT plan, Crossings). Each
+exception has its reason beside it in the SDC. There are no other false
+paths and no multicycle paths.

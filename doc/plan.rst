@@ -585,7 +585,10 @@ Clock         Period    Domain                                                  
 ``ring_clk`` is asynchronous to ``clk``. The modes are ``func`` and ``shift``.
 In ``shift`` both clocks run at 40.0 ns, ``scan_en`` and ``test_mode`` are
 high, the clock gates are open, the reset synchronisers are bypassed and the
-SRAMs are deselected. Setup uncertainty is 0.36 ns and hold uncertainty
+SRAMs are deselected. ``rst_n`` and ``ring_rst_n`` must be held high while
+shifting, because they clear the synchronisers' own scan flops
+asynchronously, and in ``test_mode`` they reach the synchronous resets
+behind the synchronisers directly. Setup uncertainty is 0.36 ns and hold uncertainty
 50 ps in both modes. Timing is signed off at ss_100C_1v60 with 5% OCV, and
 hold also at ff_n40C_1v95.
 
@@ -614,6 +617,29 @@ the north strip and the exit register in the south strip. Inside a lane,
 each clock has its own tree from its west-edge pin, with the gated branches
 behind the three clock gates.
 
+The root's trunk to the east hub crosses the lane stack on met5, 1.6 mm from
+the clock pin, and is repeated once by a buffer in the middle lane channel.
+The north strip's registers sit in its east half and are driven from the
+east hub, up the gap between the lanes and the banks. A hop of more than
+1 mm from a hub to a region's root buffer is relayed at its corner. The
+write strips' regions hold only the strips beyond the bank rows, and the
+registers in the gaps beside the banks belong to the merger channel, so
+that no tree reaches round a bank. The clock gates of each region form a
+branch of their own, so that the gated registers are balanced against the
+region's other registers. On one tree they had been clocked 0.85 ns apart.
+
+The tree builder hangs registers that it cannot cluster straight on its leaf
+nets, which in the merger channel and the write strips reached 600 to
+1,100 um round the banks. After the tree is built, every register, clock
+gate or SRAM clock pin on a clock net longer than 300 um is moved to a group
+no wider than 120 um, and each group is driven by a ``clkbuf_8`` at its
+centre. A sink more than 800 um from its driver then gets a relay buffer
+halfway. Each branch's chain is sized after these steps, with every
+register counted in the branch whose root buffer clocks it, so the added
+buffers are balanced like the rest of the tree. The chains are sized again
+on the routed tile's extracted wires, rerouted and extracted once more
+before the last repair.
+
 Every lane input except the ring inputs is registered at the boundary, and
 every lane output comes from a flop. The lane's port budgets are therefore
 simple, and they hold in all four instances because the longest wires (to
@@ -621,6 +647,23 @@ lanes 0 and 3) stay well inside them. They count from the registers' mean
 clock arrival, so the insertion delay is not charged to a port. The budgets
 of the lane and of the tile are given in Mondego-EDT integration notes, Port
 budgets.
+
+Lane hold budget
+~~~~~~~~~~~~~~~~
+
+A lane input must change no earlier than 0.2 ns after the mean clock arrival
+of the lane's registers (``set_input_delay -min 0.2`` in the lane's
+constraints). The lane's timing view asks for less, because its hold arcs
+carry the lane's own short input paths and not the budget. A tile repaired
+to the view alone met flat hold but left ``cand_credit`` of lane 2 0.29 ns
+short of the budget at ss. The tile's last repair therefore reads a budget
+copy of each lane view, in which every input hold constraint is raised to
+the lane's mean insertion delay (the middle of its earliest and latest
+clock tree paths) plus 0.2 ns. At ff that is 1.373 ns after the lane's
+clock pin, against 0.720 ns in the view for ``cand_credit``. A uniform hold
+uncertainty at the lanes' clock pins was tried first and fell short, since
+the gap between view and budget differs from pin to pin. ``make
+flat-timing`` checks the budget itself in all four instances.
 
 Crossings
 ~~~~~~~~~
@@ -682,8 +725,15 @@ has an asynchronous reset (the reset synchronisers). Chains stay inside one
 clock domain. Chains 0 to 7 are on ``clk`` and chain 8 on ``ring_clk``. In a
 lane, chain k runs from ``scan_in[k]`` on the north edge to ``scan_out[k]``
 on the south edge, at the same x, so a chain hop crosses a channel straight.
-Tile chain k runs from the tile's ``scan_in[k]`` through the top's segment of
-that chain, then through lanes 0 to 3 in order, to the tile's ``scan_out[k]``.
+Tile chain k runs from the tile's ``scan_in[k]`` through lanes 0 to 3 in
+order, then through the top's segment of that chain, to the tile's
+``scan_out[k]``. Lane 0's ``scan_in`` pins are therefore driven from the
+``scan_in`` ports through buffers only, and every lane pin of the chain has
+its RTL driver, so that the sign-off comparison of the lanes' inputs needs
+no exception. The segment is
+stitched between lane 3's ``scan_out[k]`` pin and the ``scan_out[k]`` port.
+With the segment ahead of lane 0, the first pass's order, the comparison
+failed at lane 0's nine ``scan_in`` pins.
 The latches of the clock gates are not scanned. The SRAMs are deselected in
 ``test_mode`` because scan shift toggles the registers that drive them.
 
@@ -944,4 +994,126 @@ The outlines that the frozen RTL needs are derived in Lane floorplan above.
 From the freeze on, an RTL change needs a reason from a report, a review
 finding or a failing test, and its commit names that reason. The late
 change is made as an ECO on the frozen lane and leaves the RTL as it is.
-No RTL change has been made since the freeze.
+The changes made since the freeze are listed below.
+
+=================  ==========================================================
+Module             Change and its reason
+=================  ==========================================================
+``skid_buffer``    The four 32-bit entries are one packed register
+                   (``entry_data[3:0][31:0]``) instead of an unpacked array.
+                   Synthesis inferred the array as a memory and merged its
+                   entries into two 64-bit words, so the tile's sign-off run
+                   found 256 of its 1,539 registers under other names (RTL
+                   comparison, registers). The function is unchanged. The
+                   bench, coverage and mutants were run again on the changed
+                   RTL (record Tile closure).
+=================  ==========================================================
+
+Late change
+-----------
+
+The late change adds a third charge class. A 3x3 sum above the new lane
+register ``CLASS3_THRESHOLD`` (address 0x102) is class 3, whatever
+``CLASS2_THRESHOLD`` holds. The register is 16 bits wide and resets to
+0xFFFF, above the largest sum, so class 3 is off until the host programs it.
+Mondego-EDT interface, Events and Lane registers, gives the class rule, the
+reset value and what a write does to a candidate classed in the same cycle.
+
+The change is made as an ECO on the signed-off lane database. The frozen
+RTL, model, testbench and flow scripts stay as they are, so that make still
+rebuilds the signed-off databases from them.
+
+What changes
+~~~~~~~~~~~~
+
+Only the lane changes. The top already carries the two class bits through
+the merger, the repeat match, the history and the east output, and a history
+slot of class 3 counts as occupied, as every class other than 0 does.
+
+=========================  ================================================================
+Module                     Change
+=========================  ================================================================
+``edt_pkg``                ``LANE_CLASS3_THRESHOLD`` = 0x102
+``lane_register_decoder``  0x102 is a used address, served through the core handshake
+``lane_registers``         a 16-bit register behind its own write clock gate, loaded with
+                           0xFFFF in reset like ``CLASS2_THRESHOLD``, and its read-back
+``lane_output``            a second 16-bit compare of the FIFO head's sum, beside the
+                           first, that sets class 3 ahead of class 2
+``edt_lane``               the register's connection from ``lane_registers`` to
+                           ``lane_output``
+=========================  ================================================================
+
+Cells, latency and outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO may add, remove or move at most 2% of the lane's cells. The
+signed-off lane has 29,027 cells with taps and fill left out, so the budget
+is 580 cells. In the trial on the routed lane (run record "Class-three trial
+on the routed lane"), the sign-off's frozen check counted 136 cells added and
+none removed, resized or moved, which is 0.47% of the lane. With the 41
+diodes of antenna repair, which that check leaves out, the change is 177
+cells, or 0.61%. Resynthesis of the patched RTL adds 287 cells against
+the frozen synthesis, but it rearranges logic all over the lane, so the ECO
+does not take its netlist as a whole.
+
+The second compare sits in stage 10 beside the first, on the same FIFO head
+and into the same output register, so no pipeline register is added. The
+latency stays at 14 cycles (15 in the worst uncontended case), and eight
+pixels a cycle are still sustained. The trial timed the compare stage with
+1.59 ns of setup slack at ss. The lane keeps its outline, pins and pin order,
+and the tile needs no change.
+
+Applying the change
+~~~~~~~~~~~~~~~~~~~
+
+#. Three patches in ``eco/`` hold the change: ``class_three.patch`` for the
+   lane RTL, ``class_three_model.patch`` for the reference model and its case
+   generator, and ``class_three_bench.patch`` for the testbench. make applies
+   them to copies in ``build/eco``. The cases that the patched generator
+   writes differently, and the change's own case, are committed in
+   ``tests/cases/class_three``. The other cases are shared with the frozen
+   design.
+#. The patched RTL is synthesized with the frozen lane's script and settings.
+   Its registers are compared with the frozen synthesis by name to find the
+   registers whose next state changes: the new threshold register, the two
+   class bits of the output register, the read sample and the ring node's
+   reply word.
+#. No tool computes the functional patch. The fan-in cones of those
+   registers are rebuilt in the routed database, with the frozen nets found
+   by register name and by simulation of the frozen netlist, since gate and
+   net names differ between the syntheses. Dead gates are swept. The netlist
+   written from the changed database is then the change's netlist.
+#. The threshold register takes 16 of the spare flops that sit near the ring
+   decode, behind a new clock gate, and joins the scan chain ahead of
+   ``class2_threshold[0]``. The compare and decode gates are placed next to
+   their loads. Only new cells are legalized, with every frozen cell locked,
+   and only the touched nets are rerouted.
+#. The changed lane has its own sign-off configuration with the lane's
+   limits and a ``[frozen]`` table against the signed-off database, which
+   counts the cells against the budget and holds the outline and pins. The
+   testbench, coverage and mutants run on the patched RTL, and every bench
+   run also on the change's synthesized netlist and on the changed routed
+   lane, placed as all four lanes of the tile. ``make lane-eco-bench`` runs
+   these from the committed files.
+
+Tests
+~~~~~
+
+The change's case (``+test=class_three``) programs a different pair of
+thresholds in each lane and covers:
+
+* sums one below, at and one above ``CLASS3_THRESHOLD``, and around
+  ``CLASS2_THRESHOLD``, in every lane;
+* the threshold at reset, at the largest sum and at 0xFFFF, with sums up to
+  the largest (36,851 for a local maximum);
+* the threshold at and below ``CLASS2_THRESHOLD``, and at 0;
+* class-3 events at the halo columns on both sides of every lane boundary
+  and next to the quadrant's edges, each classed by the owning lane;
+* a threshold written in mid-frame in each lane in turn, raising and lowering
+  classes, where every event near the write may take the old or the new
+  class but a lane never returns to the old one;
+* a core reset, after which the threshold reads 0xFFFF again.
+
+The latency and workload runs are the frozen cases and must give the same
+figures as before the change. The ring, resets and reset-sweep cases are
+regenerated, because 0x102 is now a used register.

@@ -43,23 +43,24 @@ check-four-state-selftest:
 	@echo "check-four-state-selftest: PASS, the removed reset was caught"
 
 # Checks on the final databases: partition utilization, channels, pins and
-# chains, and a scan shift through every chain of the final netlists
+# chains, and a scan shift through every chain of the final netlists, with
+# the lane that the tile is built with
 .PHONY: check-final check-floorplan-final check-scan-final check-floorplan-final-selftest
 
 check-final: check-floorplan-final check-floorplan-final-selftest check-scan-final
 
-check-floorplan-final: $(LANE)/8_final.odb $(TILE)/8_final.odb
-	CHECK_DESIGN=edt_lane CHECK_ODB=$(LANE)/8_final.odb CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep check_floorplan
+check-floorplan-final: $(TILE_LANE)/8_final.odb $(TILE)/8_final.odb
+	CHECK_DESIGN=edt_lane CHECK_ODB=$(TILE_LANE)/8_final.odb CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep check_floorplan
 	CHECK_DESIGN=edt_tile CHECK_ODB=$(TILE)/8_final.odb CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep check_floorplan
 
-check-scan-final: $(LANE)/8_final.odb $(TILE)/8_final.odb
-	python3 scripts/check_scan.py lane --lane-odb $(LANE)/8_final.odb --work $(CHECKS)/scan_lane_final
-	python3 scripts/check_scan.py tile --lane-odb $(LANE)/8_final.odb --tile-odb $(TILE)/8_final.odb --work $(CHECKS)/scan_tile_final
+check-scan-final: $(TILE_LANE)/8_final.odb $(TILE)/8_final.odb
+	python3 scripts/check_scan.py lane --lane-odb $(TILE_LANE)/8_final.odb --work $(CHECKS)/scan_lane_final
+	python3 scripts/check_scan.py tile --lane-odb $(TILE_LANE)/8_final.odb --tile-odb $(TILE)/8_final.odb --work $(CHECKS)/scan_tile_final
 
 # Self-test: the lane with 2% more cells must fail the partition utilization
-check-floorplan-final-selftest: $(LANE)/8_final.odb
+check-floorplan-final-selftest: $(TILE_LANE)/8_final.odb
 	@mkdir -p $(CHECKS)/final_selftest
-	GOOD_ODB=$(LANE)/8_final.odb BAD_ODB=$(CHECKS)/final_selftest/lane_crowded.odb $(OPENROAD) scripts/make_bad_final.tcl 2>&1 | grep make_bad_final
+	GOOD_ODB=$(TILE_LANE)/8_final.odb BAD_ODB=$(CHECKS)/final_selftest/lane_crowded.odb $(OPENROAD) scripts/make_bad_final.tcl 2>&1 | grep make_bad_final
 	@if CHECK_DESIGN=edt_lane CHECK_ODB=$(CHECKS)/final_selftest/lane_crowded.odb CHECK_STAGE=final \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(CHECKS)/final_selftest/check.log 2>&1; then \
 	  cat $(CHECKS)/final_selftest/check.log; echo "check-floorplan-final-selftest: FAIL, the crowded lane passed"; exit 1; fi
@@ -70,7 +71,7 @@ check-floorplan-final-selftest: $(LANE)/8_final.odb
 
 # Summed static IR drop of both levels, from their sign-off runs, and its
 # self-test on a copy of the tile's report with a drop of 2.995% on vccd1
-SIGNOFF_REPORTS := build/signoff/edt_tile/report.json build/signoff/edt_lane/report.json
+SIGNOFF_REPORTS := build/signoff/edt_tile/report.json $(TILE_LANE_SIGNOFF)/report.json
 .PHONY: check-ir-sum check-ir-sum-selftest
 
 check-ir-sum:
@@ -81,7 +82,7 @@ check-ir-sum-selftest:
 	python3 -c 'import json,sys; r=json.load(open(sys.argv[1])); \
 	  [i.update(text="2.995 % (bad copy)") for i in r["checks"]["ir"]["items"] if i["name"]=="drop/vccd1"]; \
 	  json.dump(r, open(sys.argv[2], "w"))' build/signoff/edt_tile/report.json $(CHECKS)/ir_selftest/report.json
-	@if python3 scripts/check_ir_sum.py $(CHECKS)/ir_selftest/report.json build/signoff/edt_lane/report.json \
+	@if python3 scripts/check_ir_sum.py $(CHECKS)/ir_selftest/report.json $(TILE_LANE_SIGNOFF)/report.json \
 	    > $(CHECKS)/ir_selftest/check.log 2>&1; then \
 	  cat $(CHECKS)/ir_selftest/check.log; echo "check-ir-sum-selftest: FAIL, the bad copy passed"; exit 1; fi
 	@grep -q "FAIL vccd1" $(CHECKS)/ir_selftest/check.log || \

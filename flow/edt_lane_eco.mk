@@ -92,7 +92,6 @@ $(ECO)/signoff_frozen/report.json: $(ECO)/9_class_three.odb $(ECO)/stamps/frozen
 # Class-three change: the specification's bench on patched copies of the
 # frozen RTL, model and testbench, then on the changed lane's netlists. The
 # frozen files stay as they are; every copy lives in build/eco.
-CHANGE := build/eco
 CHANGE_RTL := $(patsubst rtl/%,$(CHANGE)/rtl/%,$(LANE_RTL))
 CHANGE_PATCHES := eco/class_three.patch eco/class_three_model.patch eco/class_three_bench.patch
 CHANGE_CONFIG := signoff/edt_lane_class_three_function.toml

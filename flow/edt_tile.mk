@@ -16,14 +16,14 @@ TILE_SRAM_LIB := $(TILE)/views/$(SRAM)_TT_1p8V_25C.lib
 
 # Lane abstract from the lane's flow, in the functional mode's views
 # (the routed lane's, or the placed lane's in CI)
-TILE_LANE_LEF ?= $(LANE_ABSTRACT)/edt_lane.lef
-TILE_LANE_LIBS ?= $(foreach corner,$(TILE_CORNERS),$(corner) $(LANE_ABSTRACT)/edt_lane_func_$(corner).lib)
+TILE_LANE_LEF ?= $(TILE_LANE_ABSTRACT)/edt_lane.lef
+TILE_LANE_LIBS ?= $(foreach corner,$(CORNERS),$(corner) $(TILE_LANE_ABSTRACT)/edt_lane_func_$(corner).lib)
 TILE_LANE_VIEWS := $(TILE_LANE_LEF) $(filter %.lib,$(TILE_LANE_LIBS))
 
 TILE_ENV := BUILD=$(TILE) FLOW_CORNERS="$(TILE_CORNERS)" TILE_SRAM_LEF=$(TILE_SRAM_LEF) TILE_SRAM_LIB=$(TILE_SRAM_LIB) \
   TILE_LANE_LEF=$(TILE_LANE_LEF) TILE_LANE_LIBS="$(TILE_LANE_LIBS)"
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-gpl tile-place tile-cts tile-route tile-eco tile-final tile-views tile-early tile-check-floorplan tile-check-floorplan-selftest clean-tile
+.PHONY: tile-synth tile-floorplan tile-pdn tile-gpl tile-place tile-cts tile-route tile-eco tile-final tile-arrivals tile-views tile-early tile-check-floorplan tile-check-floorplan-selftest clean-tile
 
 # Run a tile stage into its log, and keep its time
 define tile_stage
@@ -86,7 +86,7 @@ $(TILE)/5_place.odb: $(TILE)/stamps/place
 	$(call tile_stage,place,$(TILE_ENV) $(OPENROAD) flow/edt_tile/detail_place.tcl)
 
 # Early sign-off on the synthesized netlist, which needs no lane run
-tile-early: $(TILE)/1_synth.v $(TILE_SRAM_LEF)
+tile-early: $(TILE)/1_synth.v $(TILE_SRAM_LEF) $(CHANGE)/patched
 	@start=$$(date +%s); \
 	  signoff run signoff/edt_tile.toml -j $(THREADS) --early $< --out build/signoff_early_tile && \
 	  echo "tile-early: done in $$(( $$(date +%s) - start )) s"
@@ -100,8 +100,13 @@ tile-check-floorplan-selftest: $(TILE)/5_place.odb
 	@if CHECK_DESIGN=edt_tile CHECK_ODB=build/flow_scratch/selftest/tile_bad.odb CHECK_STAGE=placed \
 	    $(OPENROAD) scripts/check_floorplan.tcl > build/flow_scratch/selftest/tile_check.log 2>&1; then \
 	  cat build/flow_scratch/selftest/tile_check.log; echo "tile-check-floorplan-selftest: FAILED, the bad copy passed"; exit 1; fi
-	@grep -E "FAIL (chains|lane channels)" build/flow_scratch/selftest/tile_check.log
-	@echo "tile-check-floorplan-selftest: PASS, the wide channel and the broken chain were caught"
+	@grep "FAIL" build/flow_scratch/selftest/tile_check.log
+	@grep -q "FAIL chains: .*chain 0 runs from the scan_in\[0\] port into u_lane1/scan_in\[0\], not u_lane0/scan_in\[0\]" \
+	    build/flow_scratch/selftest/tile_check.log || \
+	  { echo "tile-check-floorplan-selftest: FAILED, chain 0 skipping lane 0 was not reported"; exit 1; }
+	@grep -q "FAIL lane channels" build/flow_scratch/selftest/tile_check.log || \
+	  { echo "tile-check-floorplan-selftest: FAILED, the wide channel was not reported"; exit 1; }
+	@echo "tile-check-floorplan-selftest: PASS, the wide channel and the chain that skips lane 0 were caught"
 
 clean-tile:
 	rm -rf $(TILE)
@@ -128,17 +133,43 @@ $(TILE)/stamps/route: $(TILE)/6_cts.odb FORCE
 $(TILE)/7_route.odb: $(TILE)/stamps/route
 	$(call tile_stage,route,$(TILE_BACKEND_ENV) $(TILE_BACKEND_OPENROAD) flow/edt_tile/route.tcl)
 
-# Repair on the routed tile's extracted wires at both corners. The lane's
-# extraction script serves the tile too, since it reads only the database.
+# Repair on the routed tile's extracted wires at all three corners, since
+# hold at tt can miss where ff passes. The regions are balanced again and
+# rerouted first, so that the repair sees the chains on extracted wires.
+# The lane's extraction script serves the tile too, since it reads only the
+# database.
 tile-eco: $(TILE)/7_eco.odb
 
-$(TILE)/stamps/eco: $(TILE)/7_route.odb FORCE
+define tile_extract
+	$(call tile_stage,extract_$(1)_ss,BUILD=$(TILE) EXTRACT_STAGE=$(1) FLOW_CORNERS=ss_100C_1v60 $(TILE_BACKEND_OPENROAD) flow/edt_lane/extract.tcl)
+	$(call tile_stage,extract_$(1)_tt,BUILD=$(TILE) EXTRACT_STAGE=$(1) FLOW_CORNERS=tt_025C_1v80 $(TILE_BACKEND_OPENROAD) flow/edt_lane/extract.tcl)
+	$(call tile_stage,extract_$(1)_ff,BUILD=$(TILE) EXTRACT_STAGE=$(1) FLOW_CORNERS=ff_n40C_1v95 $(TILE_BACKEND_OPENROAD) flow/edt_lane/extract.tcl)
+endef
+
+$(TILE)/stamps/balance: $(TILE)/7_route.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(TILE_SETTINGS) flow/edt_lane/extract.tcl flow/edt_tile/eco.tcl flow/edt_tile/cts_regions.tcl
 
+$(TILE)/7_balance.odb: $(TILE)/stamps/balance
+	$(call tile_extract,7_route)
+	$(call tile_stage,balance,$(TILE_BACKEND_ENV) FLOW_CORNERS="$(CORNERS)" ECO_STEP=balance $(TILE_BACKEND_OPENROAD) flow/edt_tile/eco.tcl)
+
+# The last repair times the lanes' inputs against their budget: a copy of
+# each lane view whose hold constraints are raised to the lane registers'
+# mean clock arrival plus the 0.2 ns input budget of the lane's constraints
+TILE_BUDGET_LIBS := $(foreach corner,$(CORNERS),$(TILE)/views/edt_lane_budget_func_$(corner).lib)
+
+$(TILE)/views/edt_lane_budget_func_%.lib: $(TILE_LANE_ABSTRACT)/edt_lane_func_%.lib scripts/lane_budget_view.py
+	@mkdir -p $(@D)
+	python3 scripts/lane_budget_view.py $< $@ --budget 0.2
+
+$(TILE)/stamps/eco: $(TILE)/7_balance.odb $(TILE_BUDGET_LIBS) FORCE
+	@$(STAMP) $@ $< $(TILE_BUDGET_LIBS) $(COMMON) $(TILE_SETTINGS) flow/edt_lane/extract.tcl flow/edt_tile/eco.tcl flow/edt_tile/cts_regions.tcl
+
 $(TILE)/7_eco.odb: $(TILE)/stamps/eco
-	$(call tile_stage,extract_ss,BUILD=$(TILE) EXTRACT_STAGE=7_route FLOW_CORNERS=ss_100C_1v60 $(TILE_BACKEND_OPENROAD) flow/edt_lane/extract.tcl)
-	$(call tile_stage,extract_ff,BUILD=$(TILE) EXTRACT_STAGE=7_route FLOW_CORNERS=ff_n40C_1v95 $(TILE_BACKEND_OPENROAD) flow/edt_lane/extract.tcl)
-	$(call tile_stage,eco,$(TILE_BACKEND_ENV) $(TILE_BACKEND_OPENROAD) flow/edt_tile/eco.tcl)
+	$(call tile_extract,7_balance)
+	$(call tile_stage,repair,$(TILE_BACKEND_ENV) FLOW_CORNERS="$(CORNERS)" ECO_STEP=repair \
+	  TILE_LANE_LIBS="$(foreach corner,$(CORNERS),$(corner) $(TILE)/views/edt_lane_budget_func_$(corner).lib)" \
+	  $(TILE_BACKEND_OPENROAD) flow/edt_tile/eco.tcl)
 
 # Fill, final database and GDS with the lane's and the SRAM's layouts
 TILE_FINISH_FROM := 7_eco
@@ -150,12 +181,21 @@ $(TILE)/stamps/final: $(TILE)/$(TILE_FINISH_FROM).odb FORCE
 $(TILE)/8_final.odb: $(TILE)/stamps/final
 	$(call tile_stage,final,$(TILE_BACKEND_ENV) FINISH_FROM=$(TILE_FINISH_FROM) $(TILE_BACKEND_OPENROAD) flow/edt_tile/finish.tcl)
 
-$(TILE)/stamps/gds: $(TILE)/8_final.odb $(LANE)/8_final.gds $(TILE_LANE_LEF) $(TILE_SRAM_LEF) FORCE
-	@$(STAMP) $@ $(TILE)/8_final.def $(LANE)/8_final.gds $(TILE_LANE_LEF) $(TILE_SRAM_LEF) flow/common/stream_gds.py
+$(TILE)/stamps/gds: $(TILE)/8_final.odb $(TILE_LANE)/8_final.gds $(TILE_LANE_LEF) $(TILE_SRAM_LEF) FORCE
+	@$(STAMP) $@ $(TILE)/8_final.def $(TILE_LANE)/8_final.gds $(TILE_LANE_LEF) $(TILE_SRAM_LEF) flow/common/stream_gds.py
 
 $(TILE)/8_final.gds: $(TILE)/stamps/gds
 	$(call tile_stage,gds,python3 flow/common/stream_gds.py $(TILE)/8_final.def $@ $(TILE)/8_final.lyt \
-	  --lef $(TILE_LANE_LEF) --lef $(TILE_SRAM_LEF) --macro $(LANE)/8_final.gds --macro $(SRAM_KIT)/gds/$(SRAM).gds)
+	  --lef $(TILE_LANE_LEF) --lef $(TILE_SRAM_LEF) --macro $(TILE_LANE)/8_final.gds --macro $(SRAM_KIT)/gds/$(SRAM).gds)
+
+# Mean clock arrival of each region of the final tile against the lanes'
+# registers, on the extracted wires at every corner
+tile-arrivals: $(TILE)/reports/8_final_arrivals.txt
+
+$(TILE)/reports/8_final_arrivals.txt: $(TILE)/8_final.odb $(TILE_SPEFS) flow/edt_tile/arrivals.tcl flow/edt_tile/cts_regions.tcl
+	$(call tile_stage,arrivals,$(TILE_ENV) FLOW_CORNERS="$(CORNERS)" $(OPENROAD) flow/edt_tile/arrivals.tcl)
+	grep "^arrival" $(TILE)/logs/arrivals.log > $@
+	cat $@
 
 # Hand-off views of the final tile: LEF, netlist, SPEF and a Liberty view per
 # mode and corner, each view written in a session with one corner loaded
@@ -175,7 +215,7 @@ $(TILE_HANDOFF)/edt_tile.lef: $(TILE)/8_final.odb flow/edt_tile/abstract.tcl
 
 define tile_view_rule
 $(TILE_HANDOFF)/edt_tile_$(1)_$(2).lib: $(TILE)/8_final_$(2).spef flow/edt_tile/abstract.tcl
-	$$(call tile_stage,handoff_$(1)_$(2),$(TILE_ENV) FLOW_CORNERS=$(2) TILE_LANE_LIBS="$(2) $(LANE_ABSTRACT)/edt_lane_func_$(2).lib" \
+	$$(call tile_stage,handoff_$(1)_$(2),$(TILE_ENV) FLOW_CORNERS=$(2) TILE_LANE_LIBS="$(2) $(TILE_LANE_ABSTRACT)/edt_lane_func_$(2).lib" \
 	  VIEW=lib VIEW_MODE=$(1) $(OPENROAD) flow/edt_tile/abstract.tcl)
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call tile_view_rule,$(mode),$(corner)))))

@@ -1,14 +1,14 @@
 # Flat timing of the tile with its four lanes
 
 # Sign-off runs whose final netlists and SPEF are timed together
-FLAT_SIGNOFF_LANE := build/signoff/edt_lane
+FLAT_SIGNOFF_LANE := $(TILE_LANE_SIGNOFF)
 FLAT_SIGNOFF_TILE := build/signoff/edt_tile
 FLAT_LANE ?= $(FLAT_SIGNOFF_LANE)
 FLAT_TILE ?= $(FLAT_SIGNOFF_TILE)
 FLAT ?= build/flat
 FLAT_SESSIONS := func_ss_100C_1v60 func_ff_n40C_1v95 shift_ss_100C_1v60 shift_ff_n40C_1v95
 FLAT_TIMEOUT := 3600
-FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/lane_budgets.tcl
+FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/lane_budgets.tcl scripts/annotation.tcl
 
 .PHONY: flat-timing flat-timing-selftest
 

@@ -1,10 +1,12 @@
 include = "signoff/edt_tile.limits.toml"
-design = "design.json"
+design = "designs/edt_tile_class_three.json"
 
-# the final database, and the lane build whose views the tile reads (-D lane=... for another)
+# the final database, and the lane build whose views the tile reads: the lane
+# after the class-three ECO, with that lane's own sign-off run
 [vars]
 final = "build/edt_tile/8_final"
-lane = "build/edt_lane"
+lane = "build/edt_lane_eco"
+lane_signoff = "build/signoff/edt_lane_class_three"
 
 [files]
 synth = "build/edt_tile/1_synth.v"
@@ -25,11 +27,12 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
-# scan ports in the functional mode, with the budgets of their clock's ports
+# scan ports in the functional mode: the outputs with the budgets of their clock's ports,
+# the inputs with less, since they reach lane 0 with no register between
 [[timing.port]]
 name = "scan_in[8]"
 modes = ["func"]
-input_ns = [0.0, 18.0]
+input_ns = [0.0, 15.0]
 
 [[timing.port]]
 name = "scan_out[8]"
@@ -39,7 +42,7 @@ output_ns = [0.0, 18.0]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 5.4]
+input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "scan_out*"
@@ -114,14 +117,15 @@ reason = "The held read flag, address and write data are used only once the sync
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "The flow swaps every register for its scan twin at the floorplan and stitches the top's segment of each chain ahead of the first lane after global placement."
+reason = "The flow swaps every register for its scan twin at the floorplan and stitches the top's segment of each chain after the last lane after global placement."
 
-# lane, hardened once and placed four times, with the views of the lane's flow
+# lane, hardened once and placed four times, with the views of the ECO's flow
 [[macro]]
 name = "edt_lane"
 # The functional views serve both modes: the scan ports have the same arcs in the shift views.
 lef = "$lane/abstract_8_final/edt_lane.lef"
 gds = "$lane/8_final.gds"
+report = "$lane_signoff/report.json"
 lib = { slow = "$lane/abstract_8_final/edt_lane_func_ss_100C_1v60.lib", typical = "$lane/abstract_8_final/edt_lane_func_tt_025C_1v80.lib", fast = "$lane/abstract_8_final/edt_lane_func_ff_n40C_1v95.lib" }
 
 # frozen outline (the plan, Lane floorplan and Tile floorplan)

@@ -20,6 +20,8 @@ set region_master sky130_fd_sc_hd__clkbuf_16
 set lanes [instances_of $lane_master]
 find_outlines
 set core_left [expr {[[$block getCoreArea] xMin] / 1000.0}]
+set middle_lanes [lrange $lanes 1 2]
+set middle_channel_y [expr {([[[lindex $middle_lanes 0] getBBox] yMin] + [[[lindex $middle_lanes 1] getBBox] yMax]) / 2000.0}]
 
 # Split each clock into a root buffer at its pin, a branch to the lanes and
 # one net for each region's sinks
@@ -34,8 +36,14 @@ foreach clock {clk ring_clk} {
     if {[[[$iterm getInst] getMaster] getName] eq $lane_master} {
       lappend lane_pins $iterm
     } else {
+      # Give each region's clock gates a branch of their own, so that the
+      # gated trees are balanced against the region's other registers. On
+      # one tree the ungated registers of the merger channel were clocked
+      # 0.85 ns before the gated ones.
       lassign [pin_xy $iterm] x y
-      dict lappend pins [region_of $x $y] $iterm
+      set region [region_of $x $y]
+      if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} { append region _gates }
+      dict lappend pins $region $iterm
     }
   }
 
@@ -53,10 +61,19 @@ foreach clock {clk ring_clk} {
   new_buffer clkbuf_${clock}_west_hub $root_net $west_hub [expr {$stack_left - 30}] $pin_y
   set hubs [dict create west $west_hub north $west_hub south $west_hub]
   if {[llength [lsearch -all -glob [dict keys $pins] east*]]} {
+    # Repeat the trunk to the east hub in the middle lane channel, since the
+    # 1.6 mm wire across the stack left 1.07 ns of slew at the hub at ss.
+    set east_trunk [new_clock_net ${clock}_east_trunk]
+    new_buffer clkbuf_${clock}_east_trunk $root_net $east_trunk [expr {($stack_left + $stack_right) / 2}] $middle_channel_y
     set east_hub [new_clock_net ${clock}_east_hub]
-    new_buffer clkbuf_${clock}_east_hub $root_net $east_hub [expr {$stack_right + 15}] \
+    new_buffer clkbuf_${clock}_east_hub $east_trunk $east_hub [expr {$stack_right + 15}] \
       [expr {($north_banks_bottom + $south_banks_top) / 2}]
     foreach region {east east_north east_south} { dict set hubs $region $east_hub }
+
+    # Drive the north strip from the east hub too, up the gap between the
+    # lanes and the banks, since its registers sit at the strip's east half
+    # and the wire from the west hub ran 2 mm round the stack.
+    dict set hubs north $east_hub
   }
 
   set lane_net [new_clock_net ${clock}_lanes]
@@ -80,7 +97,21 @@ foreach clock {clk ring_clk} {
       $iterm connect $net
     }
     set count [llength $iterms]
-    new_buffer clkbuf_${clock}_$region [dict get $hubs $region] $net [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    set root_x [expr {$sum_x / $count}]
+    set root_y [expr {$sum_y / $count}]
+
+    # Relay a hop of more than 1 mm at its corner, since a rerouted 1.5 mm
+    # hop moved its region by up to 0.5 ns after the last balance
+    set hub_net [dict get $hubs [regsub {_gates$} $region {}]]
+    set hub_box [[[$hub_net getFirstOutput] getInst] getBBox]
+    set hub_x [expr {[$hub_box xMin] / 1000.0}]
+    set hub_y [expr {[$hub_box yMin] / 1000.0}]
+    if {abs($root_x - $hub_x) + abs($root_y - $hub_y) > 1000} {
+      set relay [new_clock_net ${clock}_${region}_relay]
+      new_buffer clkbuf_${clock}_${region}_relay $hub_net $relay $hub_x $root_y
+      set hub_net $relay
+    }
+    new_buffer clkbuf_${clock}_$region $hub_net $net $root_x $root_y
     lappend region_nets [$net getName]
     dict set region_sinks $clock $region $count
     puts "cts: $clock $region has $count sinks"
@@ -98,6 +129,8 @@ clock_tree_synthesis -clk_nets [join $region_nets " "] -root_buf $region_master 
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 250 -apply_ndr none -repair_clock_nets
+puts "cts: [bound_leaf_nets 300 120 sky130_fd_sc_hd__clkbuf_8] buffers on long leaf nets"
+puts "cts: [relay_far_sinks 800 sky130_fd_sc_hd__clkbuf_16] relays to far sinks"
 detailed_placement
 connect_supplies {*}$supply_nets
 
@@ -118,6 +151,7 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 estimate_parasitics -placement
 report_clock_latency -digits 3 > $reports/6_cts_latency.rpt
+report_region_arrivals cts
 report_stage_metrics cts_tree $reports/6_cts_tree.metrics
 foreach corner $corners {
   report_checks -path_delay min_max -corner $corner -group_path_count 5 -format end > $reports/6_cts_tree_$corner.rpt

@@ -7,17 +7,21 @@ source flow/edt_tile/cts_regions.tcl
 set reports $build/reports
 file mkdir $reports
 if {[info exists ::env(FLOW_THREADS)]} { set_thread_count $::env(FLOW_THREADS) }
+set step $::env(ECO_STEP)
+set source_stage [dict get {balance 7_route repair 7_balance} $step]
 
-# Read the routed lane and its extracted wires
-open_stage $build/7_route.odb
+# Read the routed tile and its extracted wires
+open_stage $build/$source_stage.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer met5
 foreach corner $corners {
-  read_spef -corner $corner $build/7_route_$corner.spef
+  read_spef -corner $corner $build/${source_stage}_$corner.spef
 }
-report_stage_metrics eco_before $reports/7_eco_before.metrics
+report_stage_metrics ${step}_before $reports/7_${step}_before.metrics
+find_outlines
+report_region_arrivals $step
 
 # Keep each net's pins and each cell's place and master
 set block [ord::get_db_block]
@@ -35,13 +39,79 @@ foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Balance the clock regions again on the extracted wires
-# The chains were sized on placement estimates, and the routed trees came out
-# up to 1 ns apart at ss (run Tile routing).
-set region_master sky130_fd_sc_hd__clkbuf_16
-find_outlines
-foreach clock {clk ring_clk} {
-  balance_branches $clock $slow_corner 0.24
+# Legalise only cells that are new or resized since the snapshot
+# No padding here: the router's antenna diodes already sit beside some tie
+# cells, and the padding check would fail on cells that do not move.
+proc legalize_new {before_cells} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name]} continue
+    if {[lindex [dict get $before_cells $name] 1] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+  detailed_placement
+  foreach inst $kept { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  connect_supplies {*}$::supply_nets
+}
+
+# Put a buffer behind each hold cell whose net spans more than max_span
+proc buffer_hold_cells {max_span master} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    set points [list [pin_xy [$inst findITerm X]]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        lappend points [pin_xy $iterm]
+      }
+    }
+    if {[span $points] <= $max_span} continue
+    set name [$inst getName]_drive
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set driven [odb::dbNet_create $block ${name}_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $driven
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $driven
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  return $added
+}
+
+# Give a weak buffer driving a macro pin over more than max_span a stronger master
+proc upsize_macro_drivers {max_span master} {
+  set strong [[ord::get_db] findMaster $master]
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regexp {__(clk)?buf_[12]$} [[$inst getMaster] getName]]} continue
+    set points [list [pin_xy $driver]]
+    set macro_load 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend points [pin_xy $iterm]
+      if {[[[$iterm getInst] getMaster] isBlock]} { set macro_load 1 }
+    }
+    if {!$macro_load || [span $points] <= $max_span} continue
+    $inst swapMaster $strong
+    incr count
+  }
+  return $count
 }
 
 # Route globally again, with route.tcl's adjustments, as the base for the
@@ -54,32 +124,42 @@ set_global_routing_layer_adjustment met5 0.15
 global_route -congestion_iterations 50
 global_route -start_incremental
 
-# Repair slew and capacitance with a margin for the extracted wires, then
-# setup and hold, test controls freed as after the tree. The global route's
-# estimates read the tile's setup slack 4 ns worse at ss than its extracted
-# wires do, so the last repair is made here.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.08 -max_buffer_percent 2
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {$step eq "balance"} {
+  # Balance the clock regions again on the extracted wires
+  # The chains were sized on placement estimates, and the routed trees came
+  # out up to 1 ns apart at ss (run Tile routing). The repair step follows on
+  # the rerouted and extracted chains, since new nets have no parasitics here.
+  set region_master sky130_fd_sc_hd__clkbuf_16
+  foreach clock {clk ring_clk} {
+    balance_branches $clock $slow_corner 0.24
+  }
+} else {
+  # Repair slew and capacitance with a margin for the extracted wires, then
+  # setup and hold, test controls freed as after the tree. The global route's
+  # estimates read the tile's setup slack 4 ns worse at ss than its extracted
+  # wires do, so the last repair is made here.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 15 -cap_margin 15
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+
+  # Buffer behind any hold cell that drives a long net, then repair hold
+  # again. A delay cell in front of the four lanes' rst_n pins left 1.6 ns
+  # of slew at ss, and repair_design cannot follow the hold repair here,
+  # since it stops on the nets that the hold repair split (RSZ-0074).
+  puts "eco: [buffer_hold_cells 150 sky130_fd_sc_hd__buf_4] hold cells buffered"
+
+  # Upsize weak buffers that drive a macro over a long wire. New nets have
+  # no parasitics in this session, so repair sized some on wire load models:
+  # a clkbuf_2 drove two lanes' pix_data pins 460 um apart with 1.34 ns of
+  # slew at ss, and a buf_2 an SRAM address pin and five diodes with 0.80 ns.
+  puts "eco: [upsize_macro_drivers 200 sky130_fd_sc_hd__buf_8] macro drivers upsized"
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 
 # Legalise only new and resized cells
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_cells $name]} continue
-  if {[lindex [dict get $before_cells $name] 1] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend kept $inst
-}
-# No padding here: the router's antenna diodes already sit beside some tie
-# cells, and the padding check would fail on cells that do not move.
-detailed_placement
-foreach inst $kept { $inst setPlacementStatus PLACED }
-check_placement -verbose
-connect_supplies {*}$supply_nets
+legalize_new $before_cells
 
 # Remove the wires of every net whose pins changed or moved
 set touched {}
@@ -103,31 +183,31 @@ foreach net [$block getNets] {
     lappend touched $name
   }
 }
-puts "eco: rerouting [llength $touched] nets"
-global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+puts "eco: $step rerouting [llength $touched] nets"
+global_route -end_incremental -congestion_report_file $reports/7_${step}_congestion.rpt
 
 # Route the touched nets, then protect any long net again
-detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/7_${step}_drc.rpt -droute_end_iter 64 -verbose 1
 set antenna_rounds 0
 while 1 {
-  tee -variable antenna_log [list check_antennas -report_file $reports/7_eco_antenna.rpt]
+  tee -variable antenna_log [list check_antennas -report_file $reports/7_${step}_antenna.rpt]
   set antenna_nets 0
   regexp -line {Found (\d+) net violations} $antenna_log -> antenna_nets
   if {$antenna_nets == 0 || $antenna_rounds == 2} break
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
   connect_supplies {*}$supply_nets
-  detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $reports/7_${step}_drc.rpt -droute_end_iter 64 -verbose 1
   incr antenna_rounds
 }
 
 # Count the router's markers
 set drc_count 0
-if {[file exists $reports/7_eco_drc.rpt]} {
-  set file [open $reports/7_eco_drc.rpt]
+if {[file exists $reports/7_${step}_drc.rpt]} {
+  set file [open $reports/7_${step}_drc.rpt]
   set drc_count [regexp -all -line {^violation type} [read $file]]
   close $file
 }
-puts "eco: $drc_count router markers, $antenna_nets antenna nets"
+puts "eco: $step $drc_count router markers, $antenna_nets antenna nets"
 check_constraints
 
-write_db $build/7_eco.odb
+write_db $build/[dict get {balance 7_balance repair 7_eco} $step].odb

@@ -66,3 +66,8 @@ set ring_chain 8
 set place_density 0.55
 set utilization_window {0.60 0.80}
 set pin_tolerance 3.0
+
+# Repair on extracted wires
+# The last hold repair keeps this margin, since the reroute after it has
+# moved hold by up to 0.08 ns at ff.
+set hold_margin 0.12

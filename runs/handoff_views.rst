@@ -1,0 +1,115 @@
+Hand-off views
+==============
+
+``make handoff`` collected the views of both levels into ``build/handoff/``
+at commit f3c9340, and ``make handoff-check`` read each of them back. The
+sources were the final databases of the recorded sign-off runs (flow of
+commit 55ef54a). Their GDS and databases hash to the same values as in the
+record "Whole sign-off from a clean checkout" (tile GDS 18fd04875c7e7f9f...,
+lane GDS a9ef40e3ae89dfa7...). The GDS, LEFs, Liberty views and SPEF are
+copies of what ``tile-views``, ``lane-abstract`` and the extraction stages
+had written. The netlists and the SDC copies were written here.
+
+=========================================  ==========================================  =====================================
+Read back                                  Tool                                        Result
+=========================================  ==========================================  =====================================
+Tile and lane LEF                          OpenROAD ``read_lef``, against the final    names, sizes, 225 and 230 pins,
+                                           databases                                   directions and pin shapes agree
+Tile GDS                                   KLayout                                     one top cell, outline, 8 macros as
+                                                                                       placed, 223 pin labels, lane cell
+                                                                                       equal to the lane's own GDS
+Netlists with supply pins                  OpenROAD ``read_verilog``, ``link_design``  every instance of the database,
+                                                                                       no supply pin open
+Netlists, Liberty, SPEF, SDC, both levels  OpenSTA, one session per mode and corner    no warning, every cell linked, every
+                                                                                       loaded driver annotated, no
+                                                                                       unconstrained endpoint
+Tile Liberty                               OpenSTA, four tiles joined south to north   linked, every hop timed
+=========================================  ==========================================  =====================================
+
+Cause and fix
+-------------
+
+The netlist that ``tile-views`` writes keeps the taps and fill. OpenSTA has
+no Liberty cell for them and linked them as black boxes::
+
+   Warning 198: build/edt_tile/handoff/edt_tile.v line 11231, module sky130_fd_sc_hd__fill_8 not found. Creating black box for FILLER_0_0.
+   Warning 198: build/edt_tile/handoff/edt_tile.v line 184505, module sky130_fd_sc_hd__tapvpwrvgnd_1 not found. Creating black box for TAP_TAPCELL_ROW_0_0.
+
+Both levels' netlists are therefore written from the final databases, one
+without the masters that have no signal pin (taps and fill) and one with
+supply pins and every cell, for LVS.
+
+The first SDC copy left the clocks ideal, as the project's SDC does, because
+the flow and sign-off propagate them outside it. The lane then read back at
++1.103 ns of setup slack at ss instead of the sign-off's +0.477 ns. The
+copies now propagate the clocks, and every figure below matches the sign-off
+runs.
+
+The first ``make handoff-check`` declared its checks phony, and make looks
+up no pattern rule for a phony target, so 18 of its 25 checks never ran. The
+record counted each as failed::
+
+   timing_edt_lane_func_ss_100C_1v60 FAIL did not run (no log or status in build/handoff_check/views/timing_edt_lane_func_ss_100C_1v60)
+   handoff-check: FAIL, 25 checks, 18 failed: timing_chip_func_ff_n40C_1v95, ...
+
+==================================================  ========================  ========================
+Figure                                              Before                    After
+==================================================  ========================  ========================
+Tile netlist in OpenSTA                             5 warnings, 193,878       0 warnings, 10,876
+                                                    instances as black boxes  cells linked
+Lane setup slack at ss with the SDC copy            +1.103 ns (ideal clocks)  +0.477 ns
+Checks of ``make handoff-check`` that ran           7 of 25                   25 of 25, all passed
+==================================================  ========================  ========================
+
+Figures
+-------
+
+The reference pin of each clock lies within 0.018 ns of the mean arrival at
+every corner, except the tile's ``ring_clk`` pin, which is up to 0.053 ns
+late (at ss). Slack as read back, worst of both modes:
+
+=====  ============  ============  ================================
+Level  Setup, ss     Hold, ff      Sign-off run
+=====  ============  ============  ================================
+Lane   +0.477 ns     +0.056 ns     +0.477 ns, +0.056 ns
+Tile   +2.218 ns     +0.013 ns     +2.218 ns, +0.013 ns
+=====  ============  ============  ================================
+
+Four tiles joined by their views (ideal clocks, no wire) leave these hold
+slacks on the hops between neighbours: ring 0.756 ns at ff, chains 0 to 7
+while shifting 0.512 ns at tt, chain 8 1.618 ns at ff. The insertion delays
+that the views carry and the measured mean arrivals are listed in
+``readback.txt`` and in Mondego-EDT integration notes, Clocks.
+
+Self-test
+---------
+
+``make handoff-check-selftest`` links every view into a copy of the
+hand-off, with ``cand_credit`` renamed to ``cand_credits`` in the lane's
+``func`` SDC and ``evt_valid`` renamed in the tile's LEF, and runs
+``make handoff-check`` on it. That run failed, for both changes only::
+
+   lef edt_tile.lef pins FAIL LEF 225, database 225, only in LEF evt_valid_out, only in database evt_valid
+   ports edt_tile netlist_lef FAIL 223 and 223 pins, only in netlist ['evt_valid'], only in LEF ['evt_valid_out']
+   edt_lane func ss_100C_1v60 sdc FAIL 2 warnings, first Warning 366: edt_lane_func.sdc line 50, port 'cand_credits' not found.
+   handoff-check: FAIL, 25 checks, 5 failed: lef_edt_tile, ports_edt_tile, timing_edt_lane_func_ff_n40C_1v95, ...
+   make[1]: *** [flow/handoff.mk:124: handoff-check] Error 1
+
+``make handoff`` took 26 s with the flow's views in place, ``make
+handoff-check`` 28 s and the self-test 31 s, four sessions at a time.
+
+Not checked
+-----------
+
+* DRC and LVS of the GDS are the sign-off's and were not repeated.
+* No chip grid was built against the tile's abstract, so the connection to
+  its met5 straps under the full-area met5 obstruction is untried.
+* The tile database predates the scan order of lanes 0 to 3 before the top's
+  segment, and its views must be rebuilt once the tile is.
+* The views are of the lane before the late change. For the changed lane,
+  set ``HANDOFF_LANE``, ``HANDOFF_LANE_STAGE`` and ``HANDOFF_LANE_ABSTRACT``.
+  The GDS check then fails until the tile's GDS is streamed with that lane.
+* The tile's ``tt_025C_1v80`` view gives a shorter least ``clk`` insertion
+  delay (1.521 ns) than its ``ff_n40C_1v95`` view (1.816 ns). It was not
+  traced.
+* ``make handoff`` was not run from a clean checkout.

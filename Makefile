@@ -179,12 +179,7 @@ ci-lane-function:
 # runs, and the target fails at the end if any of them failed.
 SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory lane-final lane-abstract" \
-  "signoff run signoff/edt_lane.toml -j $(THREADS)" \
-  "$(MAKE) --no-print-directory lane-eco-views" \
-  "signoff run signoff/edt_lane_class_three.toml -j $(THREADS)" \
-  "$(MAKE) --no-print-directory lane-eco-budget-selftest" \
-  "$(MAKE) --no-print-directory lane-eco-bench" \
-  "$(MAKE) --no-print-directory tile-final tile-views tile-arrivals" \
+  "$(MAKE) --no-print-directory -k -j 5 lane-signoff lane-eco-signoff signoff-tile-build lane-eco-bench lane-eco-budget-selftest" \
   "signoff run signoff/edt_tile.toml -j $(THREADS)" \
   "$(MAKE) --no-print-directory check-final" \
   "$(MAKE) --no-print-directory check-four-state check-four-state-selftest check-scan-selftest" \
@@ -193,6 +188,14 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory flat-timing-selftest" \
   "$(MAKE) --no-print-directory handoff" \
   "$(MAKE) --no-print-directory handoff-check handoff-check-selftest"
+
+# Once the lane is routed, its sign-off, the ECO with its sign-off and the
+# tile's build run side by side. The tile's sign-off waits for all of them,
+# since it reads the changed lane's sign-off run.
+.PHONY: signoff-tile-build
+
+signoff-tile-build: lane-eco-views
+	$(MAKE) --no-print-directory tile-final tile-views tile-arrivals
 
 signoff:
 	@failed=0; \

@@ -121,7 +121,8 @@ the same.
 
 To shift, set ``test_mode`` and ``scan_en`` high, hold ``rst_n`` and
 ``ring_rst_n`` high, and run both clocks at 25 MHz. A reset port held low
-clears the reset synchronisers' scan flops whatever is shifted through them. In ``func`` hold both low. The SRAMs are not in the chains and are
+clears the reset synchronisers' scan flops whatever is shifted through them.
+In ``func`` hold ``test_mode`` and ``scan_en`` low. The SRAMs are not in the chains and are
 deselected in ``test_mode``. You can join tile k's ``scan_out[c]`` to tile
 k+1's ``scan_in[c]`` to keep nine chip chains. Chains 0 to 7 are then at most
 9,592 flops long, and one load takes about 384 us at 25 MHz. Never join
@@ -238,7 +239,11 @@ table.
 Tile ports
 ~~~~~~~~~~
 
-The tile's budgets are the specification's.
+The tile's budgets are the specification's, except for the scan inputs in
+``func``. Those drive lane 0's ``scan_in`` pins with no register between,
+and their hold padding takes most of the lane's budget at ss. Nothing is
+shifted in ``func``, so the smaller budget binds only a chip that times its
+scan nets in that mode.
 
 =============================================================  ========  ================  ===================
 Ports                                                          Clock     ``func``          ``shift``
@@ -248,9 +253,9 @@ Ports                                                          Clock     ``func`
 ``evt_valid``, ``evt_end_of_row``, ``evt_data[31:0]``          clk       output 4.8 ns     output 4.8 ns
 ``ring_in_valid``, ``ring_in_data[31:0]``                      ring_clk  input 18.0 ns     input 18.0 ns
 ``ring_out_valid``, ``ring_out_data[31:0]``                    ring_clk  output 18.0 ns    output 18.0 ns
-``scan_in[7:0]``                                               clk       input 5.4 ns      input 10.0 ns
+``scan_in[7:0]``                                               clk       input 2.0 ns      input 10.0 ns
 ``scan_out[7:0]``                                              clk       output 4.8 ns     output 10.0 ns
-``scan_in[8]``                                                 ring_clk  input 18.0 ns     input 10.0 ns
+``scan_in[8]``                                                 ring_clk  input 15.0 ns     input 10.0 ns
 ``scan_out[8]``                                                ring_clk  output 18.0 ns    output 10.0 ns
 ``rst_n``, ``ring_rst_n``                                      none      12.0 ns to the    12.0 ns to the
                                                                          synchroniser      synchroniser
@@ -282,9 +287,9 @@ Ports                                                          Clock     ``func`
 =============================================================  ========  ================  ===================
 
 In both modes the minimum delay is 0.2 ns at every clocked lane input and
--0.2 ns at every lane output. In flat timing of both levels the top misses
-the input side of this hold budget by up to 0.288 ns (``cand_credit`` of
-lane 2 at ss), while flat hold itself is met (``runs/flat_timing.txt``).
+-0.2 ns at every lane output. The tile's last repair holds every lane input
+to that budget (Mondego-EDT plan, Lane hold budget), and ``make
+flat-timing`` checks it in all four instances (``runs/flat_timing.txt``).
 
 Constraints by mode
 ~~~~~~~~~~~~~~~~~~~

@@ -974,7 +974,8 @@ threshold, as an ECO on the signed-off lane. The plan leaves room for it:
 * the class compare sits at the FIFO output, so the change adds one
   comparator and one threshold register there, about 100 cells against the
   2% limit (527 cells at the 26,361 of the synthesized lane);
-* lane register address 0x102 is kept free for the threshold;
+* lane register address 0x102 was kept free for the threshold, which now
+  holds ``CLASS3_THRESHOLD`` (Late change below);
 * stage 10 keeps slack for a second comparator beside the first;
 * the lane carries spare cells, about 1% of its cells (flops, gates and
   buffers spread over the area), with about 16 flops and 40 gates within

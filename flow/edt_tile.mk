@@ -23,7 +23,7 @@ TILE_LANE_VIEWS := $(TILE_LANE_LEF) $(filter %.lib,$(TILE_LANE_LIBS))
 TILE_ENV := BUILD=$(TILE) FLOW_CORNERS="$(TILE_CORNERS)" TILE_SRAM_LEF=$(TILE_SRAM_LEF) TILE_SRAM_LIB=$(TILE_SRAM_LIB) \
   TILE_LANE_LEF=$(TILE_LANE_LEF) TILE_LANE_LIBS="$(TILE_LANE_LIBS)"
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-gpl tile-place tile-cts tile-route tile-eco tile-final tile-arrivals tile-views tile-early tile-check-floorplan tile-check-floorplan-selftest clean-tile
+.PHONY: tile-synth tile-floorplan tile-pdn tile-gpl tile-place tile-cts tile-route tile-eco tile-fix tile-final tile-arrivals tile-views tile-early tile-check-floorplan tile-check-floorplan-selftest clean-tile
 
 # Run a tile stage into its log, and keep its time
 define tile_stage
@@ -171,8 +171,21 @@ $(TILE)/7_eco.odb: $(TILE)/stamps/eco
 	  TILE_LANE_LIBS="$(foreach corner,$(CORNERS),$(corner) $(TILE)/views/edt_lane_budget_func_$(corner).lib)" \
 	  $(TILE_BACKEND_OPENROAD) flow/edt_tile/eco.tcl)
 
+# Fix what the last reroute left over the slew and capacitance limits, on
+# the extracted wires of the repaired tile
+tile-fix: $(TILE)/7_fix.odb
+
+$(TILE)/stamps/fix: $(TILE)/7_eco.odb $(TILE_BUDGET_LIBS) FORCE
+	@$(STAMP) $@ $< $(TILE_BUDGET_LIBS) $(COMMON) $(TILE_SETTINGS) flow/edt_lane/extract.tcl flow/edt_tile/eco.tcl flow/edt_tile/cts_regions.tcl
+
+$(TILE)/7_fix.odb: $(TILE)/stamps/fix
+	$(call tile_extract,7_eco)
+	$(call tile_stage,fix,$(TILE_BACKEND_ENV) FLOW_CORNERS="$(CORNERS)" ECO_STEP=fix \
+	  TILE_LANE_LIBS="$(foreach corner,$(CORNERS),$(corner) $(TILE)/views/edt_lane_budget_func_$(corner).lib)" \
+	  $(TILE_BACKEND_OPENROAD) flow/edt_tile/eco.tcl)
+
 # Fill, final database and GDS with the lane's and the SRAM's layouts
-TILE_FINISH_FROM := 7_eco
+TILE_FINISH_FROM := 7_fix
 tile-final: $(TILE)/8_final.gds
 
 $(TILE)/stamps/final: $(TILE)/$(TILE_FINISH_FROM).odb FORCE

@@ -8,7 +8,7 @@ set reports $build/reports
 file mkdir $reports
 if {[info exists ::env(FLOW_THREADS)]} { set_thread_count $::env(FLOW_THREADS) }
 set step $::env(ECO_STEP)
-set source_stage [dict get {balance 7_route repair 7_balance} $step]
+set source_stage [dict get {balance 7_route repair 7_balance fix 7_eco} $step]
 
 # Read the routed tile and its extracted wires
 open_stage $build/$source_stage.odb
@@ -114,6 +114,66 @@ proc upsize_macro_drivers {max_span master} {
   return $count
 }
 
+# Relay each signal net with a load over fraction of the design's slew limit
+# at any corner: a buffer halfway along the L from the driver to the loads'
+# centre drives every load. The limit is lowered for the search and set back
+# to the SDC's after it.
+proc relay_slow_nets {fraction master} {
+  set block [ord::get_db_block]
+  set file [open $::func_sdc]
+  regexp -line {^set_max_transition ([0-9.]+) \[current_design\]} [read $file] -> limit
+  close $file
+  set_max_transition [expr {$fraction * $limit}] [current_design]
+  set nets {}
+  foreach corner $::corners {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner $corner
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} continue
+      set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] $net }
+    }
+  }
+  set_max_transition $limit [current_design]
+  set added 0
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [pin_xy $driver] driver_x driver_y
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    set points [lmap iterm $loads {pin_xy $iterm}]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set relay_net [odb::dbNet_create $block relay_net_$added]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] relay_$added]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $relay_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $relay_net
+
+    # Place it halfway along the L, on the leg that holds the midpoint
+    set reach [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set half [expr {$reach / 2}]
+    set leg [expr {abs($x - $driver_x)}]
+    if {$half <= $leg} {
+      set relay_x [expr {$driver_x + ($x > $driver_x ? $half : -$half)}]
+      set relay_y $driver_y
+    } else {
+      set relay_x $x
+      set rest [expr {$half - $leg}]
+      set relay_y [expr {$driver_y + ($y > $driver_y ? $rest : -$rest)}]
+    }
+    $buffer setLocation [expr {round($relay_x * 1000)}] [expr {round($relay_y * 1000)}]
+    $buffer setPlacementStatus PLACED
+    puts "eco: relayed $name, [llength $loads] loads [format %.0f $reach] um from its driver"
+    incr added
+  }
+  return $added
+}
+
 # Route globally again, with route.tcl's adjustments, as the base for the
 # incremental reroute
 set_global_routing_layer_adjustment met1 0.35
@@ -133,6 +193,17 @@ if {$step eq "balance"} {
   foreach clock {clk ring_clk} {
     balance_branches $clock $slow_corner 0.24
   }
+} elseif {$step eq "fix"} {
+  # Repair what the last reroute and its antenna diodes left over the slew
+  # and capacitance limits, now on the extracted wires. A 1.1 mm scan net
+  # with eleven diodes read 0.755 ns of slew at ss after the repair step,
+  # and repair_design only resized around it, so each net still over the
+  # limit gets a relay buffer first.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  puts "eco: [relay_slow_nets 0.9 sky130_fd_sc_hd__buf_8] slow nets relayed"
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
 } else {
   # Repair slew and capacitance with a margin for the extracted wires, then
   # setup and hold, test controls freed as after the tree. The global route's
@@ -210,4 +281,4 @@ if {[file exists $reports/7_${step}_drc.rpt]} {
 puts "eco: $step $drc_count router markers, $antenna_nets antenna nets"
 check_constraints
 
-write_db $build/[dict get {balance 7_balance repair 7_eco} $step].odb
+write_db $build/[dict get {balance 7_balance repair 7_eco fix 7_fix} $step].odb

@@ -274,6 +274,15 @@ if {$design eq "edt_lane"} {
 }
 
 # Scan: every register a scan flop, and chains from scan_in to scan_out
+# A spare flop counts once an ECO has given its output a load.
+proc in_use {inst} {
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { return 1 }
+  }
+  return [llength [$net getBTerms]]
+}
 set plain {}
 set flops {}
 foreach inst [$block getInsts] {
@@ -281,7 +290,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master findMTerm CLK] eq "NULL" || [$master findMTerm GCLK] ne "NULL"} continue
   if {[$master findMTerm SCD] eq "NULL"} {
     lappend plain [$inst getName]
-  } elseif {![string match spare_* [$inst getName]]} {
+  } elseif {![string match spare_* [$inst getName]] || [in_use $inst]} {
     lappend flops $inst
   }
 }

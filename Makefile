@@ -179,8 +179,9 @@ ci-lane-function:
 # runs, and the target fails at the end if any of them failed.
 SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory lane-final lane-abstract" \
-  "$(MAKE) --no-print-directory -k -j 5 lane-signoff lane-eco-signoff signoff-tile-build lane-eco-bench lane-eco-budget-selftest" \
+  "$(MAKE) --no-print-directory -k -j 4 lane-signoff lane-eco-signoff signoff-tile-build lane-eco-budget-selftest" \
   "signoff run signoff/edt_tile.toml -j $(THREADS)" \
+  "$(MAKE) --no-print-directory lane-eco-bench" \
   "$(MAKE) --no-print-directory check-final" \
   "$(MAKE) --no-print-directory check-four-state check-four-state-selftest check-scan-selftest" \
   "$(MAKE) --no-print-directory check-ir-sum check-ir-sum-selftest" \
@@ -191,7 +192,8 @@ SIGNOFF_STEPS := \
 
 # Once the lane is routed, its sign-off, the ECO with its sign-off and the
 # tile's build run side by side. The tile's sign-off waits for all of them,
-# since it reads the changed lane's sign-off run.
+# since it reads the changed lane's sign-off run. The change's bench comes
+# after them, since it reads the changed lane's database but never builds it.
 .PHONY: signoff-tile-build
 
 signoff-tile-build: lane-eco-views

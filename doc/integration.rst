@@ -12,10 +12,10 @@ registers is specified in Mondego-EDT interface, and how it is built in
 Mondego-EDT plan.
 
 Unless a figure names another run, it comes from the record "Hand-off
-views", which built and read back the views at commit f3c9340 from the final
-databases of the recorded sign-off runs (flow of commit 55ef54a, rebuilt
-byte for byte from a clean checkout at commit 2926e66). Figures that rest on
-the SRAM's typical-only timing model are estimates.
+views", which built and read back the views of release 1.0 from the final
+databases: the lane after the class-three ECO and the tile built with it
+(record Tile closure, run 17). Figures that rest on the SRAM's typical-only
+timing model are estimates.
 
 Hand-off views
 --------------
@@ -47,7 +47,8 @@ the register clock pin nearest that mean at all three corners as
 ``-reference_pin``, and the clocks are propagated, so time them with the
 SPEF. Each file's header lists the pin and the mean arrival it stands for.
 Read back on the final netlists, they give the sign-off's slack exactly
-(lane setup +0.477 ns, tile setup +2.218 ns and hold +0.013 ns).
+(changed lane setup +0.452 ns and hold +0.047 ns, tile setup +1.213 ns and
+hold +0.122 ns).
 
 The timing views are written without port drivers, so that the drivers you
 place in front of the tile are not counted twice. The SRAM views come from
@@ -114,10 +115,9 @@ ring words and serving rules are in Mondego-EDT interface, Register ring.
 Each tile has nine chains, 0 to 7 on ``clk`` and 8 on ``ring_clk``. Tile
 chain k runs from ``scan_in[k]`` through lanes 0 to 3 in order, then through
 the top's own segment, to ``scan_out[k]``. Chains 0 to 7 hold 2,393 to 2,398
-flops and chain 8 holds 476 (Mondego-EDT plan, Scan). Note that the views of
-the record "Hand-off views" come from a tile database built before this
-order, whose chains pass the top's segment ahead of lane 0. The lengths are
-the same.
+flops and chain 8 holds 476 (Mondego-EDT plan, Scan). The change adds its 16
+threshold flops to chain 3 of every lane, so tile chain 3 holds 2,457 flops
+(``make check-final``, a pattern shifted through every chain).
 
 To shift, set ``test_mode`` and ``scan_en`` high, hold ``rst_n`` and
 ``ring_rst_n`` high, and run both clocks at 25 MHz. A reset port held low
@@ -125,7 +125,7 @@ clears the reset synchronisers' scan flops whatever is shifted through them.
 In ``func`` hold ``test_mode`` and ``scan_en`` low. The SRAMs are not in the chains and are
 deselected in ``test_mode``. You can join tile k's ``scan_out[c]`` to tile
 k+1's ``scan_in[c]`` to keep nine chip chains. Chains 0 to 7 are then at most
-9,592 flops long, and one load takes about 384 us at 25 MHz. Never join
+9,828 flops long, and one load takes about 393 us at 25 MHz. Never join
 chain 8 to a chain on ``clk``.
 
 A hop needs no chip register. Timed by the tiles' views with the four tiles
@@ -137,9 +137,9 @@ use:
 ====================================  ============  =====================  ============
 Hop                                   Clock         Worst hold slack (ns)  Corner
 ====================================  ============  =====================  ============
-``ring_out_*`` to ``ring_in_*``       ``ring_clk``  0.756                  ff_n40C_1v95
-chains 0 to 7, while shifting         ``clk``       0.512                  tt_025C_1v80
-chain 8                               ``ring_clk``  1.618                  ff_n40C_1v95
+``ring_out_*`` to ``ring_in_*``       ``ring_clk``  0.586                  ff_n40C_1v95
+chains 0 to 7, while shifting         ``clk``       0.496                  ff_n40C_1v95
+chain 8                               ``ring_clk``  1.357                  ff_n40C_1v95
 ====================================  ============  =====================  ============
 
 Clocks
@@ -167,14 +167,17 @@ hand-off SDC names.
 Corner          ``clk`` in view    ``ring_clk``       ``clk`` mean at      ``ring_clk`` mean
                 (min to max, ns)   in view (ns)       registers (ns)       at registers (ns)
 ==============  =================  =================  ===================  ===================
-ss_100C_1v60    4.794 to 6.514     1.761 to 2.758     5.926                2.611
-tt_025C_1v80    1.521 to 3.686     0.995 to 1.550     3.351                1.461
-ff_n40C_1v95    1.816 to 2.487     0.676 to 1.052     2.211                0.983
+ss_100C_1v60    2.001 to 5.747     2.303 to 3.124     5.350                2.834
+tt_025C_1v80    1.136 to 3.234     1.305 to 1.758     2.987                1.601
+ff_n40C_1v95    0.754 to 2.190     0.865 to 1.190     2.003                1.075
 ==============  =================  =================  ===================  ===================
 
-Within the tile the lanes' own insertion delay (``clk`` 2.756 to 3.558 ns at
-ss in ``edt_lane_func_ss_100C_1v60.lib``) is matched by the top's tree, so
-lane and top registers are clocked together (Mondego-EDT plan, Clock trees).
+The registers themselves are clocked within 5.169 to 5.626 ns at ss (header
+of ``edt_tile_func.sdc``). The views' earliest paths end at the SRAMs' and
+lanes' clock pins, which the tile clocks ahead of its registers by the
+lanes' own insertion delay (``clk`` 2.768 to 3.760 ns at ss in
+``edt_lane_func_ss_100C_1v60.lib``), so that lane and top registers are
+clocked together (Mondego-EDT plan, Clock trees).
 
 Resets
 ------
@@ -210,12 +213,12 @@ ends. No chip grid has yet been built against this abstract.
 
 The specification's 3% static drop per rail is shared inside the tile, 1.0%
 in each lane and 2.0% in the top, from the tile's met5 pins to every cell.
-With ideal supplies at those pins the two levels together drop 0.106% on
-``vccd1`` and 0.055% on ``vssd1`` (``make check-ir-sum`` in the tile's
-sign-off runs). The drop of the chip grid up to the tile's pins adds to this.
-The tile draws 101.1 mW in the testbench's sustained workload, about 56 mA
-from 1.80 V, an estimate because the SRAMs are taken at 5 mW each from
-typical-only models.
+With ideal supplies at those pins the two levels together drop 0.108% on
+``vccd1`` and 0.055% on ``vssd1`` (``make check-ir-sum`` on the sign-off
+runs of the tile and the changed lane). The drop of the chip grid up to the
+tile's pins adds to this. The tile draws 102.0 mW in the testbench's
+sustained workload, about 57 mA from 1.80 V, an estimate because the SRAMs
+are taken at 5 mW each from typical-only models.
 
 Registers
 ---------
@@ -223,9 +226,8 @@ Registers
 The register map of every tile, with widths and reset values, is in
 Mondego-EDT interface, Lane registers (units 1 to 4) and Tile registers
 (unit 0). Each lane's class-three threshold ``CLASS3_THRESHOLD`` at address
-0x102 comes with the late change. The views of the record "Hand-off views"
-are of the lane before that change, in which 0x102 reads 0 and ignores
-writes, and they will be rebuilt from the changed lane.
+0x102 came with the late change and resets to 0xFFFF, which keeps class 3
+off until the host programs it. The hand-off views are of the changed lane.
 
 Port budgets
 ------------

@@ -138,8 +138,9 @@ below ``PIXEL_THRESHOLD`` to 0, as in Mondego-EDT interface, Events.
 Calibration is C+2 offsets of 12 bits and C+2 gains of 10 bits (50 of each),
 held in core-domain flops and reset to offset 0 and gain 256 (1.0). The halo
 entries are separate copies that you program with the neighbour lane's values.
-Each lane holds its own ``PIXEL_THRESHOLD`` and ``CLASS2_THRESHOLD``, and the
-host writes all four lanes. A lane thresholds its halo columns with its value
+Each lane holds its own ``PIXEL_THRESHOLD`` and ``CLASS2_THRESHOLD`` (and
+``CLASS3_THRESHOLD`` after the late change), and the host writes all four
+lanes. A lane thresholds its halo columns with its value
 too, so the whole neighbourhood of an event follows the threshold of the lane
 that owns its centre column.
 
@@ -172,7 +173,8 @@ centre. Two maxima are never adjacent, so a beat gives at most one candidate
 from each pair of neighbouring centres, which is four.
 
 The class is decided once per candidate, as it leaves the lane FIFO, by one
-comparator against ``CLASS2_THRESHOLD``. The 16-bit sum is carried through
+comparator against ``CLASS2_THRESHOLD``, and after the late change by a
+second against ``CLASS3_THRESHOLD``. The 16-bit sum is carried through
 the FIFO for this compare and saturated at 8,191 for the record at the same
 place. Class 0 never leaves the lane.
 
@@ -749,7 +751,10 @@ Each lane                         554 or 555             91
 Tile chain                        2,393 to 2,398         476
 ================================  =====================  ===========
 
-At 25 MHz one load of the longest chain (2,398 flops) takes 95.9 us.
+At 25 MHz one load of the longest chain (2,398 flops) takes 95.9 us. The
+late change puts its 16 threshold flops on each lane's chain 3, which then
+holds 570 flops, and tile chain 3 holds 2,457, one load of 98.3 us
+(``make check-final`` on the final databases).
 
 Floorplan
 ---------
@@ -918,13 +923,14 @@ buffer within about 380 um. The broadcast runs from the input register at
 mid-height about 575 um to lanes 0 and 3 and 190 um to lanes 1 and 2. Both
 are full-cycle paths, and no repeater register is planned on either.
 
-The tile has been routed to GDS at this size with the routed lane's
-abstract, with 27.2 um channels between the lanes (record Tile clock trees
-and routing, run 6, commit 55ef54a). Its whole sign-off run gives setup
-+2.218 ns and hold +0.013 ns over both modes and all corners, with the lanes
-timed by their views, and flat timing of both levels gives setup +0.580 ns
-at ss and hold +0.013 ns at ff (``runs/flat_timing.txt``). Paths through the
-SRAMs are estimates, because the SRAMs have only a typical timing model.
+The tile has been routed to GDS at this size with the abstract of the lane
+after the class-three change, with 27.2 um channels between the lanes
+(record Tile closure, run 17). Its whole sign-off run gives setup +1.213 ns
+and hold +0.122 ns over both modes and all corners, with the lanes timed by
+their views, and flat timing of both levels gives setup +0.555 ns at ss and
+hold +0.077 ns at ff, with the lanes' port budgets met in all four instances
+(``runs/flat_timing.txt``). Paths through the SRAMs are estimates, because
+the SRAMs have only a typical timing model.
 
 The tile pins are:
 
@@ -959,11 +965,12 @@ in the top, measured from the tile's pins to each cell and lane pin. IR
 analysis takes 5 mW for each SRAM, an estimate from typical-only models, and
 the logic's power from the activity of the testbench's sustained workload.
 With the tile's pins taken as ideal supplies, the sign-off runs give a drop
-of 0.098% on ``vccd1`` and 0.045% on ``vssd1`` in the tile and 0.008% and
-0.010% in the lane, 0.106% and 0.055% summed (``make check-ir-sum``). The
-tile's power in the workload is 101.1 mW. The macros take 89.2 mW of it,
-the four lanes 50.7 mW by their own run and the four SRAMs the rest, from
-their typical Liberty and the 5 mW each above.
+of 0.100% on ``vccd1`` and 0.045% on ``vssd1`` in the tile and 0.008% and
+0.010% in the changed lane, 0.108% and 0.055% summed (``make
+check-ir-sum``, record Tile closure, run 17). The tile's power in the
+workload is 102.0 mW. The macros take 89.1 mW of it, the four lanes 50.6 mW
+by the changed lane's own run and the four SRAMs the rest, from their
+typical Liberty and the 5 mW each above.
 
 Late change readiness
 ---------------------
@@ -973,7 +980,8 @@ threshold, as an ECO on the signed-off lane. The plan leaves room for it:
 
 * the class compare sits at the FIFO output, so the change adds one
   comparator and one threshold register there, about 100 cells against the
-  2% limit (527 cells at the 26,361 of the synthesized lane);
+  2% limit, estimated here on the synthesized lane and superseded by the
+  budget on the signed-off lane in Late change below;
 * lane register address 0x102 was kept free for the threshold, which now
   holds ``CLASS3_THRESHOLD`` (Late change below);
 * stage 10 keeps slack for a second comparator beside the first;
@@ -1017,8 +1025,9 @@ The late change adds a third charge class. A 3x3 sum above the new lane
 register ``CLASS3_THRESHOLD`` (address 0x102) is class 3, whatever
 ``CLASS2_THRESHOLD`` holds. The register is 16 bits wide and resets to
 0xFFFF, above the largest sum, so class 3 is off until the host programs it.
-Mondego-EDT interface, Events and Lane registers, gives the class rule, the
-reset value and what a write does to a candidate classed in the same cycle.
+Mondego-EDT interface gives the class rule (Events), the reset value (Lane
+registers) and what a write does to a candidate classed in the same cycle
+(Register ring, Resets).
 
 The change is made as an ECO on the signed-off lane database. The frozen
 RTL, model, testbench and flow scripts stay as they are, so that make still
@@ -1049,11 +1058,11 @@ Cells, latency and outline
 
 The ECO may add, remove or move at most 2% of the lane's cells. The
 signed-off lane has 29,027 cells with taps and fill left out, so the budget
-is 580 cells. In the trial on the routed lane (run record "Class-three trial
-on the routed lane"), the sign-off's frozen check counted 136 cells added and
-none removed, resized or moved, which is 0.47% of the lane. With the 41
-diodes of antenna repair, which that check leaves out, the change is 177
-cells, or 0.61%. Resynthesis of the patched RTL adds 287 cells against
+is 580 cells. On the signed-off lane (run record "Class-three ECO on the
+signed-off lane"), the sign-off's frozen check counted 137 cells added and
+none removed, resized or moved, which is 0.47% of the lane. With the 48
+diodes of antenna repair, which that check leaves out, the change is 185
+cells, or 0.64%. Resynthesis of the patched RTL adds 287 cells against
 the frozen synthesis, but it rearranges logic all over the lane, so the ECO
 does not take its netlist as a whole.
 
@@ -1085,8 +1094,11 @@ Applying the change
    net names differ between the syntheses. Dead gates are swept. The netlist
    written from the changed database is then the change's netlist.
 #. The threshold register takes 16 of the spare flops that sit near the ring
-   decode, behind a new clock gate, and joins the scan chain ahead of
-   ``class2_threshold[0]``. The compare and decode gates are placed next to
+   decode and joins the scan chain ahead of ``class2_threshold[0]``. The RTL
+   has one clock gate for it, and the ECO has two on the same enable, one
+   for bits 0 to 7 and one for bits 8 to 15, beside the two columns of spare
+   flops, because one ``sdlclkp_2`` for all 16 left 273 ps of clock slew at
+   tt against 150 ps. The compare and decode gates are placed next to
    their loads. Only new cells are legalized, with every frozen cell locked,
    and only the touched nets are rerouted.
 #. The changed lane has its own sign-off configuration with the lane's

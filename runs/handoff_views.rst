@@ -64,22 +64,30 @@ Checks of ``make handoff-check`` that ran           7 of 25                   25
 Figures
 -------
 
-The reference pin of each clock lies within 0.018 ns of the mean arrival at
-every corner, except the tile's ``ring_clk`` pin, which is up to 0.053 ns
-late (at ss). Slack as read back, worst of both modes:
+The figures below are of the release views, which ``make handoff`` built
+from the changed lane (``build/edt_lane_eco``) and the tile of record Tile
+closure, run 17, and which ``make handoff-check`` read back with all 25
+checks passing. The views of the first hand-off, from the tile before the
+scan order change and the lane before the late change, are superseded.
 
-=====  ============  ============  ================================
-Level  Setup, ss     Hold, ff      Sign-off run
-=====  ============  ============  ================================
-Lane   +0.477 ns     +0.056 ns     +0.477 ns, +0.056 ns
-Tile   +2.218 ns     +0.013 ns     +2.218 ns, +0.013 ns
-=====  ============  ============  ================================
+The reference pin of each clock lies within 0.010 ns of the mean arrival at
+every corner (headers of the SDC copies). Slack as read back, worst of both
+modes:
+
+=============  ============  ============  ================================
+Level          Setup, ss     Hold, ff      Sign-off run
+=============  ============  ============  ================================
+Changed lane   +0.452 ns     +0.047 ns     +0.452 ns, +0.047 ns
+Tile           +1.213 ns     +0.122 ns     +1.213 ns, +0.122 ns
+=============  ============  ============  ================================
 
 Four tiles joined by their views (ideal clocks, no wire) leave these hold
-slacks on the hops between neighbours: ring 0.756 ns at ff, chains 0 to 7
-while shifting 0.512 ns at tt, chain 8 1.618 ns at ff. The insertion delays
-that the views carry and the measured mean arrivals are listed in
-``readback.txt`` and in Mondego-EDT integration notes, Clocks.
+slacks on the hops between neighbours: ring 0.586 ns at ff, chains 0 to 7
+while shifting 0.496 ns at ff, chain 8 1.357 ns at ff. Every hop meets
+setup with more than 4.5 ns to spare in ``func`` and 31 ns while shifting.
+The insertion delays that the views carry and the measured mean arrivals
+are listed in ``readback.txt`` and in Mondego-EDT integration notes,
+Clocks.
 
 Self-test
 ---------
@@ -104,12 +112,10 @@ Not checked
 * DRC and LVS of the GDS are the sign-off's and were not repeated.
 * No chip grid was built against the tile's abstract, so the connection to
   its met5 straps under the full-area met5 obstruction is untried.
-* The tile database predates the scan order of lanes 0 to 3 before the top's
-  segment, and its views must be rebuilt once the tile is.
-* The views are of the lane before the late change. For the changed lane,
-  set ``HANDOFF_LANE``, ``HANDOFF_LANE_STAGE`` and ``HANDOFF_LANE_ABSTRACT``.
-  The GDS check then fails until the tile's GDS is streamed with that lane.
-* The tile's ``tt_025C_1v80`` view gives a shorter least ``clk`` insertion
-  delay (1.521 ns) than its ``ff_n40C_1v95`` view (1.816 ns). It was not
-  traced.
-* ``make handoff`` was not run from a clean checkout.
+* The tile's least ``clk`` insertion delay in its views ends at the lanes'
+  and SRAMs' clock pins, which the tile clocks ahead of its own registers.
+  The first hand-off's tt view gave a shorter least delay than its ff view,
+  which was not traced. In the release views the order is as expected
+  (ss 2.001, tt 1.136, ff 0.754 ns).
+* ``make handoff`` and ``make handoff-check`` run as the last steps of ``make
+  signoff`` (record Whole sign-off from a clean checkout).

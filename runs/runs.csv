@@ -32,3 +32,12 @@ tile_route_hubs,2026-12-25,908fc17,edt_tile,final,2.310,0.000,0.074,0,0,103220,7
 tile_route_hub_chains,2026-12-25,55ef54a,edt_tile,final,2.218,0.000,0.013,0,0,102880,70.1
 tile_route_clock_repair,2026-12-25,55ef54a,edt_tile,eco,2.049,0.000,-0.021,,,,
 tile_route_trunk_repeater,2026-12-25,3226d23,edt_tile,final,2.012,0.000,-0.069,0,0,102710,70.1
+tile_closure_run9,2026-12-25,f3c9340,edt_tile,final,1.721,0.000,0.004,0,0,104720,70.3
+tile_closure_run10,2026-12-25,f3c9340,edt_tile,repair,,,,,,,
+tile_closure_run11,2026-12-25,f3c9340,edt_tile,repair,,,,,,,
+tile_closure_run12,2026-12-25,f3c9340,edt_tile,final,0.786,0.000,0.105,0,0,108290,70.3
+tile_closure_run13,2026-12-25,f3c9340,edt_tile,final,1.951,0.000,0.118,0,0,109550,70.3
+tile_closure_run14,2026-12-25,6dbdf35,edt_tile,final,1.325,0.000,0.111,0,0,109000,70.3
+tile_closure_run15,2026-12-25,d02c37c,edt_tile,final,1.225,0.000,0.114,0,0,109300,70.3
+tile_closure_run16,2026-12-25,a0c81dc,edt_tile,final,1.225,0.000,0.122,0,0,109320,70.3
+tile_closure_run17,2026-12-25,7947f57,edt_tile,final,1.213,0.000,0.122,0,0,109400,70.3

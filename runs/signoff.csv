@@ -32,16 +32,16 @@ edt_lane_class_three,timed_endpoints,18598
 edt_lane_class_three,wire_length_um,1.22069e+06
 edt_tile,bench_latency_cycles,14
 edt_tile,bench_pixels_per_cycle,8
-edt_tile,cell_area_um2,102876
+edt_tile,cell_area_um2,109402
 edt_tile,core_area_um2,4.88009e+06
 edt_tile,die_area_um2,5.01203e+06
 edt_tile,excepted_endpoints,174
 edt_tile,exceptions,30
-edt_tile,hold_slack_ns,0.01262
+edt_tile,hold_slack_ns,0.121932
 edt_tile,max_delays_ns,12
 edt_tile,period_ns,12
-edt_tile,power_mw,101.137
-edt_tile,setup_slack_ns,2.21819
-edt_tile,synth_cells,8189
+edt_tile,power_mw,102.042
+edt_tile,setup_slack_ns,1.21335
+edt_tile,synth_cells,8312
 edt_tile,timed_endpoints,7692
-edt_tile,wire_length_um,898210
+edt_tile,wire_length_um,925707

@@ -90,23 +90,104 @@ Changes in run 13
   that no tree net reaches round a bank.
 * The SRAM clock pins are grouped with the registers on long clock nets, so
   that each SRAM's clock pins get a buffer beside them.
-* The last ``repair_design`` keeps a slew margin of 40% and a capacitance
+* The last ``repair_design`` kept a slew margin of 40% and a capacitance
   margin of 30% for the antenna diodes that follow it.
 * The functional budget of the scan inputs is 2.0 ns.
+
+Port skew still failed, now from the other side. The merger channel's
+ungated registers were clocked 0.85 ns before its gated ones
+(``u_bank2.read_data[20]_reg`` at 4.858 ns against a mean of 5.399 ns),
+since the tree builder does not balance the trees behind the six clock
+gates against the region's own tree. The wider repair margins sized some
+slew buffers on wire load models, and a ``clkbuf_2`` drove two lanes'
+``pix_data`` pins 460 um apart with 1.342 ns of slew at ss (38 pins over).
+
+Changes in runs 14 to 17
+------------------------
+
+* Each region's clock gates form a branch of their own, with a root buffer
+  and chain like a region's. The balance counts every register in the
+  branch whose root buffer clocks it, found by walking up its clock path.
+* The repair margins are back at 15%, and a weak buffer (``buf_1``,
+  ``buf_2``, ``clkbuf_1`` or ``clkbuf_2``) that drives a macro pin over
+  more than 200 um is swapped for a ``buf_8`` before the last hold repair.
+* From run 14 on, the tile is built with the lane after the class-three ECO
+  (record "Class-three ECO on the signed-off lane").
+* Run 15: a sink more than 800 um from its tree driver gets a relay buffer
+  halfway. In run 14 the SRAM clock net drove group buffers at the far
+  corners of the bank column, 1.15 mm away, and its antenna diodes saw
+  0.810 ns of slew at ss.
+* Runs 16 and 17: a last fix step works on the repaired tile's extracted
+  wires and reroutes only what it changes. In run 15 a 1.1 mm scan net with
+  eleven antenna diodes read 0.755 ns at ss after the repair step::
+
+     fail slew/func/ss_100C_1v60: 12 pins over; worst ANTENNA_692/DIODE 0.7548 ns (at most 0.75)
+
+  In run 16 the step ran ``repair_design`` alone, which resized two cells
+  and left that net as it was. In run 17 it first relays every net over 90%
+  of the slew limit with a ``buf_8`` halfway to its loads, five nets in all::
+
+     eco: relayed net419, 12 loads 1161 um from its driver
+     eco: 5 slow nets relayed
+
+After the gate branches, the clock regions came out within 0.11 ns of the
+lanes' registers at ss on the extracted wires of the repair step (run 14)::
+
+   arrival repair clk ss_100C_1v60: lanes 5.268 (+0.000) east 5.359 (+0.091) east_gates 5.355 (+0.087) east_south 5.253 (-0.015) east_north 5.319 (+0.051) west 5.264 (-0.004) north 5.377 (+0.109)
 
 Results
 -------
 
-=========================================  ==========  ==========  ==========  ==========
-Figure                                     Run 6       Run 9       Run 12      Run 13
-=========================================  ==========  ==========  ==========  ==========
-Setup WNS, sign-off (ns)                   +2.218      +1.721      see below   see below
-Hold WNS, sign-off (ns)                    +0.013      +0.004
-Pins over 0.75 ns slew at ss               6           17          3
-Clock pins over 150 ps at tt               19          0           0
-Port skew at ss (limit 0.5 ns)             passed      passed      0.529 ns
-Registers under other names                256         0           0
-Flat budgets, worst hold side (ns)         -0.288      -0.192      +0.141
-Flat budgets, worst setup side (ns)        +0.085      -1.535      -0.189
-Flat hold at ff (ns)                       +0.013      +0.004      +0.086
-=========================================  ==========  ==========  ==========  ==========
+Run 17 is the tile of this pass (flow of commit 7947f57). Its whole
+sign-off run passes::
+
+   SIGNOFF PASS edt_tile: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The run was made with ``--record``, which renewed the tile's figures in
+``runs/signoff.csv``. ``make flat-timing`` passes in both modes at ss and
+ff, and so do the lanes' budgets in all four instances.
+
+=========================================  ==========  ==========  ==========  ==========  ==========
+Figure                                     Run 6       Run 9       Run 12      Run 14      Run 17
+=========================================  ==========  ==========  ==========  ==========  ==========
+Setup WNS, sign-off (ns)                   +2.218      +1.721      +0.786      +1.325      +1.213
+Hold WNS, sign-off (ns)                    +0.013      +0.004      +0.105      +0.111      +0.122
+Pins over 0.75 ns slew at ss               6           17          3           17          0
+Clock pins over 150 ps at tt               19          0           0           0           0
+Port skew at ss (limit 0.5 ns)             passed      passed      0.529 ns    passed      passed
+Registers under other names                256         0           0           0           0
+Lane 0 ``scan_in`` pins unlike the RTL     9           0           0           0           0
+Flat budgets, worst hold side (ns)         -0.288      -0.192      +0.141                  +0.132
+Flat budgets, worst setup side (ns)        +0.085      -1.535      -0.189                  +1.528
+Flat setup at ss (ns)                      +0.580      +0.580      +0.580                  +0.555
+Flat hold at ff (ns)                       +0.013      +0.004      +0.086                  +0.077
+=========================================  ==========  ==========  ==========  ==========  ==========
+
+Flat timing was not run on run 14. The worst hold paths at ff are, in the
+tile's own sign-off, +0.122 ns, and in flat timing +0.077 ns (the tile's
+own registers) and +0.132 ns at a lane input (``pix_data[75]`` of lane 3).
+The lane's own worst hold at ff is +0.047 ns after the change (record
+Class-three ECO on the signed-off lane).
+
+The mean register arrival of each clock branch against the lanes'
+registers on run 17's extracted wires (``make tile-arrivals``), in ns:
+
+==============  ========  ========  ========
+Branch          ss        tt        ff
+==============  ========  ========  ========
+``clk`` lanes   5.306     2.968     1.964
+east            +0.040    +0.028    +0.047
+east_gates      +0.066    +0.021    +0.036
+east_south      -0.032    -0.001    +0.037
+east_north      +0.033    +0.041    +0.050
+west            -0.026    -0.014    +0.029
+north           -0.095    -0.036    +0.008
+``ring_clk``    3.086     1.754     1.170
+lanes
+west            -0.060    -0.067    -0.038
+south           -0.317    -0.203    -0.127
+north           -0.240    -0.139    -0.087
+==============  ========  ========  ========
+
+Not checked in these runs: the four-state check on the changed lane's
+netlists (it runs on the frozen lane's).

@@ -10,6 +10,8 @@ specification. The fourth (W1 to W6) read the clock trees by region, the
 wider west strip, the frozen outlines and RTL freeze, after the tile's
 first routing runs. The fifth (S1 to S5) read the changed scan chain order,
 in which each tile chain runs through the lanes before the top's segment.
+The sixth (L1 to L7) read the late change's specification against the
+requirements, the plan and the RTL patch.
 Each row gives the failing case in short, its severity, what
 was done and the testbench run or layout run that would fail on the fault.
 The runs are the plusargs of the tile testbench (``+test=NAME``) unless a
@@ -424,4 +426,74 @@ Review of the scan chain order
      - The plan now says that they are driven from the ports through
        buffers only, as the chain checks trace them.
      - Floorplan check, tile chains
+
+Review of the late change
+-------------------------
+
+The review found no fault in the change's function: reset value, priority,
+same-edge write, read-back, halo columns, record saturation and the RTL
+patch agree with the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - No case shows repeat rejection against a class-3 history record, so
+       a fault that dropped class-3 slots from the valid set would pass.
+     - medium
+     - ``class_three`` has a history frame whose slots are all class 3,
+       probed at every offset in the next frame with classes 1 to 3, and
+       class-1 and class-2 entries that reject class-3 events. A hand
+       mutant that takes a class-3 slot as empty is caught.
+     - ``class_three``
+   * - L2
+     - The plan quoted the trial's 136 cells where the signed-off ECO adds
+       137.
+     - low
+     - The plan quotes the production ECO's cells report (137, and 185
+       with the diodes).
+     - Sign-off of the changed lane, frozen
+   * - L3
+     - The plan spoke of one new clock gate, and the ECO netlist has two on
+       one enable, split by byte.
+     - low
+     - The plan states the two gates and why (273 ps of clock slew with
+       one).
+     - Sign-off of the changed lane, clocks and equiv
+   * - L4
+     - Plan text outside the late change still described the frozen lane's
+       one comparator and two thresholds, and the 2% budget was given on
+       two different cell counts.
+     - low
+     - Both places name ``CLASS3_THRESHOLD``, and the budget is stated once,
+       on the signed-off lane's 29,027 cells.
+     - none (text)
+   * - L5
+     - The plan cited the wrong interface sections for the same-edge write
+       rule.
+     - low
+     - The plan cites Register ring, Resets.
+     - none (text)
+   * - L6
+     - The mid-frame write cannot catch a threshold loaded as a mix of old
+       and new bytes (0xFFDC or 0x05FF for 0xFFFF to 0x05DC), nor a write
+       applied well after the ten cycles the specification allows.
+     - low
+     - ``class_three`` writes 0x0A00 to 0x06FF in mid-frame in each lane,
+       with sums whose class differs under either mix, and the model's
+       settle window follows each lane's ring position plus ten cycles. A
+       hand mutant that loads the upper byte 16 cycles late is caught.
+     - ``class_three``
+   * - L7
+     - The latency bound was never shown on a three-electron event.
+     - low
+     - ``class_three`` marks three isolated class-3 events in every lane
+       for the 17-cycle latency bound.
+     - ``class_three``
 

@@ -1125,7 +1125,12 @@ thresholds in each lane and covers:
 * a threshold written in mid-frame in each lane in turn, raising and lowering
   classes, where every event near the write may take the old or the new
   class but a lane never returns to the old one;
-* a core reset, after which the threshold reads 0xFFFF again.
+* a core reset, after which the threshold reads 0xFFFF again;
+* repeat rejection against history slots that hold class-3 records, and
+  class-3 events rejected by class-1 and class-2 records;
+* a mid-frame write from 0x0A00 to 0x06FF, whose sums would be classed
+  differently by a threshold with one byte old and one byte new;
+* isolated class-3 events in every lane held to the latency bound.
 
 The latency and workload runs are the frozen cases and must give the same
 figures as before the change. The ring, resets and reset-sweep cases are

@@ -9,22 +9,34 @@ diff -u a/model/edt_model.py b/model/edt_model.py
  LANE_CANDIDATES_FOUND = _package["LANE_CANDIDATES_FOUND"]
  LANE_CANDIDATES_DROPPED = _package["LANE_CANDIDATES_DROPPED"]
  LANE_FRAMING_ERRORS = _package["LANE_FRAMING_ERRORS"]
-@@ -87,6 +88,14 @@
+@@ -87,6 +88,26 @@
  # Cycles before a core reset within which outputs may be lost.
  RESET_FLUSH_CYCLES = 48
  
-+# A class threshold written while pixels run takes effect within these
-+# cycles of the write being sent (ring slot, ring stages, handshake and the
-+# ten-cycle apply). A candidate is classed in the lane output stage, this
-+# many cycles after its completing beat, or later when it queues.
-+WRITE_SETTLE_CYCLES = 48
++# A class threshold written while pixels run has settled once its word has
++# waited for the ring input edge, passed the entry node and the lane nodes up
++# to its own, and gone through the handshake. A candidate is classed in the
++# lane output stage, this many cycles after its completing beat, or later
++# when it queues.
++RING_PERIOD_NS = 40
++CORE_PERIOD_NS = 12
++WRITE_APPLY_CYCLES = 10
 +CLASS_STAGE_CYCLES = 10
 +CLASS_QUEUE_SLACK = 8
++
++
++def write_settle_cycles(lane):
++    """Cycles from a threshold write being sent to lane's register holding it.
++
++    The word reaches lane's node in the ring cycle lane + 2 after it enters,
++    and the bench may hold it up to two ring cycles before it enters."""
++    ring_cycles = lane + 4
++    return -(-ring_cycles * RING_PERIOD_NS // CORE_PERIOD_NS) + WRITE_APPLY_CYCLES
 +
  
  def lane_registers():
      registers = {}
-@@ -95,6 +104,7 @@
+@@ -95,6 +116,7 @@
          registers[LANE_GAIN_BASE + i] = ("GAIN[%d]" % i, GAIN_BITS, 256, True)
      registers[LANE_PIXEL_THRESHOLD] = ("PIXEL_THRESHOLD", PIXEL_BITS, 0, True)
      registers[LANE_CLASS2_THRESHOLD] = ("CLASS2_THRESHOLD", REGISTER_DATA_BITS, 0xFFFF, True)
@@ -32,7 +44,7 @@ diff -u a/model/edt_model.py b/model/edt_model.py
      registers[LANE_CANDIDATES_FOUND] = ("CANDIDATES_FOUND", REGISTER_DATA_BITS, 0, False)
      registers[LANE_CANDIDATES_DROPPED] = ("CANDIDATES_DROPPED", REGISTER_DATA_BITS, 0, False)
      registers[LANE_FRAMING_ERRORS] = ("FRAMING_ERRORS", REGISTER_DATA_BITS, 0, False)
-@@ -210,7 +220,10 @@
+@@ -210,7 +232,10 @@
      return centre > window[1][0] and centre >= window[1][2]
  
  
@@ -44,7 +56,7 @@ diff -u a/model/edt_model.py b/model/edt_model.py
      return 2 if total > class2_threshold else 1
  
  
-@@ -246,6 +259,7 @@
+@@ -246,6 +271,7 @@
          self.column = column
          self.optional = False
          self.latency = False
@@ -52,7 +64,7 @@ diff -u a/model/edt_model.py b/model/edt_model.py
  
      def __repr__(self):
          if self.kind == "segment":
-@@ -278,6 +292,8 @@
+@@ -278,6 +304,8 @@
      def __init__(self):
          self.registers = {unit: {} for unit in REGISTER_MAP}
          self.outputs = []
@@ -61,7 +73,7 @@ diff -u a/model/edt_model.py b/model/edt_model.py
          self.reset_core(0, initial=True)
  
      # resets
-@@ -328,6 +344,20 @@
+@@ -328,6 +356,20 @@
          if writable:
              self.registers[unit][address] = data & ((1 << width) - 1)
  
@@ -82,7 +94,7 @@ diff -u a/model/edt_model.py b/model/edt_model.py
      def read(self, unit, address):
          if not address_used(unit, address):
              return 0
-@@ -447,9 +477,20 @@
+@@ -447,9 +489,20 @@
              if not is_local_maximum(window):
                  continue
              total = sum(sum(line) for line in window)
@@ -97,7 +109,7 @@ diff -u a/model/edt_model.py b/model/edt_model.py
 +                changed[address] = data
 +                new = charge_class(total, changed[LANE_CLASS2_THRESHOLD], changed[LANE_CLASS3_THRESHOLD])
 +                classed = below.beat_cycle[beat] + CLASS_STAGE_CYCLES
-+                if classed > sent + WRITE_SETTLE_CYCLES:
++                if classed > sent + write_settle_cycles(lane):
 +                    klass = new
 +                elif classed + CLASS_QUEUE_SLACK >= sent and new != klass:
 +                    self.alternatives[(centre.number, column)] = event_record(new, centre.number, column, total)
@@ -105,7 +117,7 @@ diff -u a/model/edt_model.py b/model/edt_model.py
              candidates.append((column, lane, record, below.beat_cycle[beat], below.beat_index[beat]))
          return candidates
  
-@@ -486,7 +527,9 @@
+@@ -486,7 +539,9 @@
                  self.count(0, TILE_EVENTS_REJECTED)
                  continue
              self.count(0, TILE_EVENTS_SENT)
@@ -116,7 +128,7 @@ diff -u a/model/edt_model.py b/model/edt_model.py
          if contended:
              self.inexact = True
          self.history[number] = None if contended else kept
-@@ -608,6 +651,26 @@
+@@ -608,6 +663,26 @@
              cycle += 1
      assert events(tile) == [(2, 1, 11, SUM_SATURATION), (1, 1, 31, 1300)], events(tile)
  
@@ -313,7 +325,7 @@ diff -u a/model/make_cases.py b/model/make_cases.py
      for unit in unused:
          while len(unused[unit]) < 14:
              address = rnd.randrange(512)
-@@ -1565,16 +1602,166 @@
+@@ -1565,16 +1602,231 @@
      return case
  
  
@@ -447,6 +459,71 @@ diff -u a/model/make_cases.py b/model/make_cases.py
 +    case.drain()
 +    case.read_counters()
 +
++    # Bytes of the threshold sit behind separate clock gates in the routed
++    # lane. Old and new values class these sums alike, and a mix of their
++    # bytes (0x0600 or 0x0AFF) does not.
++    case.say("class three: threshold written from 0x0A00 to 0x06FF in mid-frame")
++    case.program(class2_thresholds=[1000] * 4, class3_thresholds=[0x0A00] * 4)
++    frame = frame_beats(sum_rows([[1600, 2700] * 60] * 4, 64))
++    writes = [(8 * B + 11 * B * lane + rnd.randrange(B), 1 + lane, m.LANE_CLASS3_THRESHOLD, 0x06FF) for lane in range(m.LANES)]
++    case.pixels_with_writes(frame, writes)
++    case.drain()
++    case.read_counters()
++    case.read_all(units=unit_of)
++
++    # isolated three-electron events in every lane, for the latency bound
++    case.say("class three: latency of isolated class-3 events")
++    case.program(class3_thresholds=[3000] * 4)
++    columns = []
++    for lane in range(m.LANES):
++        columns += [lane * C + 1, lane * C + 8 * rnd.randrange(1, C // 8 - 1) + rnd.randrange(8), lane * C + C - 2]
++    image = blank(2 * len(columns) + 4)
++    for index, column in enumerate(columns):
++        hit_with_sum(image, 2 + 2 * index, column, 3001 + 100 * index)
++    start = len(case.tile.outputs)
++    case.pixels(frame_beats(image))
++    case.drain()
++    case.mark(start, latency=True)
++    case.read_counters()
++    case.emit("figure_latency", 17)
++
++    # Repeat rejection with class-3 history. Each previous-frame row holds
++    # three class-3 events, so all its slots are class 3, and each is probed
++    # once in the next frame within one row and column, with classes 1 to 3.
++    case.say("class three: repeat rejection against class-3 history")
++    case.pixels(frame_beats(blank(4)))
++    case.drain()
++    case.write(0, m.TILE_MATCH_ENABLE, 1)
++    case.program(class2_thresholds=[1000] * 4, class3_thresholds=[3000] * 4)
++    history = {4: [20, 90, 160], 12: [40, 110, 180], 20: [30, 100, 150]}
++    probe_sums = [800, 2000, 5000]
++    previous = blank(40)
++    current = blank(40)
++    probe = 0
++    for row, places in history.items():
++        for column in places:
++            hit_with_sum(previous, row, column, 5000)
++            hit_with_sum(current, row + probe // 3 - 1, column + probe % 3 - 1, probe_sums[(probe + probe // 3) % 3])
++            probe += 1
++
++    # Class-3 events two columns away are sent, and a class-1 or class-2
++    # entry rejects a class-3 event.
++    for column in (30, 110):
++        hit_with_sum(previous, 28, column, 5000)
++    hit_with_sum(current, 28, 32, 5000)
++    hit_with_sum(current, 27, 112, 5000)
++    hit_with_sum(current, 29, 108, 5000)
++    hit_with_sum(previous, 34, 60, 800)
++    hit_with_sum(previous, 34, 140, 2000)
++    hit_with_sum(current, 35, 61, 5000)
++    hit_with_sum(current, 33, 139, 5000)
++    rejected = case.tile.read(0, m.TILE_EVENTS_REJECTED)
++    case.pixels(frame_beats(previous))
++    case.pixels(frame_beats(current))
++    case.drain()
++    assert case.tile.read(0, m.TILE_EVENTS_REJECTED) - rejected == 11, case.tile.read(0, m.TILE_EVENTS_REJECTED) - rejected
++    case.read_counters()
++
 +    # a core reset returns the threshold to its reset value
 +    case.say("class three: core reset")
 +    case.reset(CORE)
@@ -484,7 +561,7 @@ diff -u a/model/make_cases.py b/model/make_cases.py
  
  
  def compare(expected, actual):
-@@ -1590,29 +1777,37 @@
+@@ -1590,29 +1842,37 @@
  
  
  def main():

@@ -20,6 +20,10 @@ TILE_LANE_LEF ?= $(TILE_LANE_ABSTRACT)/edt_lane.lef
 TILE_LANE_LIBS ?= $(foreach corner,$(CORNERS),$(corner) $(TILE_LANE_ABSTRACT)/edt_lane_func_$(corner).lib)
 TILE_LANE_VIEWS := $(TILE_LANE_LEF) $(filter %.lib,$(TILE_LANE_LIBS))
 
+# Every stage after the floorplan times the design with the lane's and the
+# SRAM's views, so each stage's stamp holds them
+TILE_STAGE_INPUTS = $(COMMON) $(TILE_SETTINGS) $(TILE_LANE_VIEWS) $(TILE_SRAM_LIB)
+
 TILE_ENV := BUILD=$(TILE) FLOW_CORNERS="$(TILE_CORNERS)" TILE_SRAM_LEF=$(TILE_SRAM_LEF) TILE_SRAM_LIB=$(TILE_SRAM_LIB) \
   TILE_LANE_LEF=$(TILE_LANE_LEF) TILE_LANE_LIBS="$(TILE_LANE_LIBS)"
 
@@ -68,19 +72,19 @@ $(TILE)/2_floorplan.odb: $(TILE)/stamps/floorplan
 	$(call tile_stage,floorplan,$(TILE_ENV) $(OPENROAD) flow/edt_tile/floorplan.tcl)
 
 $(TILE)/stamps/pdn: $(TILE)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(TILE_SETTINGS) flow/edt_tile/pdn.tcl
+	@$(STAMP) $@ $< $(TILE_STAGE_INPUTS) flow/edt_tile/pdn.tcl
 
 $(TILE)/3_pdn.odb: $(TILE)/stamps/pdn
 	$(call tile_stage,pdn,$(TILE_ENV) $(OPENROAD) flow/edt_tile/pdn.tcl)
 
 $(TILE)/stamps/gpl: $(TILE)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(TILE_SETTINGS) flow/edt_tile/global_place.tcl
+	@$(STAMP) $@ $< $(TILE_STAGE_INPUTS) flow/edt_tile/global_place.tcl
 
 $(TILE)/4_gpl.odb: $(TILE)/stamps/gpl
 	$(call tile_stage,gpl,$(TILE_ENV) $(OPENROAD) flow/edt_tile/global_place.tcl)
 
 $(TILE)/stamps/place: $(TILE)/4_gpl.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(TILE_SETTINGS) flow/edt_tile/detail_place.tcl
+	@$(STAMP) $@ $< $(TILE_STAGE_INPUTS) flow/edt_tile/detail_place.tcl
 
 $(TILE)/5_place.odb: $(TILE)/stamps/place
 	$(call tile_stage,place,$(TILE_ENV) $(OPENROAD) flow/edt_tile/detail_place.tcl)
@@ -119,7 +123,7 @@ TILE_BACKEND_OPENROAD := openroad -threads $(TILE_BACKEND_THREADS) -no_init -exi
 tile-cts: $(TILE)/6_cts.odb
 
 $(TILE)/stamps/cts: $(TILE)/5_place.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(TILE_SETTINGS) flow/edt_tile/cts.tcl flow/edt_tile/cts_regions.tcl
+	@$(STAMP) $@ $< $(TILE_STAGE_INPUTS) flow/edt_tile/cts.tcl flow/edt_tile/cts_regions.tcl
 
 $(TILE)/6_cts.odb: $(TILE)/stamps/cts
 	$(call tile_stage,cts,$(TILE_BACKEND_ENV) $(TILE_BACKEND_OPENROAD) flow/edt_tile/cts.tcl)
@@ -128,7 +132,7 @@ $(TILE)/6_cts.odb: $(TILE)/stamps/cts
 tile-route: $(TILE)/7_route.odb
 
 $(TILE)/stamps/route: $(TILE)/6_cts.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(TILE_SETTINGS) flow/edt_tile/route.tcl
+	@$(STAMP) $@ $< $(TILE_STAGE_INPUTS) flow/edt_tile/route.tcl
 
 $(TILE)/7_route.odb: $(TILE)/stamps/route
 	$(call tile_stage,route,$(TILE_BACKEND_ENV) $(TILE_BACKEND_OPENROAD) flow/edt_tile/route.tcl)
@@ -147,7 +151,7 @@ define tile_extract
 endef
 
 $(TILE)/stamps/balance: $(TILE)/7_route.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(TILE_SETTINGS) flow/edt_lane/extract.tcl flow/edt_tile/eco.tcl flow/edt_tile/cts_regions.tcl
+	@$(STAMP) $@ $< $(TILE_STAGE_INPUTS) flow/edt_lane/extract.tcl flow/edt_tile/eco.tcl flow/edt_tile/cts_regions.tcl
 
 $(TILE)/7_balance.odb: $(TILE)/stamps/balance
 	$(call tile_extract,7_route)
@@ -163,7 +167,7 @@ $(TILE)/views/edt_lane_budget_func_%.lib: $(TILE_LANE_ABSTRACT)/edt_lane_func_%.
 	python3 scripts/lane_budget_view.py $< $@ --budget 0.2
 
 $(TILE)/stamps/eco: $(TILE)/7_balance.odb $(TILE_BUDGET_LIBS) FORCE
-	@$(STAMP) $@ $< $(TILE_BUDGET_LIBS) $(COMMON) $(TILE_SETTINGS) flow/edt_lane/extract.tcl flow/edt_tile/eco.tcl flow/edt_tile/cts_regions.tcl
+	@$(STAMP) $@ $< $(TILE_BUDGET_LIBS) $(TILE_STAGE_INPUTS) flow/edt_lane/extract.tcl flow/edt_tile/eco.tcl flow/edt_tile/cts_regions.tcl
 
 $(TILE)/7_eco.odb: $(TILE)/stamps/eco
 	$(call tile_extract,7_balance)
@@ -176,7 +180,7 @@ $(TILE)/7_eco.odb: $(TILE)/stamps/eco
 tile-fix: $(TILE)/7_fix.odb
 
 $(TILE)/stamps/fix: $(TILE)/7_eco.odb $(TILE_BUDGET_LIBS) FORCE
-	@$(STAMP) $@ $< $(TILE_BUDGET_LIBS) $(COMMON) $(TILE_SETTINGS) flow/edt_lane/extract.tcl flow/edt_tile/eco.tcl flow/edt_tile/cts_regions.tcl
+	@$(STAMP) $@ $< $(TILE_BUDGET_LIBS) $(TILE_STAGE_INPUTS) flow/edt_lane/extract.tcl flow/edt_tile/eco.tcl flow/edt_tile/cts_regions.tcl
 
 $(TILE)/7_fix.odb: $(TILE)/stamps/fix
 	$(call tile_extract,7_eco)
@@ -189,7 +193,7 @@ TILE_FINISH_FROM := 7_fix
 tile-final: $(TILE)/8_final.gds
 
 $(TILE)/stamps/final: $(TILE)/$(TILE_FINISH_FROM).odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(TILE_SETTINGS) flow/edt_tile/finish.tcl
+	@$(STAMP) $@ $< $(TILE_STAGE_INPUTS) flow/edt_tile/finish.tcl
 
 $(TILE)/8_final.odb: $(TILE)/stamps/final
 	$(call tile_stage,final,$(TILE_BACKEND_ENV) FINISH_FROM=$(TILE_FINISH_FROM) $(TILE_BACKEND_OPENROAD) flow/edt_tile/finish.tcl)

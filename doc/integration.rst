@@ -13,8 +13,8 @@ Mondego-EDT plan.
 
 Unless a figure names another run, it comes from the record "Hand-off
 views", which built and read back the views of release 1.0 from the final
-databases: the lane after the class-three ECO and the tile built with it
-(record Tile closure, run 17). Figures that rest on the SRAM's typical-only
+databases of the whole sign-off from a clean checkout: the lane after the
+class-three ECO and the tile built with it (record Tile closure, run 18). Figures that rest on the SRAM's typical-only
 timing model are estimates.
 
 Hand-off views
@@ -47,7 +47,7 @@ the register clock pin nearest that mean at all three corners as
 ``-reference_pin``, and the clocks are propagated, so time them with the
 SPEF. Each file's header lists the pin and the mean arrival it stands for.
 Read back on the final netlists, they give the sign-off's slack exactly
-(changed lane setup +0.452 ns and hold +0.047 ns, tile setup +1.213 ns and
+(changed lane setup +0.452 ns and hold +0.047 ns, tile setup +1.146 ns and
 hold +0.122 ns).
 
 The timing views are written without port drivers, so that the drivers you
@@ -130,16 +130,16 @@ chain 8 to a chain on ``clk``.
 
 A hop needs no chip register. Timed by the tiles' views with the four tiles
 joined as above, ideal clocks and no wire between them, every ring hop and
-every chain hop while shifting meets setup with more than 32 ns to spare.
+every chain hop while shifting meets setup with more than 30 ns to spare.
 The hold slack below is what the clock skew between neighbouring tiles may
 use:
 
 ====================================  ============  =====================  ============
 Hop                                   Clock         Worst hold slack (ns)  Corner
 ====================================  ============  =====================  ============
-``ring_out_*`` to ``ring_in_*``       ``ring_clk``  0.586                  ff_n40C_1v95
-chains 0 to 7, while shifting         ``clk``       0.496                  ff_n40C_1v95
-chain 8                               ``ring_clk``  1.357                  ff_n40C_1v95
+``ring_out_*`` to ``ring_in_*``       ``ring_clk``  0.598                  ff_n40C_1v95
+chains 0 to 7, while shifting         ``clk``       0.521                  ff_n40C_1v95
+chain 8                               ``ring_clk``  1.358                  ff_n40C_1v95
 ====================================  ============  =====================  ============
 
 Clocks
@@ -167,12 +167,12 @@ hand-off SDC names.
 Corner          ``clk`` in view    ``ring_clk``       ``clk`` mean at      ``ring_clk`` mean
                 (min to max, ns)   in view (ns)       registers (ns)       at registers (ns)
 ==============  =================  =================  ===================  ===================
-ss_100C_1v60    2.001 to 5.747     2.303 to 3.124     5.350                2.834
-tt_025C_1v80    1.136 to 3.234     1.305 to 1.758     2.987                1.601
-ff_n40C_1v95    0.754 to 2.190     0.865 to 1.190     2.003                1.075
+ss_100C_1v60    2.005 to 5.733     1.960 to 3.018     5.367                2.814
+tt_025C_1v80    1.142 to 3.245     1.092 to 1.683     2.993                1.582
+ff_n40C_1v95    0.758 to 2.195     0.738 to 1.139     2.006                1.059
 ==============  =================  =================  ===================  ===================
 
-The registers themselves are clocked within 5.169 to 5.626 ns at ss (header
+The registers themselves are clocked within 5.191 to 5.659 ns at ss (header
 of ``edt_tile_func.sdc``). The views' earliest paths end at the SRAMs' and
 lanes' clock pins, which the tile clocks ahead of its registers by the
 lanes' own insertion delay (``clk`` 2.768 to 3.760 ns at ss in
@@ -216,7 +216,7 @@ in each lane and 2.0% in the top, from the tile's met5 pins to every cell.
 With ideal supplies at those pins the two levels together drop 0.108% on
 ``vccd1`` and 0.055% on ``vssd1`` (``make check-ir-sum`` on the sign-off
 runs of the tile and the changed lane). The drop of the chip grid up to the
-tile's pins adds to this. The tile draws 102.0 mW in the testbench's
+tile's pins adds to this. The tile draws 102.1 mW in the testbench's
 sustained workload, about 57 mA from 1.80 V, an estimate because the SRAMs
 are taken at 5 mW each from typical-only models.
 

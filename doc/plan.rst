@@ -925,7 +925,7 @@ are full-cycle paths, and no repeater register is planned on either.
 
 The tile has been routed to GDS at this size with the abstract of the lane
 after the class-three change, with 27.2 um channels between the lanes
-(record Tile closure, run 17). Its whole sign-off run gives setup +1.213 ns
+(record Tile closure, run 18). Its whole sign-off run gives setup +1.146 ns
 and hold +0.122 ns over both modes and all corners, with the lanes timed by
 their views, and flat timing of both levels gives setup +0.555 ns at ss and
 hold +0.077 ns at ff, with the lanes' port budgets met in all four instances
@@ -967,8 +967,8 @@ the logic's power from the activity of the testbench's sustained workload.
 With the tile's pins taken as ideal supplies, the sign-off runs give a drop
 of 0.100% on ``vccd1`` and 0.045% on ``vssd1`` in the tile and 0.008% and
 0.010% in the changed lane, 0.108% and 0.055% summed (``make
-check-ir-sum``, record Tile closure, run 17). The tile's power in the
-workload is 102.0 mW. The macros take 89.1 mW of it, the four lanes 50.6 mW
+check-ir-sum``, record Tile closure, run 18). The tile's power in the
+workload is 102.1 mW. The macros take 89.1 mW of it, the four lanes 50.6 mW
 by the changed lane's own run and the four SRAMs the rest, from their
 typical Liberty and the 5 mW each above.
 

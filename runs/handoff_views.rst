@@ -66,25 +66,27 @@ Figures
 
 The figures below are of the release views, which ``make handoff`` built
 from the changed lane (``build/edt_lane_eco``) and the tile of record Tile
-closure, run 17, and which ``make handoff-check`` read back with all 25
+closure, run 18, as the last steps of the whole sign-off from a clean
+checkout, and which ``make handoff-check`` read back there with all 25
 checks passing. The views of the first hand-off, from the tile before the
 scan order change and the lane before the late change, are superseded.
 
-The reference pin of each clock lies within 0.010 ns of the mean arrival at
-every corner (headers of the SDC copies). Slack as read back, worst of both
+The reference pin of each clock lies within 0.032 ns of the mean arrival at
+every corner (headers of the SDC copies, the tile's ``ring_clk`` the
+farthest). Slack as read back, worst of both
 modes:
 
 =============  ============  ============  ================================
 Level          Setup, ss     Hold, ff      Sign-off run
 =============  ============  ============  ================================
 Changed lane   +0.452 ns     +0.047 ns     +0.452 ns, +0.047 ns
-Tile           +1.213 ns     +0.122 ns     +1.213 ns, +0.122 ns
+Tile           +1.146 ns     +0.122 ns     +1.146 ns, +0.122 ns
 =============  ============  ============  ================================
 
 Four tiles joined by their views (ideal clocks, no wire) leave these hold
-slacks on the hops between neighbours: ring 0.586 ns at ff, chains 0 to 7
-while shifting 0.496 ns at ff, chain 8 1.357 ns at ff. Every hop meets
-setup with more than 4.5 ns to spare in ``func`` and 31 ns while shifting.
+slacks on the hops between neighbours: ring 0.598 ns at ff, chains 0 to 7
+while shifting 0.521 ns at ff, chain 8 1.358 ns at ff. Every hop meets
+setup with more than 4.4 ns to spare in ``func`` and 30 ns while shifting.
 The insertion delays that the views carry and the measured mean arrivals
 are listed in ``readback.txt`` and in Mondego-EDT integration notes,
 Clocks.

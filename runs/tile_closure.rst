@@ -138,56 +138,69 @@ lanes' registers at ss on the extracted wires of the repair step (run 14)::
 Results
 -------
 
-Run 17 is the tile of this pass (flow of commit 7947f57). Its whole
-sign-off run passes::
+Run 17 (flow of commit 7947f57) passed its whole sign-off run::
 
    SIGNOFF PASS edt_tile: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 The run was made with ``--record``, which renewed the tile's figures in
-``runs/signoff.csv``. ``make flat-timing`` passes in both modes at ss and
-ff, and so do the lanes' budgets in all four instances.
+``runs/signoff.csv``, and ``make flat-timing`` passed in both modes at ss
+and ff, with the lanes' budgets in all four instances. Its placement,
+however, was still the one made with the frozen lane's views in run 13.
+When the tile moved to the changed lane (run 14), only the floorplan's
+stamp held the lane's views, and the floorplan came out the same, so make
+kept the power grid and placement. Every tile stage's stamp now holds the
+lane's and the SRAM's views (commit db191da).
 
-=========================================  ==========  ==========  ==========  ==========  ==========
-Figure                                     Run 6       Run 9       Run 12      Run 14      Run 17
-=========================================  ==========  ==========  ==========  ==========  ==========
-Setup WNS, sign-off (ns)                   +2.218      +1.721      +0.786      +1.325      +1.213
-Hold WNS, sign-off (ns)                    +0.013      +0.004      +0.105      +0.111      +0.122
-Pins over 0.75 ns slew at ss               6           17          3           17          0
-Clock pins over 150 ps at tt               19          0           0           0           0
-Port skew at ss (limit 0.5 ns)             passed      passed      0.529 ns    passed      passed
-Registers under other names                256         0           0           0           0
-Lane 0 ``scan_in`` pins unlike the RTL     9           0           0           0           0
-Flat budgets, worst hold side (ns)         -0.288      -0.192      +0.141                  +0.132
-Flat budgets, worst setup side (ns)        +0.085      -1.535      -0.189                  +1.528
-Flat setup at ss (ns)                      +0.580      +0.580      +0.580                  +0.555
-Flat hold at ff (ns)                       +0.013      +0.004      +0.086                  +0.077
-=========================================  ==========  ==========  ==========  ==========  ==========
+Run 18 is that tile rebuilt from scratch with the changed lane's views, in
+the whole ``make signoff`` from a clean checkout (record "Whole sign-off
+from a clean checkout"), and is the tile of this pass. Its repair step
+needed three routing rounds for antenna diodes and left two antenna nets,
+which the fix step closed. It passed its whole sign-off run, with its
+figures within the record of run 17::
 
-Flat timing was not run on run 14. The worst hold paths at ff are, in the
-tile's own sign-off, +0.122 ns, and in flat timing +0.077 ns (the tile's
-own registers) and +0.132 ns at a lane input (``pix_data[75]`` of lane 3).
-The lane's own worst hold at ff is +0.047 ns after the change (record
-Class-three ECO on the signed-off lane).
+   SIGNOFF PASS edt_tile: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+=========================================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                                     Run 6       Run 9       Run 12      Run 14      Run 17      Run 18
+=========================================  ==========  ==========  ==========  ==========  ==========  ==========
+Setup WNS, sign-off (ns)                   +2.218      +1.721      +0.786      +1.325      +1.213      +1.146
+Hold WNS, sign-off (ns)                    +0.013      +0.004      +0.105      +0.111      +0.122      +0.122
+Pins over 0.75 ns slew at ss               6           17          3           17          0           0
+Clock pins over 150 ps at tt               19          0           0           0           0           0
+Port skew at ss (limit 0.5 ns)             passed      passed      0.529 ns    passed      passed      passed
+Registers under other names                256         0           0           0           0           0
+Lane 0 ``scan_in`` pins unlike the RTL     9           0           0           0           0           0
+Flat budgets, worst hold side (ns)         -0.288      -0.192      +0.141                  +0.132      +0.184
+Flat budgets, worst setup side (ns)        +0.085      -1.535      -0.189                  +1.528      +1.208
+Flat setup at ss (ns)                      +0.580      +0.580      +0.580                  +0.555      +0.555
+Flat hold at ff (ns)                       +0.013      +0.004      +0.086                  +0.077      +0.077
+=========================================  ==========  ==========  ==========  ==========  ==========  ==========
+
+Flat timing was not run on run 14. The worst hold paths at ff of run 18
+are +0.122 ns in the tile's own sign-off and +0.077 ns in flat timing (the
+tile's own registers), and the worst hold budget margin at a lane input is
++0.184 ns. The lane's own worst hold at ff is +0.047 ns after the change
+(record Class-three ECO on the signed-off lane).
 
 The mean register arrival of each clock branch against the lanes'
-registers on run 17's extracted wires (``make tile-arrivals``), in ns:
+registers on run 18's extracted wires (``make tile-arrivals``), in ns:
 
-==============  ========  ========  ========
-Branch          ss        tt        ff
-==============  ========  ========  ========
-``clk`` lanes   5.306     2.968     1.964
-east            +0.040    +0.028    +0.047
-east_gates      +0.066    +0.021    +0.036
-east_south      -0.032    -0.001    +0.037
-east_north      +0.033    +0.041    +0.050
-west            -0.026    -0.014    +0.029
-north           -0.095    -0.036    +0.008
-``ring_clk``    3.086     1.754     1.170
+==============  ========  ========
+Branch          ss        ff
+==============  ========  ========
+``clk`` lanes   5.307     1.968
+east            +0.059    +0.048
+east_gates      +0.076    +0.035
+east_south      +0.003    +0.045
+east_north      +0.066    +0.053
+west            -0.044    +0.018
+north           +0.012    +0.038
+``ring_clk``    2.893     1.086
 lanes
-west            -0.060    -0.067    -0.038
-south           -0.317    -0.203    -0.127
-north           -0.240    -0.139    -0.087
-==============  ========  ========  ========
+west            +0.004    -0.013
+south           -0.186    -0.075
+north           -0.037    -0.005
+==============  ========  ========
 
 Not checked in these runs: the four-state check on the changed lane's
 netlists (it runs on the frozen lane's).

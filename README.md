@@ -157,7 +157,7 @@ shift through every chain of the placed lane and a four-state simulation of
 the tile after reset, each with its self-test; and the tile's synthesis with
 `signoff run --early` on its netlist. `.ci/run` installs `patch` if it is
 missing and calls it. From a clean clone with an empty HOME it took
-4 minutes 15 seconds on this machine at commit d02c37c.
+5 minutes 23 seconds on this machine at commit 7a0c854.
 
 ## Building
 

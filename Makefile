@@ -92,9 +92,26 @@ LANE_ABSTRACT := $(LANE)/abstract_$(LANE_ABSTRACT_STAGE)
 # placed lane instead (CI_TILE).
 LANE_ECO := build/edt_lane_eco
 CHANGE := build/eco
+MASK_CHANGE := build/mask
 TILE_LANE ?= $(LANE_ECO)
 TILE_LANE_ABSTRACT ?= $(TILE_LANE)/abstract_$(LANE_ABSTRACT_STAGE)
 TILE_LANE_SIGNOFF ?= build/signoff/edt_lane_class_three
+
+# Release of record. Release 1.1 is release 1.0's tile database with the
+# lane mask ECO in its four lanes; RELEASE=1.0 gives the final checks, flat
+# timing and hand-off of release 1.0 instead.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+RELEASE_LANE := $(LANE_ECO)
+RELEASE_LANE_SIGNOFF := $(TILE_LANE_SIGNOFF)
+RELEASE_TILE := build/edt_tile
+RELEASE_TILE_SIGNOFF := build/signoff/edt_tile
+else
+RELEASE_LANE := build/edt_lane_mask
+RELEASE_LANE_SIGNOFF := build/signoff/edt_lane_mask
+RELEASE_TILE := build/edt_tile_mask
+RELEASE_TILE_SIGNOFF := build/signoff/edt_tile_lane_mask
+endif
 LANE_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(LANE_ABSTRACT)/edt_lane_$(mode)_$(corner).lib))
 LANE_SPEFS := $(foreach corner,$(CORNERS),$(LANE)/8_final_$(corner).spef)
 LANE_ABSTRACT_INPUTS := $(LANE)/$(LANE_ABSTRACT_STAGE).odb $(if $(filter 8_final,$(LANE_ABSTRACT_STAGE)),$(LANE_SPEFS))
@@ -163,25 +180,28 @@ ci:
 	  echo "ci: done in $$(( $$(date +%s) - start )) s" && \
 	  echo "ci: 5 passed, 0 failed"
 
-ci-model: $(CHANGE)/patched
+ci-model: $(CHANGE)/patched $(MASK_CHANGE)/patched
 	python3 model/edt_model.py --self-test
-	$(MAKE) --no-print-directory frozen-cases-check lane-eco-model
+	$(MAKE) --no-print-directory frozen-cases-check lane-eco-model lane-mask-model
 
-ci-tile-function: $(CHANGE)/patched
-	signoff run signoff/edt_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/tile_function
+ci-tile-function: $(MASK_CHANGE)/patched
+	signoff run signoff/edt_tile_lane_mask.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/tile_function
 
 ci-lane-function:
 	signoff run signoff/edt_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/lane_function
 
 # Sign-off: the lane rebuilt from its sources to GDS, the class-three ECO
-# on it, the tile built with the changed lane, the sign-off command on all
-# three, then the project's own checks and the hand-off views. Every step
-# runs, and the target fails at the end if any of them failed.
+# on it, the tile built with the changed lane (release 1.0), the lane mask
+# ECO on the released lane and the tile with it (release 1.1), the sign-off
+# command on all of them, then the project's own checks and the hand-off
+# views of release 1.1. Every step runs, and the target fails at the end if
+# any of them failed.
 SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory lane-final lane-abstract" \
-  "$(MAKE) --no-print-directory -k -j 4 lane-signoff lane-eco-signoff signoff-tile-build lane-eco-budget-selftest" \
-  "signoff run signoff/edt_tile.toml -j $(THREADS)" \
-  "$(MAKE) --no-print-directory lane-eco-bench" \
+  "$(MAKE) --no-print-directory -k -j 4 lane-signoff lane-eco-signoff signoff-tile-build lane-mask-signoff" \
+  "$(MAKE) --no-print-directory -k -j 2 tile-signoff tile-mask-signoff" \
+  "$(MAKE) --no-print-directory -k -j 2 lane-eco-bench lane-mask-bench" \
+  "$(MAKE) --no-print-directory lane-eco-budget-selftest lane-mask-layers lane-mask-layers-selftest" \
   "$(MAKE) --no-print-directory check-final" \
   "$(MAKE) --no-print-directory check-four-state check-four-state-selftest check-scan-selftest" \
   "$(MAKE) --no-print-directory check-ir-sum check-ir-sum-selftest" \
@@ -190,14 +210,18 @@ SIGNOFF_STEPS := \
   "$(MAKE) --no-print-directory handoff" \
   "$(MAKE) --no-print-directory handoff-check handoff-check-selftest"
 
-# Once the lane is routed, its sign-off, the ECO with its sign-off and the
-# tile's build run side by side. The tile's sign-off waits for all of them,
-# since it reads the changed lane's sign-off run. The change's bench comes
-# after them, since it reads the changed lane's database but never builds it.
-.PHONY: signoff-tile-build
+# Once the lane is routed, its sign-off, the class-three ECO with its
+# sign-off, the tile's build and the lane mask ECO with its sign-off run
+# side by side. Both tiles' sign-offs wait for all of them, since they read
+# the changed lanes' sign-off runs. The changes' benches come after them,
+# since they read the changed lanes' databases but never build them.
+.PHONY: signoff-tile-build tile-signoff
 
 signoff-tile-build: lane-eco-views
 	$(MAKE) --no-print-directory tile-final tile-views tile-arrivals
+
+tile-signoff:
+	signoff run signoff/edt_tile.toml -j $(THREADS)
 
 signoff:
 	@failed=0; \
@@ -215,5 +239,7 @@ clean-lane:
 -include flow/edt_lane_backend.mk
 -include flow/checks.mk
 -include flow/edt_lane_eco.mk
+-include flow/edt_lane_mask_bench.mk
+-include flow/edt_lane_mask.mk
 -include flow/flat.mk
 -include flow/handoff.mk

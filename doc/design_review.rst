@@ -11,7 +11,8 @@ wider west strip, the frozen outlines and RTL freeze, after the tile's
 first routing runs. The fifth (S1 to S5) read the changed scan chain order,
 in which each tile chain runs through the lanes before the top's segment.
 The sixth (L1 to L7) read the late change's specification against the
-requirements, the plan and the RTL patch.
+requirements, the plan and the RTL patch. The seventh (M1 to M9) read the
+lane mask's specification against the requirements and the changed plan.
 Each row gives the failing case in short, its severity, what
 was done and the testbench run or layout run that would fail on the fault.
 The runs are the plusargs of the tile testbench (``+test=NAME``) unless a
@@ -497,3 +498,105 @@ patch agree with the specification.
        for the 17-cycle latency bound.
      - ``class_three``
 
+Review of the lane mask
+-----------------------
+
+The review found no fault in the port window of a write, the read-back
+layout of 0x100, the resets, the halo columns or the counters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The text said that the other lanes see no difference. With lane 1
+       masked, the candidate at column 95 no longer took a history slot, so
+       the next frame's event at column 96 was sent instead of rejected.
+       With lane 0 masked, column 150 took a slot and rejected column 151.
+       A dense row in a masked lane no longer holds lane 3's candidates back
+       past the list deadline.
+     - high
+     - The design is kept and the text corrected. The other lanes find
+       exactly the same candidates, halo columns included, and their events
+       can differ through repeat rejection and the deadline, which the
+       interface now states as a property of the design. Keeping masked
+       candidates in the history would need a change of the top.
+     - ``lane_mask`` (both repeat cases and lane 3 behind dense rows of
+       lanes 2 and 1, each unmasked and masked, every event and counter
+       against the model)
+   * - M2
+     - A candidate whose pair flags load at the write's edge was queued by
+       one rule and discarded by another, and "are sent" left out repeat
+       rejection and deadline drops.
+     - medium
+     - The mask in force at the edge that loads a candidate's pair flags
+       alone decides its fate. One that meets 0 is sent, rejected or
+       dropped as usual, even after the mask is set.
+     - ``lane_mask`` (writes at the pair-flag edge of a candidate in each
+       lane, a queued burst of sixteen that leaves after the mask)
+   * - M3
+     - With five candidates of masked lane 3 at the end of a row, the
+       end-of-row word comes up to five cycles earlier than without the
+       mask, against "exactly as without the mask".
+     - medium
+     - Every row gets its end-of-row word, for the same rows and in the
+       same order, and it can be shown earlier.
+     - ``lane_mask`` (every end-of-row word checked in order)
+   * - M4
+     - With lanes 0 and 1 masked, a lost row-done marker left every latency
+       under the bound, so the two-lane test need not show that markers
+       close the rows.
+     - medium
+     - Every end-of-row word of a row without contention, in every section
+       that masks a lane, is held to 16 cycles after the end of the next
+       row (interface, Latency). Hand mutants that lose the markers of
+       masked lanes, in every lane and in each lane alone, are caught by it.
+     - ``lane_mask``, ``make lane-mask-bench`` (hand mutants)
+   * - M5
+     - A sync edge 8 to 12 ns after a ``clk`` edge put lane 1's or lane 2's
+       handshake edge within 0.1 ns of a ``clk`` edge, and the setting
+       writes showed no edge at the ports.
+     - medium
+     - Sync stretches one ring period so that its edge falls 10 ns after a
+       ``clk`` edge, which keeps every handshake edge 2 ns or more from a
+       ``clk`` edge. The margin is stated against the routed lane's clock
+       insertion delays. Setting writes raise the threshold, and a second
+       write clears the mask before row 4, whose sums show the edge.
+     - ``lane_mask`` (timed writes), hand mutants that move the edge by one
+   * - M6
+     - The mask's flop came from the spare cells, and no scan chain or
+       position was given for it, so the chain lengths for the scan shift
+       check and for ATPG were unknown.
+     - medium
+     - The mask's flop joins the scan chain ahead of
+       ``pixel_threshold[3]``, on that register's gated clock leaf
+       (Mondego-EDT plan, Lane mask, Metal-only ECO).
+     - ``make check-final`` (scan shift of every chain)
+   * - M7
+     - The plan gave no cells added, removed or moved, spare cells or slack
+       for the ECO, so the 2% rule and the latency could not be checked.
+     - low
+     - ECO figures given in the plan.
+     - ``make lane-mask-signoff``
+   * - M8
+     - No case covered a ring reset alone with a lane masked,
+       ``FRAMING_ERRORS`` and ``OVERRUN_BEATS`` in a masked lane, or the
+       repeat and deadline cases of M1.
+     - low
+     - All three added to the mask's case.
+     - ``lane_mask`` (``ring_rst_n`` alone in mid-frame with lane 2 masked,
+       cut-short and overrun rows with lane 3 masked, the cases of M1)
+   * - M9
+     - A release 1.0 host that writes 0xFFFF to 0x100 and checks the
+       read-back reads 0x8FFF, so its register self-test fails and the lane
+       stays masked.
+     - low
+     - The compatibility note gives the read-back, says that only bit 15
+       changes behaviour and that such a host must keep bit 15 clear.
+     - ``lane_mask`` (0xFFFF, 0x8FFF, 0x1000 and 0x4ABC read back),
+       ``ring``

@@ -12,10 +12,11 @@ registers is specified in Mondego-EDT interface, and how it is built in
 Mondego-EDT plan.
 
 Unless a figure names another run, it comes from the record "Hand-off
-views", which built and read back the views of release 1.0 from the final
-databases of the whole sign-off from a clean checkout: the lane after the
-class-three ECO and the tile built with it (record Tile closure, run 18). Figures that rest on the SRAM's typical-only
-timing model are estimates.
+views", which built and read back the views of release 1.1: the lane after
+the lane mask ECO (record "Lane mask as a metal-only ECO") and the tile of
+release 1.0, whose database release 1.1 keeps unchanged (record Tile
+closure, run 18). Figures that rest on the SRAM's typical-only timing model
+are estimates.
 
 Hand-off views
 --------------
@@ -47,8 +48,8 @@ the register clock pin nearest that mean at all three corners as
 ``-reference_pin``, and the clocks are propagated, so time them with the
 SPEF. Each file's header lists the pin and the mean arrival it stands for.
 Read back on the final netlists, they give the sign-off's slack exactly
-(changed lane setup +0.452 ns and hold +0.047 ns, tile setup +1.146 ns and
-hold +0.122 ns).
+(lane of release 1.1 setup +0.462 ns and hold +0.047 ns, tile setup
++1.146 ns and hold +0.122 ns).
 
 The timing views are written without port drivers, so that the drivers you
 place in front of the tile are not counted twice. The SRAM views come from
@@ -115,8 +116,9 @@ ring words and serving rules are in Mondego-EDT interface, Register ring.
 Each tile has nine chains, 0 to 7 on ``clk`` and 8 on ``ring_clk``. Tile
 chain k runs from ``scan_in[k]`` through lanes 0 to 3 in order, then through
 the top's own segment, to ``scan_out[k]``. Chains 0 to 7 hold 2,393 to 2,398
-flops and chain 8 holds 476 (Mondego-EDT plan, Scan). The change adds its 16
-threshold flops to chain 3 of every lane, so tile chain 3 holds 2,457 flops
+flops and chain 8 holds 476 (Mondego-EDT plan, Scan). The class-three change
+adds its 16 threshold flops to chain 3 of every lane, and the lane mask adds
+its flop to the same chain, so tile chain 3 holds 2,461 flops in release 1.1
 (``make check-final``, a pattern shifted through every chain).
 
 To shift, set ``test_mode`` and ``scan_en`` high, hold ``rst_n`` and
@@ -125,7 +127,7 @@ clears the reset synchronisers' scan flops whatever is shifted through them.
 In ``func`` hold ``test_mode`` and ``scan_en`` low. The SRAMs are not in the chains and are
 deselected in ``test_mode``. You can join tile k's ``scan_out[c]`` to tile
 k+1's ``scan_in[c]`` to keep nine chip chains. Chains 0 to 7 are then at most
-9,828 flops long, and one load takes about 393 us at 25 MHz. Never join
+9,844 flops long, and one load takes about 394 us at 25 MHz. Never join
 chain 8 to a chain on ``clk``.
 
 A hop needs no chip register. Timed by the tiles' views with the four tiles
@@ -215,7 +217,7 @@ The specification's 3% static drop per rail is shared inside the tile, 1.0%
 in each lane and 2.0% in the top, from the tile's met5 pins to every cell.
 With ideal supplies at those pins the two levels together drop 0.108% on
 ``vccd1`` and 0.055% on ``vssd1`` (``make check-ir-sum`` on the sign-off
-runs of the tile and the changed lane). The drop of the chip grid up to the
+runs of release 1.1). The drop of the chip grid up to the
 tile's pins adds to this. The tile draws 102.1 mW in the testbench's
 sustained workload, about 57 mA from 1.80 V, an estimate because the SRAMs
 are taken at 5 mW each from typical-only models.
@@ -226,8 +228,30 @@ Registers
 The register map of every tile, with widths and reset values, is in
 Mondego-EDT interface, Lane registers (units 1 to 4) and Tile registers
 (unit 0). Each lane's class-three threshold ``CLASS3_THRESHOLD`` at address
-0x102 came with the late change and resets to 0xFFFF, which keeps class 3
-off until the host programs it. The hand-off views are of the changed lane.
+0x102 came with release 1.0's late change and resets to 0xFFFF, which keeps
+class 3 off until the host programs it. Release 1.1 adds ``LANE_MASK``, bit
+15 of each lane's ``PIXEL_THRESHOLD`` (0x100), which discards that lane's
+candidates while it is 1 and resets to 0. A write to 0x100 sets the
+threshold and the mask together, so your driver must write the threshold
+with every change of the mask. A driver written for release 1.0 that wrote
+bit 15 masks the lane in release 1.1. The hand-off views are of the lane of
+release 1.1.
+
+Later changes
+-------------
+
+Each lane carries spare cells, about 1% of its cells, in kits of a scan flop
+and eight gates spread over the lane and of four flops and ten gates near
+its output FIFO and ring decode. Release 1.1's lane mask used 11 of them and
+changed only li1 and the metal and via layers, so a chip can take it as a
+metal-only change. After it, 33 spare flops and 214 spare gates are left in
+each lane. The kits hold no clock gate or delay cell.
+
+The top has no spare cells, so any change in the top (merger, repeat match,
+history, tile registers or the east output) needs new base layers. A next
+top spin should carry spare kits like the lane's, with clock gates and
+delay cells among them, beside the merger, the history writer and the tile
+register node.
 
 Port budgets
 ------------

@@ -158,6 +158,12 @@ Class 3 and ``CLASS3_THRESHOLD`` come with the late change, which is applied
 to the signed-off lane as an ECO (Mondego-EDT plan, Late change). Before it,
 the lane knows classes 1 and 2 only and address 0x102 is unused.
 
+A lane whose ``LANE_MASK`` is set gives no events for the candidates that
+meet the mask (Lane registers). Its pixels still reach the neighbouring
+lanes as halo columns, so the other lanes find exactly the same candidates
+as without the mask. Their events at the east edge can still differ, as
+Lane registers describes.
+
 Event record
 ~~~~~~~~~~~~
 
@@ -224,6 +230,14 @@ its record is at the east port. The beat that completes the neighbourhood
 of the pixel at row ``r`` and column ``c`` is the beat of row ``r+1`` that
 holds column ``c+1``. Without contention the latency is at most 15 cycles
 (the specification allows 17).
+
+End-of-row words are timed from the cycle in which row ``r+1`` ends at the
+west port, which is its beat ``B-1`` or the start that cuts it short.
+Without contention, the end-of-row word of row ``r`` is shown at most 16
+cycles after that cycle, which is one cycle after the latest event that the
+same beat can complete. A row that waits for a missing row-done marker
+closes at its deadline instead, and its end-of-row word comes about
+``B+2`` cycles after that cycle.
 
 Register ring
 -------------
@@ -369,6 +383,20 @@ between has either, in that order. Writes to ``CLASS2_THRESHOLD`` and
 ``CLASS3_THRESHOLD`` take effect at separate edges, and candidates between
 them are classed with one new and one old value.
 
+A write to ``PIXEL_THRESHOLD`` takes effect at one ``clk`` edge, for the
+threshold and ``LANE_MASK`` together. The edges of a beat are counted from
+its cycle at the west port, as for the latency. The lane thresholds the
+beat's pixels at the edge that begins the beat's cycle 5, and it loads the
+pair flags of the candidates that the beat completes at the edge that begins
+cycle 8, which decides whether they are queued. A beat thresholded at the
+write's edge meets the old threshold, and a candidate whose pair flags are
+loaded at that edge meets the old mask. Beats and candidates at any later
+edge meet the new values. At the ports, a candidate whose completing beat is
+at the west port eight or more cycles before the write's pass meets the old
+mask, and one whose beat comes more than two cycles after the pass meets the
+new mask. In between, candidates meet either value, and in each lane all
+those that meet the new value come after all those that meet the old one.
+
 Lane registers (units 1 to 4)
 -----------------------------
 
@@ -380,7 +408,8 @@ Name                      Address     Bits   Reset   Meaning
 ========================  ==========  =====  ======  ======================================
 ``OFFSET[i]``             0x000 + i   12     0       offset of local column i
 ``GAIN[i]``               0x080 + i   10     256     gain of local column i (1.0 = 256)
-``PIXEL_THRESHOLD``       0x100       12     0       corrected values below it become 0
+``PIXEL_THRESHOLD``       0x100       12     0       bits 11:0, corrected values below it become 0
+``LANE_MASK``             0x100       1      0       bit 15, 1 discards the lane's candidates
 ``CLASS2_THRESHOLD``      0x101       16     0xFFFF  sums above it are class 2
 ``CLASS3_THRESHOLD``      0x102       16     0xFFFF  sums above it are class 3
 ``CANDIDATES_FOUND``      0x110       16     0       candidates put into the lane queue
@@ -398,6 +427,57 @@ The class thresholds take and read back all 16 bits. ``CLASS3_THRESHOLD``
 resets to 0xFFFF, which is above the largest charge sum (36,855), so no
 event is class 3 after a core reset until the host writes a lower value.
 Any value of 36,855 or more keeps class 3 off in the same way.
+
+``LANE_MASK`` switches one lane's candidates off, for example over a damaged
+or noisy region of the sensor, while the other lanes run on. It is bit 15 of
+the register at 0x100 and shares it with ``PIXEL_THRESHOLD``, so a write to
+0x100 sets both, and you must give the threshold with every change of the
+mask. A read of 0x100 returns the mask in bit 15, 0 in bits 14:12 and the
+threshold in bits 11:0. Bits 14:12 ignore writes.
+
+Each candidate meets the mask that is in force at the edge that loads its
+pair flags (Resets), and that value alone decides what the lane does with
+it:
+
+* a candidate that meets 1 is discarded. It is not queued, sent or counted
+  in ``CANDIDATES_FOUND`` or ``CANDIDATES_DROPPED``, and it never reaches
+  the merge step or the repeat match;
+* a candidate that meets 0 is queued and counted, and is then sent, rejected
+  as a repeat or dropped at the list deadline like any other. This holds
+  even when it enters the lane queue or leaves the lane after the mask has
+  been set, so a lane can still send events after a read of 0x100 has
+  returned bit 15 set;
+* the lane still sends its row-done markers, so every row gets its
+  end-of-row word, for the same rows and in the same order as without the
+  mask. The word can be shown earlier, because discarded candidates no
+  longer go ahead of the lane's marker;
+* the lane still corrects and thresholds its pixels and counts
+  ``FRAMING_ERRORS`` and ``OVERRUN_BEATS``.
+
+The other lanes find and queue exactly the same candidates as without the
+mask, halo columns included. Their events at the east edge can still
+differ, because a discarded candidate takes no part in the top's work on
+the row:
+
+* it takes no history slot. An event of the next frame that it would have
+  rejected is sent, and a later candidate of its row that it would have
+  kept out of the first three slots is kept and can reject an event of the
+  next frame (Repeat rejection);
+* it uses no merge cycle. Candidates of the lanes after it that the list
+  deadline would drop behind it can be sent (Event order and framing).
+
+These differences are part of the design. The mask acts inside the lane,
+and the top sees only what the lane sends, so the tile behaves as if the
+masked candidates had never been found.
+
+The mask resets to 0, so after a core reset every lane runs as in release
+1.0. A release 1.0 host sees two differences at 0x100. A write with bit 15
+set now masks the lane, until a core reset or a write with bit 15 clear.
+A read now returns bit 15 as written, where release 1.0 read 0 in bits
+15:12, so a host that writes 0xFFFF and checks the read-back reads 0x8FFF,
+and its register self-test fails. Bits 14:12 are still ignored and still
+read 0, so only bit 15 changes behaviour. Such a host must keep bit 15
+clear in every write to 0x100.
 
 Tile registers (unit 0)
 -----------------------

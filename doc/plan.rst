@@ -1135,3 +1135,213 @@ thresholds in each lane and covers:
 The latency and workload runs are the frozen cases and must give the same
 figures as before the change. The ring, resets and reset-sweep cases are
 regenerated, because 0x102 is now a used register.
+
+Lane mask
+---------
+
+Release 1.1 adds a lane mask, so that you can switch off the candidates of
+one lane (a damaged or noisy region of the sensor) while the other lanes run
+on. The mask is ``LANE_MASK``, bit 15 of the lane register
+``PIXEL_THRESHOLD`` (0x100). Mondego-EDT interface gives what it does and
+what it leaves alone (Lane registers), and the edge at which a write takes
+effect (Register ring, Resets). A lane that is not masked finds, queues and
+sends its candidates as in release 1.0. The tile's events from such a lane
+can still differ from release 1.0 while another lane is masked, through
+repeat rejection and the list deadline, as the interface states.
+
+The mask is made as a metal-only ECO on the lane of release 1.0, the lane
+after the class-three change, with spare cells only. Its place in the
+register map therefore follows what the released netlist already decodes.
+Bit 15 of 0x100 was free, since the threshold is 12 bits wide, and that
+register already has its address decode and write clock gate, so the mask
+needs neither a new address nor a new gate. As for the late change, the
+frozen RTL, model, testbench and flow scripts stay as they are.
+
+What changes
+~~~~~~~~~~~~
+
+Only the lane changes. The top and the lane register decoder are as they
+were, since 0x100 is already a used address.
+
+=========================  ================================================================
+Module                     Change
+=========================  ================================================================
+``edt_pkg``                ``LANE_MASK_BIT`` = 15
+``lane_registers``         one flop behind the pixel threshold's write clock gate, loaded
+                           with 0 in reset, and bit 15 of the read-back of 0x100
+``window_maximum``         the stage-8 pair flags load 0 while the mask is set
+``edt_lane``               the mask's connection from ``lane_registers`` to
+                           ``window_maximum``
+=========================  ================================================================
+
+The mask acts at stage 8, ahead of the compaction into the lane FIFO, so a
+masked candidate never reaches the FIFO or the counters that the FIFO
+drives. A candidate's fate is set once, by the mask at the edge that loads
+its pair flags. The FIFO, the row framing and the row-done markers run as
+before, and candidates already in the FIFO leave as usual.
+
+A masked candidate therefore never reaches the merger or the history
+either, and the other lanes' events can differ at the east edge. Keeping
+masked candidates in the history would need a new lane output and a change
+of the top, which a metal-only change of the lane cannot make, so the
+difference is part of the design and is specified as such.
+
+Cells, latency and outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In RTL terms the change is one flop, the gate that loads it with 0 in
+reset, a gate on each of the four pair flags and one more input to bit 15
+of the read-back multiplexer. Resynthesis of the patched RTL gives 26,382
+cells against 26,648 for the class-three RTL, because it rearranges logic
+all over the lane, so the ECO does not take that netlist as a whole. It is
+the reference of the ECO's equivalence check. The ECO adds, removes,
+resizes and moves no cell: it rewires 11 of the lane's spare cells from
+their tie cells (Metal-only ECO below).
+
+The mask gates the inputs of the existing stage-8 register, so no pipeline
+register is added. The latency stays at 14 cycles (15 in the worst
+uncontended case), and eight pixels a cycle are still sustained with every
+lane unmasked (run record "Lane mask bench on the patched lane and its
+netlists"). The lane keeps its outline, pins and pin order, and the tile
+needs no change.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The ECO (``flow/edt_lane/eco_lane_mask.tcl``) works on the released lane's
+database and keeps every cell, tap, fill cell and diode where it stands. It
+maps the RTL change onto the netlist by hand, from the spare kits nearest
+each place, and reroutes only the nets whose pins change.
+
+======================  ============================================================
+Function                Spare cells and connections
+======================  ============================================================
+mask flop               ``spare_flop_229``, clocked from the leaf of the pixel
+                        threshold's gated clock, so that it loads exactly when the
+                        threshold does; it joins scan chain 3 ahead of
+                        ``pixel_threshold[3]`` on the same leaf
+load value              a ``mux2`` that takes write data bit 15, or the kit's tie
+                        while the inverted core reset is high
+pair flags              a ``nor2`` and an inverter that OR the mask into the
+                        inverted core reset at the four pair flags' ``nor2`` cells,
+                        through a ``buf_4`` beside the mask flop
+read-back               two ``nand2``, two ``nor2``, an ``a21oi`` and an inverter
+                        beside the ring decode, which decode 0x100 from the
+                        class-three ECO's partial decodes and the read sample's
+                        load select, and OR the mask into read sample bit 15
+======================  ============================================================
+
+The lane's signed-off figures hardly move (record "Lane mask as a metal-only
+ECO"): setup +0.462 ns at ss in ``func`` (+0.452 ns before) and hold
++0.047 ns at ff. In the ECO's own report on the global routes, the mask's
+path to the pair flags has 8.5 ns of setup slack at ss, and the scan hops
+into and out of the mask flop have 0.26 and 0.25 ns of hold slack at ff. The pixel
+threshold's clock leaf takes one more flop 25 um from its nearest one, and
+the lane's worst clock slew at tt stays at 113.9 ps against 150 ps. No
+spare buffer was needed for slew or hold, and routing left no antenna
+violation, so no net had to be moved to a higher layer. The layers that
+changed are li1 (12 via enclosures, 0.062 um2), mcon and met1 to met4 with
+their vias. After the ECO, 33 spare flops and 214 spare gates are left in
+each lane.
+
+Applying the change
+~~~~~~~~~~~~~~~~~~~
+
+#. Three patches in ``eco/`` hold the change: ``lane_mask.patch`` for the
+   lane RTL, ``lane_mask_model.patch`` for the reference model and its case
+   generator, and ``lane_mask_bench.patch`` for the testbench. make applies
+   each after its class-three patch to copies in ``build/mask``
+   (``make lane-mask-copies``).
+#. The patched RTL is synthesized with the frozen lane's script and settings
+   (``make lane-mask-netlist``), which gives the reference netlist
+   ``build/mask/1_synth.v``.
+#. The ECO changes a copy of the routed lane of release 1.0 with spare cells
+   and metal only, and it has its own sign-off configuration with the lane's
+   limits and a ``[frozen]`` table against that lane.
+#. The patched generator writes into ``tests/cases/lane_mask`` each case
+   that differs from the one that release 1.0 runs, and the mask's own case.
+   The patched bench takes a case from ``tests/cases/lane_mask`` first, then
+   from ``tests/cases/class_three``, then from the frozen folder. Only the
+   ring case changes, because it reads back every register after random
+   writes.
+#. The mask's own case (``+test=lane_mask``) begins with the whole
+   class-three case, so the bench keeps the twelve runs that the sign-off
+   allows and the class-three checks run on the masked lane's RTL.
+   ``signoff/edt_lane_mask_function.toml`` takes the bench, coverage and
+   mutants on the patched RTL, and every bench run on the reference netlist
+   and on the changed routed lane. ``make lane-mask-bench`` runs these, the
+   checks of the cases and the self-tests from the committed files.
+
+Tests
+~~~~~
+
+The mask's part of ``+test=lane_mask`` covers:
+
+* every lane register after a core reset, with every lane unmasked, and a
+  core reset with every lane masked;
+* read-back of 0x100 with the mask and the threshold, bits 14:12 ignored,
+  and thresholds applied in the unmasked lanes;
+* each lane masked in turn, with events on both sides of every lane
+  boundary, maxima decided by pixels of the masked lane, and events next to
+  the quadrant's edges;
+* a dense row of 24 candidates in a masked lane, with ``CANDIDATES_FOUND``
+  and ``CANDIDATES_DROPPED`` unchanged;
+* lanes 1 and 3 masked, with the other lanes' events held to the latency
+  bound, and all four lanes masked;
+* in every section that masks a lane, each end-of-row word of a row without
+  contention held to 16 cycles after the end of the next row (Mondego-EDT
+  interface, Latency), which a row closed by its deadline misses by about
+  ten cycles, whichever lanes are masked;
+* in each lane, a write that meets the pair flags of a candidate at its own
+  edge and the next candidate at the edge after, both to set and to clear
+  the mask;
+* in each lane, the mask set and cleared in mid-row and between rows of one
+  frame;
+* a burst of sixteen candidates queued before the mask, all of which leave
+  and are counted;
+* repeat rejection across a masked lane, each pair of frames unmasked and
+  then masked: an event at column 96 that the kept candidate at column 95
+  rejects until lane 1 is masked, and an event at column 151 that is sent
+  until lane 0 is masked, when the candidate at column 150 takes a history
+  slot and rejects it;
+* lane 3's candidates behind a dense row of lane 2 and, in another row, of
+  lane 1, unmasked and with either lane masked, so that the deadline drops
+  lane 3's last candidates only while the lane ahead of them is unmasked;
+* ``ring_rst_n`` alone in mid-frame with lane 2 masked, after which the
+  mask still reads 1 and still discards;
+* a masked lane that counts framing errors and overrun beats.
+
+The model gives the events of every section, including the repeat and
+deadline differences. Where a row meets its deadline the model leaves it
+loose, and the case settles it by the merge timing of this plan, as the
+drops case does.
+
+The edges are exact because each timed write starts from the bench's
+``sync`` command. It waits for an empty ring and then stretches one
+``ring_clk`` period, so that the next ring edge falls 10 ns after a ``clk``
+edge. A ring period is 4 ns longer than three ``clk`` periods, so every
+later ring edge falls 2, 6 or 10 ns after a ``clk`` edge, and each lane's
+handshake edge is at least 2 ns from the nearest ``clk`` edge. From there
+the generator knows the edge at which the lane loads the write. The word is
+sampled at the ring edge after the next falling edge, lane L's node opens
+the handshake L + 1 ring edges later, and the register loads at the third
+``clk`` edge after the node's edge, after the two synchroniser flops.
+
+The 2 ns margin holds for the bench's runs, which have no cell delays. It
+does not cover the routed lane at ss, where ``clk`` reaches the registers
+2.768 to 3.759 ns after the lane's pin and ``ring_clk`` 0.705 to 0.729 ns
+(the lane's timing view), 2.04 to 3.05 ns apart. At tt (1.13 to 1.67 ns)
+and ff (0.75 to 1.09 ns) the difference lies within the margin. A
+simulation with delays at ss can therefore load a timed write one edge
+away, and the edge belongs to the implementation and is not specified.
+
+Every timed write therefore also raises the threshold from 0 to 60, and the
+case places beats thresholded at the write's edge and at the next, so that
+the edge shows at the ports in the events' sums. A setting write discards
+the candidates of its own row, so a second write clears the mask within the
+next two rows, and the hits of row 4, whose windows hold the row-3 pixels
+thresholded at the first write's edge, show that edge.
+
+The latency and workload runs are the frozen cases, run on the patched RTL
+with every lane unmasked, and must give the same figures as before the
+change.

@@ -49,18 +49,18 @@ check-four-state-selftest:
 
 check-final: check-floorplan-final check-floorplan-final-selftest check-scan-final
 
-check-floorplan-final: $(TILE_LANE)/8_final.odb $(TILE)/8_final.odb
-	CHECK_DESIGN=edt_lane CHECK_ODB=$(TILE_LANE)/8_final.odb CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep check_floorplan
+check-floorplan-final: $(RELEASE_LANE)/8_final.odb $(TILE)/8_final.odb
+	CHECK_DESIGN=edt_lane CHECK_ODB=$(RELEASE_LANE)/8_final.odb CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep check_floorplan
 	CHECK_DESIGN=edt_tile CHECK_ODB=$(TILE)/8_final.odb CHECK_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep check_floorplan
 
-check-scan-final: $(TILE_LANE)/8_final.odb $(TILE)/8_final.odb
-	python3 scripts/check_scan.py lane --lane-odb $(TILE_LANE)/8_final.odb --work $(CHECKS)/scan_lane_final
-	python3 scripts/check_scan.py tile --lane-odb $(TILE_LANE)/8_final.odb --tile-odb $(TILE)/8_final.odb --work $(CHECKS)/scan_tile_final
+check-scan-final: $(RELEASE_LANE)/8_final.odb $(TILE)/8_final.odb
+	python3 scripts/check_scan.py lane --lane-odb $(RELEASE_LANE)/8_final.odb --work $(CHECKS)/scan_lane_final
+	python3 scripts/check_scan.py tile --lane-odb $(RELEASE_LANE)/8_final.odb --tile-odb $(TILE)/8_final.odb --work $(CHECKS)/scan_tile_final
 
 # Self-test: the lane with 2% more cells must fail the partition utilization
-check-floorplan-final-selftest: $(TILE_LANE)/8_final.odb
+check-floorplan-final-selftest: $(RELEASE_LANE)/8_final.odb
 	@mkdir -p $(CHECKS)/final_selftest
-	GOOD_ODB=$(TILE_LANE)/8_final.odb BAD_ODB=$(CHECKS)/final_selftest/lane_crowded.odb $(OPENROAD) scripts/make_bad_final.tcl 2>&1 | grep make_bad_final
+	GOOD_ODB=$(RELEASE_LANE)/8_final.odb BAD_ODB=$(CHECKS)/final_selftest/lane_crowded.odb $(OPENROAD) scripts/make_bad_final.tcl 2>&1 | grep make_bad_final
 	@if CHECK_DESIGN=edt_lane CHECK_ODB=$(CHECKS)/final_selftest/lane_crowded.odb CHECK_STAGE=final \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(CHECKS)/final_selftest/check.log 2>&1; then \
 	  cat $(CHECKS)/final_selftest/check.log; echo "check-floorplan-final-selftest: FAIL, the crowded lane passed"; exit 1; fi
@@ -71,7 +71,7 @@ check-floorplan-final-selftest: $(TILE_LANE)/8_final.odb
 
 # Summed static IR drop of both levels, from their sign-off runs, and its
 # self-test on a copy of the tile's report with a drop of 2.995% on vccd1
-SIGNOFF_REPORTS := build/signoff/edt_tile/report.json $(TILE_LANE_SIGNOFF)/report.json
+SIGNOFF_REPORTS := $(RELEASE_TILE_SIGNOFF)/report.json $(RELEASE_LANE_SIGNOFF)/report.json
 .PHONY: check-ir-sum check-ir-sum-selftest
 
 check-ir-sum:
@@ -81,8 +81,8 @@ check-ir-sum-selftest:
 	@mkdir -p $(CHECKS)/ir_selftest
 	python3 -c 'import json,sys; r=json.load(open(sys.argv[1])); \
 	  [i.update(text="2.995 % (bad copy)") for i in r["checks"]["ir"]["items"] if i["name"]=="drop/vccd1"]; \
-	  json.dump(r, open(sys.argv[2], "w"))' build/signoff/edt_tile/report.json $(CHECKS)/ir_selftest/report.json
-	@if python3 scripts/check_ir_sum.py $(CHECKS)/ir_selftest/report.json $(TILE_LANE_SIGNOFF)/report.json \
+	  json.dump(r, open(sys.argv[2], "w"))' $(RELEASE_TILE_SIGNOFF)/report.json $(CHECKS)/ir_selftest/report.json
+	@if python3 scripts/check_ir_sum.py $(CHECKS)/ir_selftest/report.json $(RELEASE_LANE_SIGNOFF)/report.json \
 	    > $(CHECKS)/ir_selftest/check.log 2>&1; then \
 	  cat $(CHECKS)/ir_selftest/check.log; echo "check-ir-sum-selftest: FAIL, the bad copy passed"; exit 1; fi
 	@grep -q "FAIL vccd1" $(CHECKS)/ir_selftest/check.log || \

@@ -130,7 +130,7 @@ lane-eco-cases: $(CHANGE)/patched
 	python3 -B $(CHANGE)/model/make_cases.py --cases tests/cases
 
 # The frozen generator's own check, on a copy of tests/cases without the
-# change's folder, which that generator does not write
+# change folders, which that generator does not write
 frozen-cases-check:
 	@rm -rf $(CHANGE)/frozen_cases
 	@mkdir -p $(CHANGE)/frozen_cases/model $(CHANGE)/frozen_cases/rtl $(CHANGE)/frozen_cases/tests/cases
@@ -138,7 +138,7 @@ frozen-cases-check:
 	@cp rtl/edt_pkg.sv $(CHANGE)/frozen_cases/rtl/
 	@for folder in tests/cases/*/; do \
 	  name=$$(basename $$folder); \
-	  if [ $$name != class_three ]; then ln -s $(CURDIR)/tests/cases/$$name $(CHANGE)/frozen_cases/tests/cases/$$name; fi; \
+	  if [ $$name != class_three ] && [ $$name != lane_mask ]; then ln -s $(CURDIR)/tests/cases/$$name $(CHANGE)/frozen_cases/tests/cases/$$name; fi; \
 	done
 	python3 -B $(CHANGE)/frozen_cases/model/make_cases.py --check
 

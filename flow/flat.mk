@@ -1,8 +1,8 @@
 # Flat timing of the tile with its four lanes
 
 # Sign-off runs whose final netlists and SPEF are timed together
-FLAT_SIGNOFF_LANE := $(TILE_LANE_SIGNOFF)
-FLAT_SIGNOFF_TILE := build/signoff/edt_tile
+FLAT_SIGNOFF_LANE := $(RELEASE_LANE_SIGNOFF)
+FLAT_SIGNOFF_TILE := $(RELEASE_TILE_SIGNOFF)
 FLAT_LANE ?= $(FLAT_SIGNOFF_LANE)
 FLAT_TILE ?= $(FLAT_SIGNOFF_TILE)
 FLAT ?= build/flat

@@ -3,12 +3,11 @@
 HANDOFF := build/handoff
 HANDOFF_CHECK := build/handoff_check
 
-# Final databases the views come from: the lane that the tile is built
-# with, which is the class-three ECO's, and the tile
-HANDOFF_LANE ?= $(TILE_LANE)
+# Final databases the views come from: those of the release of record
+HANDOFF_LANE ?= $(RELEASE_LANE)
 HANDOFF_LANE_STAGE ?= 8_final
 HANDOFF_LANE_ABSTRACT ?= $(HANDOFF_LANE)/abstract_$(HANDOFF_LANE_STAGE)
-HANDOFF_TILE ?= $(TILE)
+HANDOFF_TILE ?= $(RELEASE_TILE)
 HANDOFF_TILE_VIEWS ?= $(HANDOFF_TILE)/handoff
 HANDOFF_CONSTRAINTS ?= constraints
 

@@ -42,3 +42,4 @@ tile_closure_run15,2026-12-25,d02c37c,edt_tile,final,1.225,0.000,0.114,0,0,10930
 tile_closure_run16,2026-12-25,a0c81dc,edt_tile,final,1.225,0.000,0.122,0,0,109320,70.3
 tile_closure_run17,2026-12-25,7947f57,edt_tile,final,1.213,0.000,0.122,0,0,109400,70.3
 tile_closure_run18,2026-12-25,154831c,edt_tile,final,1.146,0.000,0.122,0,0,109700,70.3
+lane_mask_eco,2026-12-26,9bd54ab+,edt_lane,lane_mask,0.462,0.000,0.047,,0,264236,51.8

@@ -30,18 +30,49 @@ edt_lane_class_three,setup_slack_ns,0.451885
 edt_lane_class_three,synth_cells,26648
 edt_lane_class_three,timed_endpoints,18598
 edt_lane_class_three,wire_length_um,1.22069e+06
+edt_lane_mask,bench_latency_cycles,14
+edt_lane_mask,bench_pixels_per_cycle,8
+edt_lane_mask,cell_area_um2,264236
+edt_lane_mask,cells_changed,0
+edt_lane_mask,core_area_um2,526987
+edt_lane_mask,die_area_um2,539091
+edt_lane_mask,excepted_endpoints,5152
+edt_lane_mask,exceptions,24
+edt_lane_mask,hold_slack_ns,0.047174
+edt_lane_mask,max_delays_ns,12
+edt_lane_mask,period_ns,12
+edt_lane_mask,power_mw,12.6484
+edt_lane_mask,setup_slack_ns,0.461641
+edt_lane_mask,synth_cells,26382
+edt_lane_mask,timed_endpoints,18602
+edt_lane_mask,wire_length_um,1.22252e+06
 edt_tile,bench_latency_cycles,14
 edt_tile,bench_pixels_per_cycle,8
-edt_tile,cell_area_um2,109402
+edt_tile,cell_area_um2,109699
 edt_tile,core_area_um2,4.88009e+06
 edt_tile,die_area_um2,5.01203e+06
 edt_tile,excepted_endpoints,174
 edt_tile,exceptions,30
-edt_tile,hold_slack_ns,0.121932
+edt_tile,hold_slack_ns,0.121534
 edt_tile,max_delays_ns,12
 edt_tile,period_ns,12
-edt_tile,power_mw,102.042
-edt_tile,setup_slack_ns,1.21335
+edt_tile,power_mw,102.066
+edt_tile,setup_slack_ns,1.14638
 edt_tile,synth_cells,8312
 edt_tile,timed_endpoints,7692
-edt_tile,wire_length_um,925707
+edt_tile,wire_length_um,924386
+edt_tile_lane_mask,bench_latency_cycles,14
+edt_tile_lane_mask,bench_pixels_per_cycle,8
+edt_tile_lane_mask,cell_area_um2,109699
+edt_tile_lane_mask,core_area_um2,4.88009e+06
+edt_tile_lane_mask,die_area_um2,5.01203e+06
+edt_tile_lane_mask,excepted_endpoints,174
+edt_tile_lane_mask,exceptions,30
+edt_tile_lane_mask,hold_slack_ns,0.121534
+edt_tile_lane_mask,max_delays_ns,12
+edt_tile_lane_mask,period_ns,12
+edt_tile_lane_mask,power_mw,102.051
+edt_tile_lane_mask,setup_slack_ns,1.14638
+edt_tile_lane_mask,synth_cells,8312
+edt_tile_lane_mask,timed_endpoints,7692
+edt_tile_lane_mask,wire_length_um,924386

@@ -1,0 +1,149 @@
+# Release 1.1: lane mask as a metal-only ECO, and the tile with it
+
+# The released lane, after the class-three ECO, is the start. Everything
+# below reads it and committed files, and writes only into its own folders,
+# which have the names and layout of the lane's and the tile's build folders.
+LANE_MASK := build/edt_lane_mask
+LANE_MASK_ABSTRACT := $(LANE_MASK)/abstract_8_final
+LANE_MASK_CONFIG := signoff/edt_lane_mask.toml
+LANE_MASK_JOBS := 6
+LANE_MASK_SPEFS := $(foreach corner,$(CORNERS),$(LANE_MASK)/8_final_$(corner).spef)
+LANE_MASK_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(LANE_MASK_ABSTRACT)/edt_lane_$(mode)_$(corner).lib))
+
+# Layers that a metal-only change may draw on: the local interconnect
+# above the contacts, and the metal and via layers
+LANE_MASK_LAYERS := li1,mcon,met1,via,met2,via2,met3,via3,met4
+
+.PHONY: lane-mask-final lane-mask-spef lane-mask-abstract lane-mask-views lane-mask-layers lane-mask-layers-selftest \
+  lane-mask-signoff tile-mask-final tile-mask-views tile-mask-signoff
+
+lane-mask-final: $(LANE_MASK)/8_final.gds
+lane-mask-spef: $(LANE_MASK_SPEFS)
+lane-mask-abstract: $(LANE_MASK_ABSTRACT)/edt_lane.lef $(LANE_MASK_VIEWS)
+lane-mask-views: lane-mask-final lane-mask-spef lane-mask-abstract
+
+# Run a stage of the change into its log, and keep its time
+define lane_mask_stage
+	@mkdir -p $(LANE_MASK)/logs
+	@echo "$(1): started"
+	@start=$$(date +%s); \
+	  if ! $(2) > $(LANE_MASK)/logs/$(1).log 2>&1; then tail -40 $(LANE_MASK)/logs/$(1).log; echo "$(1): FAILED, see $(LANE_MASK)/logs/$(1).log"; exit 1; fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "$(1) $$seconds" >> $(LANE_MASK)/logs/times.txt; \
+	  echo "$(1): done in $$seconds s"
+endef
+
+# Rewire spare cells on a copy of the released lane, and route the nets
+$(LANE_MASK)/stamps/eco: $(LANE_ECO)/8_final.odb FORCE
+	@$(STAMP) $@ $(LANE_ECO)/8_final.odb $(COMMON) $(LANE_SETTINGS) flow/edt_lane/eco_lane_mask.tcl
+
+$(LANE_MASK)/8_final.odb: $(LANE_MASK)/stamps/eco
+	$(call lane_mask_stage,lane_mask,BUILD=$(LANE_MASK) FROZEN=$(LANE_ECO) $(ECO_OPENROAD) flow/edt_lane/eco_lane_mask.tcl)
+	@grep "^eco_lane_mask: \(used\|left\|cells\|spares\|nets\|drc\|antenna\)" $(LANE_MASK)/logs/lane_mask.log
+
+$(LANE_MASK)/8_final.def $(LANE_MASK)/8_final.v: $(LANE_MASK)/8_final.odb
+	@test -f $@
+
+$(LANE_MASK)/8_final.gds: $(LANE_MASK)/8_final.def flow/common/stream_gds.py
+	$(call lane_mask_stage,gds,python3 flow/common/stream_gds.py $(LANE_MASK)/8_final.def $@ $(LANE_MASK)/8_final.lyt)
+
+# Extract the changed lane at each corner, one session each
+define lane_mask_spef_rule
+$(LANE_MASK)/8_final_$(1).spef: $(LANE_MASK)/8_final.odb
+	$$(call lane_mask_stage,extract_$(1),BUILD=$(LANE_MASK) EXTRACT_STAGE=8_final FLOW_CORNERS=$(1) $(OPENROAD) \
+	  flow/edt_lane/extract.tcl)
+endef
+$(foreach corner,$(CORNERS),$(eval $(call lane_mask_spef_rule,$(corner))))
+
+# Abstract: the LEF, and a timing view per mode and corner, each written in
+# a session of its own with one corner loaded
+$(LANE_MASK_ABSTRACT)/stamp: $(LANE_MASK)/8_final.odb $(LANE_MASK_SPEFS) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(LANE_MASK)/8_final.odb $(LANE_MASK_SPEFS) $(COMMON) $(LANE_SETTINGS) flow/edt_lane/abstract.tcl
+
+$(LANE_MASK_ABSTRACT)/edt_lane.lef: $(LANE_MASK_ABSTRACT)/stamp
+	$(call lane_mask_stage,abstract_lef,BUILD=$(LANE_MASK) ABSTRACT_STAGE=8_final VIEW=lef $(OPENROAD) flow/edt_lane/abstract.tcl)
+
+define lane_mask_view_rule
+$(LANE_MASK_ABSTRACT)/edt_lane_$(1)_$(2).lib: $(LANE_MASK_ABSTRACT)/stamp
+	$$(call lane_mask_stage,view_$(1)_$(2),BUILD=$(LANE_MASK) ABSTRACT_STAGE=8_final VIEW=lib VIEW_MODE=$(1) FLOW_CORNERS=$(2) \
+	  $(OPENROAD) flow/edt_lane/abstract.tcl)
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call lane_mask_view_rule,$(mode),$(corner)))))
+
+# Layers that differ from the released lane's GDS: only metal and via
+# layers may, and every placed cell must stand as it was
+lane-mask-layers: $(LANE_MASK)/reports/lane_mask_layers.txt
+
+$(LANE_MASK)/reports/lane_mask_layers.txt: $(LANE_ECO)/8_final.gds $(LANE_MASK)/8_final.gds eco/layers_changed.py
+	@mkdir -p $(@D)
+	python3 -B eco/layers_changed.py $(LANE_ECO)/8_final.gds $(LANE_MASK)/8_final.gds $(LANE_MASK_LAYERS) $@.tmp
+	mv $@.tmp $@
+
+# Its self-test: the class-three ECO added cells to the lane, so its GDS
+# against the lane before it must fail
+lane-mask-layers-selftest: $(LANE)/8_final.gds $(LANE_ECO)/8_final.gds eco/layers_changed.py
+	@mkdir -p $(LANE_MASK)/selftest
+	@if python3 -B eco/layers_changed.py $(LANE)/8_final.gds $(LANE_ECO)/8_final.gds $(LANE_MASK_LAYERS) \
+	    $(LANE_MASK)/selftest/layers.txt > $(LANE_MASK)/selftest/layers.log 2>&1; then \
+	  cat $(LANE_MASK)/selftest/layers.log; echo "lane-mask-layers-selftest: FAIL, the class-three change passed"; exit 1; fi
+	@grep -q "^result FAIL.*placed cells" $(LANE_MASK)/selftest/layers.txt || \
+	  { cat $(LANE_MASK)/selftest/layers.log; echo "lane-mask-layers-selftest: FAIL, not for the placed cells"; exit 1; }
+	@grep "^result" $(LANE_MASK)/selftest/layers.txt
+	@echo "lane-mask-layers-selftest: PASS, the added cells were caught"
+
+# Whole sign-off of the changed lane
+lane-mask-signoff: lane-mask-views $(MASK_CHANGE)/1_synth.v
+	signoff run $(LANE_MASK_CONFIG) -j $(LANE_MASK_JOBS)
+
+# The tile of release 1.1 is release 1.0's database unchanged. Its folder
+# holds a copy of that database, so that the sign-off can compare the two,
+# links to its wires and SRAM views, the GDS merged with the changed lane's
+# and the timing views written with the changed lane's.
+TILE_MASK := build/edt_tile_mask
+TILE_MASK_LINKS := 8_final.def $(foreach corner,$(CORNERS),8_final_$(corner).spef) views
+TILE_MASK_HANDOFF := $(TILE_MASK)/handoff
+TILE_MASK_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(TILE_MASK_HANDOFF)/edt_tile_$(mode)_$(corner).lib))
+TILE_MASK_ENV := BUILD=$(TILE_MASK) FLOW_CORNERS="$(TILE_CORNERS)" TILE_SRAM_LEF=$(TILE_SRAM_LEF) TILE_SRAM_LIB=$(TILE_SRAM_LIB) \
+  TILE_LANE_LEF=$(LANE_MASK_ABSTRACT)/edt_lane.lef \
+  TILE_LANE_LIBS="$(foreach corner,$(CORNERS),$(corner) $(LANE_MASK_ABSTRACT)/edt_lane_func_$(corner).lib)"
+
+tile-mask-final: $(TILE_MASK)/8_final.gds
+tile-mask-views: $(TILE_MASK_HANDOFF)/edt_tile.lef $(TILE_MASK_VIEWS)
+
+define tile_mask_stage
+	@mkdir -p $(TILE_MASK)/logs
+	@echo "tile-mask $(1): started"
+	@start=$$(date +%s); \
+	  if ! $(2) > $(TILE_MASK)/logs/$(1).log 2>&1; then tail -40 $(TILE_MASK)/logs/$(1).log; echo "tile-mask $(1): FAILED, see $(TILE_MASK)/logs/$(1).log"; exit 1; fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "$(1) $$seconds" >> $(TILE_MASK)/logs/times.txt; \
+	  echo "tile-mask $(1): done in $$seconds s"
+endef
+
+$(TILE_MASK)/linked: $(TILE)/8_final.odb $(TILE_SPEFS) $(TILE_SRAM_LEF) $(TILE_SRAM_LIB)
+	@mkdir -p $(TILE_MASK)
+	@for name in $(TILE_MASK_LINKS); do ln -sfn $(abspath $(TILE))/$$name $(TILE_MASK)/$$name; done
+	cp $(TILE)/8_final.odb $(TILE_MASK)/8_final.odb
+	@touch $@
+
+$(TILE_MASK)/stamps/gds: $(TILE_MASK)/linked $(LANE_MASK)/8_final.gds $(LANE_MASK_ABSTRACT)/edt_lane.lef FORCE
+	@$(STAMP) $@ $(TILE)/8_final.def $(LANE_MASK)/8_final.gds $(LANE_MASK_ABSTRACT)/edt_lane.lef $(TILE_SRAM_LEF) flow/common/stream_gds.py
+
+$(TILE_MASK)/8_final.gds: $(TILE_MASK)/stamps/gds
+	$(call tile_mask_stage,gds,python3 flow/common/stream_gds.py $(TILE)/8_final.def $@ $(TILE_MASK)/8_final.lyt \
+	  --lef $(LANE_MASK_ABSTRACT)/edt_lane.lef --lef $(TILE_SRAM_LEF) --macro $(LANE_MASK)/8_final.gds --macro $(SRAM_KIT)/gds/$(SRAM).gds)
+
+$(TILE_MASK_HANDOFF)/edt_tile.lef: $(TILE_MASK)/linked flow/edt_tile/abstract.tcl
+	$(call tile_mask_stage,handoff_lef,$(TILE_MASK_ENV) VIEW=lef $(OPENROAD) flow/edt_tile/abstract.tcl)
+
+define tile_mask_view_rule
+$(TILE_MASK_HANDOFF)/edt_tile_$(1)_$(2).lib: $(TILE_MASK)/linked $(LANE_MASK_ABSTRACT)/edt_lane_func_$(2).lib flow/edt_tile/abstract.tcl
+	$$(call tile_mask_stage,handoff_$(1)_$(2),$(TILE_MASK_ENV) FLOW_CORNERS=$(2) TILE_LANE_LIBS="$(2) $(LANE_MASK_ABSTRACT)/edt_lane_func_$(2).lib" \
+	  VIEW=lib VIEW_MODE=$(1) $(OPENROAD) flow/edt_tile/abstract.tcl)
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call tile_mask_view_rule,$(mode),$(corner)))))
+
+# Sign-off of the tile of release 1.1, which reads the changed lane's run
+tile-mask-signoff: tile-mask-final tile-mask-views
+	signoff run signoff/edt_tile_lane_mask.toml -j $(THREADS)

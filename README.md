@@ -10,12 +10,14 @@ most. It is built in sky130 (sky130_fd_sc_hd) at 83.3 MHz as two levels:
 the lane partition `edt_lane`, hardened once and placed four times, and the
 top `edt_tile`. A register ring at 25 MHz reaches every register, and full
 scan runs at 25 MHz. The third charge class came late and was added to the
-signed-off lane as an ECO.
+signed-off lane as an ECO (release 1.0). Release 1.1 adds a lane mask, which
+switches one lane's candidates off, as a metal-only ECO built from the
+released lane's spare cells.
 
 ![Routed tile](doc/tile_routed.png)
 
 The routed tile (die 3,166 x 1,583 um, met1 to met5): four copies of the
-changed lane at the west, the four history banks 2 x 2 at the east, the
+lane at the west, the four history banks 2 x 2 at the east, the
 merger channel between the bank rows, and the met5 supply straps across the
 die. The picture is drawn from the final tile GDS by
 `scripts/gds_picture.py` (record "Tile closure", run 18);
@@ -24,29 +26,44 @@ die. The picture is drawn from the final tile GDS by
 
 ## Status
 
-Release 1.0. The whole sign-off runs of the lane `edt_lane`, of the lane
-after the class-three ECO and of the tile `edt_tile` built with it all end
-SIGNOFF PASS, in both modes at the kit's three corners, and
-`signoff/pending` is empty. The figures below come from the runs named with
-them, recorded in `runs/signoff.csv` and `runs/`. The databases they
-describe are those of the whole `make signoff` from a clean checkout of
-commit c5885a0 (record "Whole sign-off from a clean checkout"). The commits
-after it change the order of two steps of `make signoff`, the tile stages'
-stamps and the documents, not what the flow builds.
+Release 1.1 is this commit, which the whole `make signoff` from a clean
+checkout is to sign off before it is named here. Release 1.0 is commit 9bd54ab (tag
+`v1.0` where tags were fetched); its lane, class-three lane and tile are
+still built by `make lane-final`, `make lane-eco-views` and `make
+tile-final`, and `make ... RELEASE=1.0` gives its final checks, flat timing
+and hand-off.
+
+Release 1.1 changes only the lane. Each lane's `PIXEL_THRESHOLD` register
+(0x100) gains `LANE_MASK` in bit 15, which discards the lane's candidates
+while set (Mondego-EDT interface, Lane registers). It is built on the
+released lane by rewiring 11 of its spare cells, with no cell added,
+removed, resized or moved and only li1 and the metal and via layers changed
+(record "Lane mask as a metal-only ECO"). The tile of release 1.1 is
+release 1.0's tile database unchanged, with the new lane's GDS, views and
+netlist in its four lane places.
+
+The whole sign-off runs of the lane `edt_lane`, of the lane after the
+class-three ECO, of the lane after the lane mask ECO and of the tile of
+each release all end SIGNOFF PASS, in both modes at the kit's three
+corners, and `signoff/pending` is empty. The figures below come from the
+runs named with them, recorded in `runs/signoff.csv` and `runs/`.
+Until that run ends, the figures of release 1.1 come from the runs in the
+working tree on top of commit 9bd54ab that the records name.
 
 | Area | State |
 |---|---|
-| Specification, interface, integration notes, review table | written (`doc/`) |
-| Reference model and generated cases | closed: `make ci` regenerates and compares them, for the frozen design and for the class-three change |
+| Specification, interface, integration notes, review table | written (`doc/`), with the lane mask and its review (M1 to M9) |
+| Reference model and generated cases | closed: `make ci` regenerates and compares them, for the frozen design and for both changes |
 | Testbench, both levels; coverage and mutants | closed: all runs pass |
-| RTL, `LANE_COLUMNS` = 48 | frozen at commit 985ffc7, with one change since (the skid buffer's entries packed, doc/plan.rst, RTL freeze) |
+| RTL, `LANE_COLUMNS` = 48 | frozen at commit 985ffc7, with one change since (the skid buffer's entries packed, doc/plan.rst, RTL freeze); the two changes are patches in `eco/` |
 | Lane flow to GDS; whole lane `signoff run` | closed: SIGNOFF PASS |
-| Class-three change as an ECO on the signed-off lane | closed: SIGNOFF PASS, 137 cells added, none removed, resized or moved (0.47% of the lane) |
-| Tile flow to GDS with the changed lane; whole tile `signoff run` | closed: SIGNOFF PASS (record "Tile closure", run 18) |
-| Own checks on the final databases (`make check-final`, `make check-ir-sum`) | closed: utilization, channels, chains, scan shift of every chain, summed IR drop |
-| Flat timing and the lane budgets in all four instances (`make flat-timing`) | closed: setup and hold met, and the lanes' budgets in all four instances |
-| Hand-off views (`make handoff`, `make handoff-check`) | closed: built and read back in the tools that consume them |
-| Whole `make signoff` from a clean checkout | every level signed off and every own check passed; one step failed on its order (the change's bench ran beside the ECO), fixed since and passed alone |
+| Class-three change as an ECO on the signed-off lane (release 1.0) | closed: SIGNOFF PASS, 137 cells added, none removed, resized or moved (0.47% of the lane) |
+| Lane mask as a metal-only ECO on the released lane (release 1.1) | closed: SIGNOFF PASS, 0 cells added, removed, resized or moved, 11 spare cells rewired, base layers unchanged |
+| Tile flow to GDS with the changed lane; whole tile `signoff run` | closed: SIGNOFF PASS for release 1.0 (record "Tile closure", run 18) and for release 1.1 (the same database) |
+| Own checks on the final databases (`make check-final`, `make check-ir-sum`) | closed for release 1.1: utilization, channels, chains, scan shift of every chain, summed IR drop |
+| Flat timing and the lane budgets in all four instances (`make flat-timing`) | closed for release 1.1 |
+| Hand-off views (`make handoff`, `make handoff-check`) | closed for release 1.1: built and read back in the tools that consume them |
+| Whole `make signoff` from a clean checkout | open for release 1.1: not yet run; release 1.0's passed (commit 9bd54ab, exit 0) |
 
 Nothing is open in `signoff/pending`. The weaknesses that remain are listed below.
 
@@ -60,27 +77,30 @@ and are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane setup and hold, both modes | met | +0.477 ns, +0.056 ns | Lane sign-off |
-| Changed lane setup and hold, both modes | met | +0.452 ns, +0.047 ns | Class-three ECO sign-off |
-| Tile setup and hold, both modes, lanes by their views | met | +1.146 ns, +0.122 ns | Tile sign-off, run 18 |
-| Flat timing, both levels, both modes | met | setup +0.555 ns, hold +0.077 ns | `runs/flat_timing.txt` |
-| Lane port budgets in all four instances | met | met in all four: worst +1.208 ns on the setup side and +0.184 ns on the hold side (`pix_data[44]` of lane 3 at ff) | `runs/flat_timing.txt` |
-| Latency without contention | at most 17 cycles | 14 cycles, before and after the change | `+test=latency` |
-| Sustained input | 8 pixels a cycle | 8.000, before and after the change | `+test=workload` |
-| Partition utilization | 52% (final) | 51.6%, 51.8% after the change | Lane sign-offs |
+| Class-three lane (1.0) setup and hold, both modes | met | +0.452 ns, +0.047 ns | Class-three ECO sign-off |
+| Lane mask lane (1.1) setup and hold, both modes | met | +0.462 ns, +0.047 ns | Lane mask as a metal-only ECO |
+| Tile setup and hold, both modes, lanes by their views | met | +1.146 ns, +0.122 ns, for both releases | Tile sign-off, run 18; `edt_tile_lane_mask` |
+| Flat timing, both levels, both modes (1.1) | met | setup +0.565 ns, hold +0.077 ns | `runs/flat_timing.txt` |
+| Lane port budgets in all four instances (1.1) | met | met in all four: worst +1.208 ns on the setup side and +0.184 ns on the hold side (`pix_data[44]` of lane 3 at ff) | `runs/flat_timing.txt` |
+| Latency without contention | at most 17 cycles | 14 cycles, in both releases, every lane unmasked | `+test=latency` |
+| Sustained input | 8 pixels a cycle | 8.000, in both releases, every lane unmasked | `+test=workload` |
+| Partition utilization | 52% (final) | 51.6%, 51.8% after either change | Lane sign-offs |
 | Channels between partitions | at most 30 um | 27.2 um | `make check-final` |
-| Static IR drop, both levels summed | at most 3% per rail | 0.108% vccd1, 0.055% vssd1 | `make check-ir-sum` |
-| Late change | at most 2% of lane cells added, removed or moved | 0.47% (137 added, none removed, resized or moved; 185 with the antenna diodes) | Class-three ECO on the signed-off lane |
+| Static IR drop, both levels summed (1.1) | at most 3% per rail | 0.108% vccd1, 0.055% vssd1 | `make check-ir-sum` |
+| Late change (1.0) | at most 2% of lane cells added, removed or moved | 0.47% (137 added, none removed, resized or moved; 185 with the antenna diodes) | Class-three ECO on the signed-off lane |
+| Lane mask (1.1) | no cell added, removed, resized or moved; base layers unchanged | 0 cells changed; 11 spare cells rewired; li1, mcon and met1 to met4 with their vias changed, no other layer | Lane mask as a metal-only ECO |
 | Cells as placed, four lanes and the top | about 83,000 planned | 128,396 (4 x 29,212 + 11,548), 55% over | Lane and tile sign-offs |
-| Lane cells | 18,000 planned, 36,000 ceiling | 26,361 synthesized, 29,027 placed (29,212 after the change) | Lane sign-offs |
+| Lane cells | 18,000 planned, 36,000 ceiling | 26,361 synthesized, 29,027 placed (29,212 after the class-three change, unchanged by the mask) | Lane sign-offs |
 | Top's own cells | 11,000 planned, 22,000 ceiling | 8,312 synthesized, 11,548 placed | Tile sign-off |
-| Coverage, lines and branches | 90% | tile 99.7% and 98.8%, lane 99.7% and 99.3%, changed lane 99.7% and 99.4% | sign-off runs |
+| Power, sustained workload at tt | none set | tile 102.1 mW, lane 12.65 mW | Tile and lane sign-offs |
+| Coverage, lines and branches | 90% | tile 99.7% and 98.8%, lane 99.7% and 99.3%, changed lanes 99.7% and 99.4% | sign-off runs |
 | Mutants, tile | 85% and 70% | 100% (30 of 30) and 95% (19 of 20) | Mutant survivors |
-| Mutants, lane and changed lane | 85% and 70% | 100% (30 of 30) and 90% (18 of 20); the change's own lines and history 11 of 11 by hand | Mutant survivors, Class-three bench |
+| Mutants, lane and changed lanes | 85% and 70% | 100% (30 of 30) and 90% (18 of 20); the class-three change's own lines 11 of 11 and the lane mask's 19 of 19 by hand | Mutant survivors, Class-three bench, Lane mask bench |
 
 The lane is larger than planned. At `LANE_COLUMNS` = 48, the smallest
 width that the specification accepts, it synthesizes to 26,361 cells, 46%
 above the plan's estimate of 18,000, and places at 29,212 cells with the
-change, 62% above it. The four lanes and the top therefore place 128,396 cells, 55%
+class-three change, 62% above it. The four lanes and the top therefore place 128,396 cells, 55%
 above the planned 83,000.
 The function was neither cut nor padded to meet the estimate. Of the
 mutants that survived the first draws, three are caught by directed tests
@@ -127,6 +147,28 @@ and three change nothing that a port shows (record "Mutant survivors").
   change's new lines, which were mutated by hand instead.
 * The tile's repair steps and the frozen lane's repair share their reroute
   steps as copies, since the lane's scripts are frozen with the lane.
+* The top has no spare cells, so any change in the top needs new base
+  layers. A next top spin should carry spare kits like the lane's (about 1%
+  of its cells), with clock gates and delay cells among them, beside the
+  merger, the history writer and the tile's register node.
+* The lane's spare kits hold no clock gate and no delay cell. After the
+  lane mask, 33 spare flops and 214 spare gates are left (record "Lane mask
+  as a metal-only ECO"); a change that needs a new gated register bank or
+  hold delay in the lane needs new base layers.
+* The lane mask's ECO changed li1 in 12 small via enclosures (0.062 um2 in
+  all) where the router's new pin-access vias reach past a cell's li1 pin.
+  li1 lies above the contact mask licon, which is unchanged, so the change
+  needs the interconnect masks from li1 up and no base layer.
+* Masking a lane can change the other lanes' events, although they find
+  exactly the same candidates: a masked lane's candidates no longer take
+  history slots or merge cycles, so a neighbour's repeat may be sent
+  instead of rejected, or a candidate sent instead of dropped at the row
+  deadline (Mondego-EDT interface, Lane registers; review M1).
+* A release 1.0 host that wrote bit 15 of `PIXEL_THRESHOLD` now masks that
+  lane, and reads the bit back.
+* The tile's sign-off of release 1.1 takes release 1.0's tile in DEF form as
+  its `[frozen]` start, because the command refuses a start that is byte for
+  byte the final database, which the tile of release 1.1 is.
 
 ## Tools
 

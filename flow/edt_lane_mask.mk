@@ -147,3 +147,12 @@ $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call tile_mask_view
 # Sign-off of the tile of release 1.1, which reads the changed lane's run
 tile-mask-signoff: tile-mask-final tile-mask-views
 	signoff run signoff/edt_tile_lane_mask.toml -j $(THREADS)
+
+# Picture of the change: the rewired spare cells and every net they join,
+# drawn over the lane's cells
+.PHONY: lane-mask-picture
+
+lane-mask-picture: $(LANE_MASK)/8_final.def scripts/eco_picture.py scripts/layout_picture.py
+	grep "^used" $(LANE_MASK)/reports/lane_mask_spares.txt | awk '{print $$2}' > $(LANE_MASK)/reports/lane_mask_cells.txt
+	python3 scripts/eco_picture.py $(LANE_MASK)/8_final.def doc/lane_mask_eco.png \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --cells $(LANE_MASK)/reports/lane_mask_cells.txt

@@ -113,4 +113,5 @@ def main():
     print(f"wrote {picture} ({width} x {height}), groups: {', '.join(sorted(groups))}")
 
 
-main()
+if __name__ == "__main__":
+    main()

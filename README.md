@@ -24,6 +24,16 @@ die. The picture is drawn from the final tile GDS by
 `doc/lane_routed.png` shows the routed lane's cells, drawn by
 `scripts/layout_picture.py`.
 
+![Lane mask ECO](doc/lane_mask_eco.png)
+
+The lane mask ECO of release 1.1 on the lane (1,513 x 356 um): the 11
+rewired spare cells in yellow on black (the mask flop and its kit near the
+pixel threshold register in the middle, the read-back kit by the ring
+decode to its west, the pair flags' kit to the east) and the whole of every
+net they join, by layer (met1 blue, met2 red, met3 green, met4 ochre), over
+the lane's cells in grey. `make lane-mask-picture` draws it with
+`scripts/eco_picture.py` from the ECO's DEF.
+
 ## Status
 
 Release 1.1 is this commit, which the whole `make signoff` from a clean
@@ -186,9 +196,9 @@ tracks and LEFs from `$FLOW_HOME/platforms/sky130hd` (default
 
 It runs, four jobs at a time: the model's self-test and a regeneration of
 `tests/cases` compared with the committed cases, for the frozen model and
-for the patched one of the class-three change; `signoff run --only
-lock,design,bench,coverage,mutants` on the lane and on the tile, whose
-design takes the lane with the change; the lane's flow through global
+for the patched ones of the class-three change and the lane mask; `signoff
+run --only lock,design,bench,coverage,mutants` on the lane and on the tile
+of release 1.1, whose design takes the lane with both changes; the lane's flow through global
 placement, which fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal placement or an open supply pin, then `signoff
 run --early` on the placed lane and `scripts/check_floorplan.tcl` with its
@@ -199,7 +209,9 @@ shift through every chain of the placed lane and a four-state simulation of
 the tile after reset, each with its self-test; and the tile's synthesis with
 `signoff run --early` on its netlist. `.ci/run` installs `patch` if it is
 missing and calls it. From a clean clone with an empty HOME it took
-5 minutes 23 seconds on this machine at commit 7a0c854.
+7 minutes 22 seconds on this machine at commit 546e8e3, with the whole
+sign-off of that commit and a tile build running beside it (5 minutes
+23 seconds at commit 7a0c854 with less beside it).
 
 ## Building
 
@@ -209,13 +221,17 @@ missing and calls it. From a clean clone with an empty HOME it took
 | `make lane-abstract` | the lane's LEF with antenna areas and a Liberty view per corner and mode, written from the routed lane (`LANE_ABSTRACT_STAGE=5_place` for the placed one, as CI does) |
 | `make lane-eco-views` | the class-three ECO on the signed-off lane, with its GDS, SPEF and abstract, in `build/edt_lane_eco/` |
 | `make lane-eco-bench` | the change's bench on patched copies of the RTL, model and testbench, and on the ECO's netlists |
+| `make lane-mask-views`, `make lane-mask-signoff` | the lane mask ECO on the released lane, with its GDS, SPEF and abstract, in `build/edt_lane_mask/`, and its sign-off |
+| `make lane-mask-layers` | the layers that differ between the released lane's GDS and the lane mask's, which must be li1, mcon and met1 to met4 with their vias only |
+| `make lane-mask-bench` | the lane mask's bench on patched copies of the RTL, model and testbench, and on its netlists |
+| `make tile-mask-final`, `make tile-mask-views`, `make tile-mask-signoff` | the tile of release 1.1 in `build/edt_tile_mask/`: release 1.0's database with the lane mask's GDS merged in and timing views written with its views, and its sign-off |
 | `make tile-place`, `make tile-final` | the tile placed with four copies of the changed lane, then routed to GDS in `build/edt_tile/` |
 | `make tile-views`, `make tile-arrivals` | the tile's LEF, netlist, SPEF and Liberty per mode and corner; each clock region's mean arrival against the lanes' registers |
-| `make signoff` | the lane rebuilt to GDS, the ECO, the tile, the sign-off command on the lane, the changed lane and the tile, the checks below and the hand-off; it fails at the end if any step failed |
-| `make check-final` | the final databases held to the partition utilization, channels, pins and chains, and a pattern shifted through every chain of both final netlists |
+| `make signoff` | the lane rebuilt to GDS, both ECOs, the tile, the sign-off command on the lane, both changed lanes and the tile of each release, the benches of both changes, and the checks below and the hand-off of release 1.1; it fails at the end if any step failed |
+| `make check-final` | release 1.1's final databases held to the partition utilization, channels, pins and chains, and a pattern shifted through every chain of both final netlists |
 | `make check-ir-sum` | the two levels' static IR drops added rail by rail against 3% |
 | `make flat-timing` | flat timing of both final netlists with their SPEFs, and the lane budgets in all four instances |
-| `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff/`, and each read back in the tool that consumes it |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels of release 1.1 in `build/handoff/`, and each read back in the tool that consumes it (`RELEASE=1.0` for release 1.0's, with the checks and flat timing) |
 | `make check-four-state` | no control output unknown after reset, in Icarus |
 
 Each check of the project's own has a self-test target (`...-selftest`)
@@ -233,12 +249,12 @@ described in the record "Whole sign-off from a clean checkout".
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `edt_pkg.sv` holds the sizes |
-| `tb/`, `model/`, `tests/cases/` | testbench, reference model, generated cases (`tests/cases/class_three` for the change) |
-| `eco/` | the class-three change as patches to the frozen RTL, model and testbench, and its helper scripts |
+| `tb/`, `model/`, `tests/cases/` | testbench, reference model, generated cases (`tests/cases/class_three` and `tests/cases/lane_mask` for the two changes) |
+| `eco/` | the class-three change and the lane mask as patches to the frozen RTL, model and testbench, and their helper scripts |
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis and the Tcl flow library by level and stage, the ECO and the hand-off |
 | `scripts/` | the project's own checks, stage stamps, layout pictures |
 | `signoff/` | sign-off configurations, locked limits, pending list |
-| `designs/` | design files of the lane and of the changed lane and tile |
+| `designs/` | design files of the lane and of the changed lanes and tiles |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | run table and run records |

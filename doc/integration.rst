@@ -140,8 +140,8 @@ use:
 Hop                                   Clock         Worst hold slack (ns)  Corner
 ====================================  ============  =====================  ============
 ``ring_out_*`` to ``ring_in_*``       ``ring_clk``  0.598                  ff_n40C_1v95
-chains 0 to 7, while shifting         ``clk``       0.521                  ff_n40C_1v95
-chain 8                               ``ring_clk``  1.358                  ff_n40C_1v95
+chains 0 to 7, while shifting         ``clk``       0.522                  ff_n40C_1v95
+chain 8                               ``ring_clk``  1.359                  ff_n40C_1v95
 ====================================  ============  =====================  ============
 
 Clocks
@@ -170,14 +170,14 @@ Corner          ``clk`` in view    ``ring_clk``       ``clk`` mean at      ``rin
                 (min to max, ns)   in view (ns)       registers (ns)       at registers (ns)
 ==============  =================  =================  ===================  ===================
 ss_100C_1v60    2.005 to 5.733     1.960 to 3.018     5.367                2.814
-tt_025C_1v80    1.142 to 3.245     1.092 to 1.683     2.993                1.582
+tt_025C_1v80    1.141 to 3.245     1.092 to 1.683     2.993                1.582
 ff_n40C_1v95    0.758 to 2.195     0.738 to 1.139     2.006                1.059
 ==============  =================  =================  ===================  ===================
 
 The registers themselves are clocked within 5.191 to 5.659 ns at ss (header
 of ``edt_tile_func.sdc``). The views' earliest paths end at the SRAMs' and
 lanes' clock pins, which the tile clocks ahead of its registers by the
-lanes' own insertion delay (``clk`` 2.768 to 3.760 ns at ss in
+lanes' own insertion delay (``clk`` 2.768 to 3.759 ns at ss in
 ``edt_lane_func_ss_100C_1v60.lib``), so that lane and top registers are
 clocked together (Mondego-EDT plan, Clock trees).
 

@@ -64,12 +64,15 @@ Checks of ``make handoff-check`` that ran           7 of 25                   25
 Figures
 -------
 
-The figures below are of the release views, which ``make handoff`` built
-from the changed lane (``build/edt_lane_eco``) and the tile of record Tile
-closure, run 18, as the last steps of the whole sign-off from a clean
-checkout, and which ``make handoff-check`` read back there with all 25
-checks passing. The views of the first hand-off, from the tile before the
-scan order change and the lane before the late change, are superseded.
+The figures below are of the views of release 1.1, which ``make handoff``
+built in the working tree at commit 9d0bdbf from the lane after the lane
+mask ECO (``build/edt_lane_mask``) and the tile of release 1.1
+(``build/edt_tile_mask``: release 1.0's tile database, run 18 of record Tile
+closure, with the new lane's GDS and views), and which ``make
+handoff-check`` read back with all 25 checks passing. The views of release
+1.0, built from the class-three lane and the same tile database as the last
+steps of the whole sign-off from a clean checkout of release 1.0, read back
+the same tile slack and the class-three lane's +0.452 ns and +0.047 ns.
 
 The reference pin of each clock lies within 0.032 ns of the mean arrival at
 every corner (headers of the SDC copies, the tile's ``ring_clk`` the
@@ -79,13 +82,14 @@ modes:
 =============  ============  ============  ================================
 Level          Setup, ss     Hold, ff      Sign-off run
 =============  ============  ============  ================================
-Changed lane   +0.452 ns     +0.047 ns     +0.452 ns, +0.047 ns
+Lane (1.1)     +0.462 ns     +0.047 ns     +0.462 ns, +0.047 ns
 Tile           +1.146 ns     +0.122 ns     +1.146 ns, +0.122 ns
 =============  ============  ============  ================================
 
 Four tiles joined by their views (ideal clocks, no wire) leave these hold
 slacks on the hops between neighbours: ring 0.598 ns at ff, chains 0 to 7
-while shifting 0.521 ns at ff, chain 8 1.358 ns at ff. Every hop meets
+while shifting 0.522 ns at ff, chain 8 1.359 ns at ff (0.521 and 1.358 ns
+with release 1.0's lane). Every hop meets
 setup with more than 4.4 ns to spare in ``func`` and 30 ns while shifting.
 The insertion delays that the views carry and the measured mean arrivals
 are listed in ``readback.txt`` and in Mondego-EDT integration notes,

@@ -93,7 +93,9 @@ lane-mask-layers-selftest: $(LANE)/8_final.gds $(LANE_ECO)/8_final.gds eco/layer
 	@echo "lane-mask-layers-selftest: PASS, the added cells were caught"
 
 # Whole sign-off of the changed lane
-lane-mask-signoff: lane-mask-views $(MASK_CHANGE)/1_synth.v
+# Its bench and model are the patched copies in build/mask, which the
+# sign-off reads as the design's bench.
+lane-mask-signoff: lane-mask-views $(MASK_CHANGE)/1_synth.v $(MASK_CHANGE)/patched
 	signoff run $(LANE_MASK_CONFIG) -j $(LANE_MASK_JOBS)
 
 # The tile of release 1.1 is release 1.0's database unchanged. Its folder
@@ -145,7 +147,7 @@ endef
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call tile_mask_view_rule,$(mode),$(corner)))))
 
 # Sign-off of the tile of release 1.1, which reads the changed lane's run
-tile-mask-signoff: tile-mask-final tile-mask-views
+tile-mask-signoff: tile-mask-final tile-mask-views $(MASK_CHANGE)/patched
 	signoff run signoff/edt_tile_lane_mask.toml -j $(THREADS)
 
 # Picture of the change: the rewired spare cells and every net they join,

@@ -36,8 +36,9 @@ the lane's cells in grey. `make lane-mask-picture` draws it with
 
 ## Status
 
-Release 1.1 is this commit, which the whole `make signoff` from a clean
-checkout is to sign off before it is named here. Release 1.0 is commit 9bd54ab (tag
+Release 1.1 is not yet marked: its design is this commit's, and it is
+named here once the whole `make signoff` from a clean checkout has ended
+(open, below). Release 1.0 is commit 9bd54ab (tag
 `v1.0` where tags were fetched); its lane, class-three lane and tile are
 still built by `make lane-final`, `make lane-eco-views` and `make
 tile-final`, and `make ... RELEASE=1.0` gives its final checks, flat timing
@@ -57,8 +58,11 @@ class-three ECO, of the lane after the lane mask ECO and of the tile of
 each release all end SIGNOFF PASS, in both modes at the kit's three
 corners, and `signoff/pending` is empty. The figures below come from the
 runs named with them, recorded in `runs/signoff.csv` and `runs/`.
-Until that run ends, the figures of release 1.1 come from the runs in the
-working tree on top of commit 9bd54ab that the records name.
+The figures of release 1.1 come from the runs in the working tree on top
+of commit 9bd54ab that the records name. The clean run of release 1.1 has
+so far rebuilt the lane and the class-three lane byte for byte and
+repeated the three lanes' sign-offs with the same figures (record "Whole
+sign-off from a clean checkout", Release 1.1).
 
 | Area | State |
 |---|---|
@@ -73,7 +77,7 @@ working tree on top of commit 9bd54ab that the records name.
 | Own checks on the final databases (`make check-final`, `make check-ir-sum`) | closed for release 1.1: utilization, channels, chains, scan shift of every chain, summed IR drop |
 | Flat timing and the lane budgets in all four instances (`make flat-timing`) | closed for release 1.1 |
 | Hand-off views (`make handoff`, `make handoff-check`) | closed for release 1.1: built and read back in the tools that consume them |
-| Whole `make signoff` from a clean checkout | open for release 1.1: not yet run; release 1.0's passed (commit 9bd54ab, exit 0) |
+| Whole `make signoff` from a clean checkout | open for release 1.1: started on commit 1dc1fb7 and not ended. In 5 h 48 min it rebuilt the lane and the class-three lane byte for byte and signed off the lane, the class-three lane and (repeated at b8de76f, after a make dependency fix) the lane mask lane, and stopped in the tile's repair stage; on this machine the whole run is longer than one sitting. Release 1.0's ended with exit 0 (commit 9bd54ab) |
 
 Nothing is open in `signoff/pending`. The weaknesses that remain are listed below.
 
@@ -238,11 +242,18 @@ Each check of the project's own has a self-test target (`...-selftest`)
 that feeds it a bad copy and must see it fail. Each stage saves its
 database and is redone only when the content of its inputs changes.
 `build/` may be a link to a cache folder. A whole `make signoff` from a
-clean clone took 3 hours 13 minutes with other work beside it, most of it in
-the lane's routing and repair and the tile's repair. It rebuilt the lane and
-the changed lane byte for byte, signed off all three levels, and passed
-every own check, flat timing and the hand-off. Its one failed step is
-described in the record "Whole sign-off from a clean checkout".
+clean clone of release 1.0 took 3 hours 13 minutes with other work beside
+it, most of it in the lane's routing and repair and the tile's repair. It
+rebuilt the lane and the changed lane byte for byte, signed off all three
+levels, and passed every own check, flat timing and the hand-off. Its one
+failed step is described in the record "Whole sign-off from a clean
+checkout". On the 15-core, 2.0 GHz machine of release 1.1's clean run, the
+lane alone took 2 hours 48 minutes (its detailed routing 93 minutes and
+its routed repair 67), the class-three ECO 41 minutes and the tile as far
+as its repair stage another 26 minutes; that run had not ended after 5
+hours 48 minutes. Since no stage is redone while its inputs are
+unchanged, `make signoff` run again in the same folder takes up the build
+where it stopped.
 
 ## Layout of the repository
 

@@ -1,14 +1,20 @@
 Hand-off views
 ==============
 
-``make handoff`` collected the views of both levels into ``build/handoff/``
-at commit f3c9340, and ``make handoff-check`` read each of them back. The
-sources were the final databases of the recorded sign-off runs (flow of
-commit 55ef54a). Their GDS and databases hash to the same values as in the
-record "Whole sign-off from a clean checkout" (tile GDS 18fd04875c7e7f9f...,
-lane GDS a9ef40e3ae89dfa7...). The GDS, LEFs, Liberty views and SPEF are
-copies of what ``tile-views``, ``lane-abstract`` and the extraction stages
-had written. The netlists and the SDC copies were written here.
+``make handoff`` collects the views of both levels into ``build/handoff/``
+and ``make handoff-check`` reads each of them back. The sources are the
+final databases of the recorded sign-off runs. The last run of both is the
+one at the end of the whole sign-off from a clean checkout of release 1.1
+(record "Whole sign-off from a clean checkout", Release 1.1, commit
+09b8a84), from the lane mask lane (``8_final.gds`` 7102790b54b553cd...) and
+the tile of release 1.1 (``edt_tile.gds`` 6efdb8258c6e7cf3...). The GDS,
+LEFs, Liberty views and SPEF are copies of what ``tile-views``,
+``lane-abstract`` and the extraction stages had written. The netlists and
+the SDC copies are written by ``make handoff``.
+
+Until this run the first paragraph cited a tile GDS hash (18fd04875c7e7f9f...)
+from a clean run of an earlier tile, before the class-three lane; no
+hash of release 1.0's tile was on record.
 
 =========================================  ==========================================  =====================================
 Read back                                  Tool                                        Result
@@ -69,7 +75,9 @@ built in the working tree at commit 9d0bdbf from the lane after the lane
 mask ECO (``build/edt_lane_mask``) and the tile of release 1.1
 (``build/edt_tile_mask``: release 1.0's tile database, run 18 of record Tile
 closure, with the new lane's GDS and views), and which ``make
-handoff-check`` read back with all 25 checks passing. The views of release
+handoff-check`` read back with all 25 checks passing. The hand-off at the end of the
+whole sign-off from a clean checkout of release 1.1 built them again from
+the clean build and read back every figure below unchanged (25 of 25). The views of release
 1.0, built from the class-three lane and the same tile database as the last
 steps of the whole sign-off from a clean checkout of release 1.0, read back
 the same tile slack and the class-three lane's +0.452 ns and +0.047 ns.

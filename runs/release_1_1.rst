@@ -46,3 +46,35 @@ The figures in ``runs/signoff.csv`` for ``edt_tile`` and
 ``edt_tile_lane_mask`` were written by ``--record`` runs on run 18's
 database (``signoff run signoff/edt_tile.toml -D final=... --record``), so
 that the record holds the tile of record, run 18, and no longer run 17.
+
+Release runs on the clean build
+-------------------------------
+
+After the whole sign-off from a clean checkout of release 1.1 had ended
+(record "Whole sign-off from a clean checkout", Release 1.1), the four
+configurations were run again with ``--release`` in that clone, at commit
+09b8a84, on the databases that the clean run had built, each with its own
+``--out`` under ``build/signoff_release/``, side by side (lanes ``-j 4``,
+tile ``-j 3``), with an empty HOME and the locked limits beside the clone:
+
+==============================================  =================  ======================================
+Configuration                                   Verdict            Figures
+==============================================  =================  ======================================
+``signoff/edt_lane.toml``                       SIGNOFF PASS, 29   setup +0.477 ns, hold +0.056 ns;
+                                                                   18 min 23 s
+``signoff/edt_lane_class_three.toml``           SIGNOFF PASS, 30   setup +0.452 ns, hold +0.047 ns,
+                                                                   137 cells changed; 20 min 2 s
+``signoff/edt_lane_mask.toml``                  SIGNOFF PASS, 30   setup +0.462 ns, hold +0.047 ns,
+                                                                   0 cells changed; 19 min 35 s
+``signoff/edt_tile_lane_mask.toml``             SIGNOFF PASS, 32   setup +1.146 ns, hold +0.122 ns,
+                                                                   102.05 mW; 24 min 52 s
+==============================================  =================  ======================================
+
+Each passed ``lock`` and ``record``; the changed lanes' ``frozen`` passed
+5 of 5 and 6 of 6 items, the tile's 19 of 19, and the tile's ``levels``
+1 of 1::
+
+   SIGNOFF PASS edt_lane: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS edt_lane_class_three: 30 passed; not applicable: macros, rebuilt, levels, faults
+   SIGNOFF PASS edt_lane_mask: 30 passed; not applicable: macros, rebuilt, levels, faults
+   SIGNOFF PASS edt_tile_lane_mask: 32 passed; not applicable: rebuilt, faults

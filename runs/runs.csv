@@ -43,3 +43,4 @@ tile_closure_run16,2026-12-25,a0c81dc,edt_tile,final,1.225,0.000,0.122,0,0,10932
 tile_closure_run17,2026-12-25,7947f57,edt_tile,final,1.213,0.000,0.122,0,0,109400,70.3
 tile_closure_run18,2026-12-25,154831c,edt_tile,final,1.146,0.000,0.122,0,0,109700,70.3
 lane_mask_eco,2026-12-26,9bd54ab+,edt_lane,lane_mask,0.462,0.000,0.047,,0,264236,51.8
+make_signoff_clean_1_1,2026-12-26,09b8a84,edt_tile,final,1.146,0.000,0.122,0,0,109700,70.3

@@ -36,13 +36,13 @@ the lane's cells in grey. `make lane-mask-picture` draws it with
 
 ## Status
 
-Release 1.1 is not yet marked: its design is this commit's, and it is
-named here once the whole `make signoff` from a clean checkout has ended
-(open, below). Release 1.0 is commit 9bd54ab (tag
-`v1.0` where tags were fetched); its lane, class-three lane and tile are
-still built by `make lane-final`, `make lane-eco-views` and `make
-tile-final`, and `make ... RELEASE=1.0` gives its final checks, flat timing
-and hand-off.
+Release 1.1 is the commit that first carries this paragraph (the commit
+after it names its hash here; tag `v1.1` where tags were fetched),
+whose whole `make signoff` from a clean checkout ended with every step
+passed (below). Release 1.0 is commit 9bd54ab (tag `v1.0` where tags
+were fetched); its lane, class-three lane and tile are still built by
+`make lane-final`, `make lane-eco-views` and `make tile-final`, and `make
+... RELEASE=1.0` gives its final checks, flat timing and hand-off.
 
 Release 1.1 changes only the lane. Each lane's `PIXEL_THRESHOLD` register
 (0x100) gains `LANE_MASK` in bit 15, which discards the lane's candidates
@@ -58,11 +58,10 @@ class-three ECO, of the lane after the lane mask ECO and of the tile of
 each release all end SIGNOFF PASS, in both modes at the kit's three
 corners, and `signoff/pending` is empty. The figures below come from the
 runs named with them, recorded in `runs/signoff.csv` and `runs/`.
-The figures of release 1.1 come from the runs in the working tree on top
-of commit 9bd54ab that the records name. The clean run of release 1.1 has
-so far rebuilt the lane and the class-three lane byte for byte and
-repeated the three lanes' sign-offs with the same figures (record "Whole
-sign-off from a clean checkout", Release 1.1).
+The figures of release 1.1 come from the runs that the records name, and
+the whole `make signoff` from a clean checkout of commit 09b8a84, which has
+release 1.1's design, repeated every one of them (record "Whole sign-off
+from a clean checkout", Release 1.1).
 
 | Area | State |
 |---|---|
@@ -77,7 +76,8 @@ sign-off from a clean checkout", Release 1.1).
 | Own checks on the final databases (`make check-final`, `make check-ir-sum`) | closed for release 1.1: utilization, channels, chains, scan shift of every chain, summed IR drop |
 | Flat timing and the lane budgets in all four instances (`make flat-timing`) | closed for release 1.1 |
 | Hand-off views (`make handoff`, `make handoff-check`) | closed for release 1.1: built and read back in the tools that consume them |
-| Whole `make signoff` from a clean checkout | open for release 1.1: started on commit 1dc1fb7 and not ended. In 5 h 48 min it rebuilt the lane and the class-three lane byte for byte and signed off the lane, the class-three lane and (repeated at b8de76f, after a make dependency fix) the lane mask lane, and stopped in the tile's repair stage; on this machine the whole run is longer than one sitting. Release 1.0's ended with exit 0 (commit 9bd54ab) |
+| Whole `make signoff` from a clean checkout | closed for release 1.1: `signoff: 0 steps failed`, exit 0, on commit 09b8a84 over two sittings (the first, on 1dc1fb7, stopped in the tile's repair after its lane mask sign-off had failed on a make dependency fixed in b8de76f; the second took the build up from there in 3 h 51 min); the lane and class-three lane byte for byte equal to release 1.0's, all five sign-offs SIGNOFF PASS with the lock compared, both benches, every own check, flat timing and 25 of 25 hand-off checks passed. Release 1.0's ended with exit 0 (commit 9bd54ab) |
+| `signoff run --release` on every configuration of release 1.1 | closed: SIGNOFF PASS for `edt_lane` (29), `edt_lane_class_three` (30), `edt_lane_mask` (30) and `edt_tile_lane_mask` (32), each with `lock` and `record` passed, in the working tree at 546e8e3 and again on the clean build at 09b8a84 (`runs/release_1_1.rst`) |
 
 Nothing is open in `signoff/pending`. The weaknesses that remain are listed below.
 
@@ -248,12 +248,15 @@ rebuilt the lane and the changed lane byte for byte, signed off all three
 levels, and passed every own check, flat timing and the hand-off. Its one
 failed step is described in the record "Whole sign-off from a clean
 checkout". On the 15-core, 2.0 GHz machine of release 1.1's clean run, the
-lane alone took 2 hours 48 minutes (its detailed routing 93 minutes and
-its routed repair 67), the class-three ECO 41 minutes and the tile as far
-as its repair stage another 26 minutes; that run had not ended after 5
-hours 48 minutes. Since no stage is redone while its inputs are
-unchanged, `make signoff` run again in the same folder takes up the build
-where it stopped.
+whole run takes about 8 hours: the lane 2 hours 48 minutes (its detailed
+routing 93 minutes and its routed repair 67), the class-three ECO 41
+minutes, the tile to its balance stage 26 minutes, its repair 2 hours 8
+minutes and its fix stage 42 minutes, and the sign-offs, benches, checks
+and hand-off about 1 hour more. That is longer than one sitting, and the
+run was stopped once and taken up again. Since no stage is redone while
+its inputs are unchanged, `make signoff` run again in the same folder
+takes up the build where it stopped; a stage that was stopped midway runs
+again from its start.
 
 ## Layout of the repository
 

@@ -36,13 +36,14 @@ the lane's cells in grey. `make lane-mask-picture` draws it with
 
 ## Status
 
-Release 1.1 is the commit that first carries this paragraph (the commit
-after it names its hash here; tag `v1.1` where tags were fetched),
-whose whole `make signoff` from a clean checkout ended with every step
-passed (below). Release 1.0 is commit 9bd54ab (tag `v1.0` where tags
-were fetched); its lane, class-three lane and tile are still built by
-`make lane-final`, `make lane-eco-views` and `make tile-final`, and `make
-... RELEASE=1.0` gives its final checks, flat timing and hand-off.
+Release 1.1 is commit 631adef (tag `v1.1` where tags were fetched): the
+design of commit 09b8a84, whose whole `make signoff` from a clean checkout
+ended with every step passed (below), with the records of that run. The
+commits after it change only this README. Release 1.0 is commit 9bd54ab
+(tag `v1.0` where tags were fetched); its lane, class-three lane and tile
+are still built by `make lane-final`, `make lane-eco-views` and `make
+tile-final`, and `make ... RELEASE=1.0` gives its final checks, flat
+timing and hand-off.
 
 Release 1.1 changes only the lane. Each lane's `PIXEL_THRESHOLD` register
 (0x100) gains `LANE_MASK` in bit 15, which discards the lane's candidates

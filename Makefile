@@ -243,3 +243,6 @@ clean-lane:
 -include flow/edt_lane_mask.mk
 -include flow/flat.mk
 -include flow/handoff.mk
+-include flow/edt_lane_2.mk
+-include flow/clock_checks.mk
+-include flow/power.mk

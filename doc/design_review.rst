@@ -600,3 +600,112 @@ layout of 0x100, the resets, the halo columns or the counters.
        changes behaviour and that such a host must keep bit 15 clear.
      - ``lane_mask`` (0xFFFF, 0x8FFF, 0x1000 and 0x4ABC read back),
        ``ring``
+
+Review of release 2.0
+---------------------
+
+One reviewer who had no part in the change read the requirements and the
+plan's Release 2.0 section, and worked its power, clock and slew figures
+through. The open questions that need figures the two documents do not
+give (the lane budgets against a 0.30 ns offset, scan hops between lanes
+at the early end of a spread, ``ring_clk`` at the tile, the lane index of
+the lane's own power run) are answered by the runs named below as they
+come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The section let four lanes at 11.38 mW leave the top 40.3 mW. The
+       tile must give up 10.21 mW, the lanes at their goal give 5.08 mW,
+       and release 1.1's sign-off puts 89.1 mW in the macros, so the top's
+       own logic (13.0 mW) would have to fall by 40%.
+     - high
+     - The arithmetic is corrected, with the SRAMs' share from the
+       sign-off. The lanes are built toward about 10.1 mW each, which
+       meets the tile's goal with the top unchanged.
+     - ``make lane2-signoff`` (power), run record "Power of release 1.1"
+   * - P2
+     - The tree builder takes the largest buffer of its list as the sink
+       buffer, and the list again held ``clkbuf_16``, so no step made the
+       leaves ``clkbuf_8``.
+     - medium
+     - ``clkbuf_8`` is named as the sink buffer.
+     - ``flow/edt_lane_2/cts.tcl``, run record "Release 2.0 lane"
+   * - P3
+     - The trial's clock figures (12.9 and 10.8 mW) came from the report's
+       default activity, on which every gated branch clocks every cycle,
+       while 2,345 of the lane's ``clk`` registers hardly clock in the
+       workload.
+     - medium
+     - The levers are judged on the sign-off's workload power only.
+     - ``make lane2-signoff`` (power)
+   * - P4
+     - A balancing buffer in front of a gate's ``CLK`` toggles every
+       cycle, so 56 or more free-running buffers were added, most of them
+       for gates that open only on ring writes.
+     - medium
+     - The buffer goes behind the gate's output, where it toggles only
+       while the gate is open.
+     - ``flow/edt_lane_2/cts.tcl``
+   * - P5
+     - The 44 spare flops sit on the ungated tree, draw clock power every
+       cycle and move the ungated mean that gates are balanced to.
+     - medium
+     - Not changed: the spare flops stay clocked so that they are timed
+       like the rest, as in release 1.1. They are 1% of the clock's
+       registers.
+     - ``make clock-spread`` (counts them)
+   * - P6
+     - A leaf at 0.45 ns at ss passes a 0.50 ns limit but is 0.28 ns at tt,
+       against sign-off's 150 ps at register clock pins, and the ss to tt
+       ratio is 1.8, not 1.6.
+     - medium
+     - The derivation uses 1.8. Register clock pins stay under sign-off's
+       own 150 ps check at tt, and the 0.50 ns limit bounds the tree's
+       other pins.
+     - ``signoff run`` (clocks), ``make clock-slew``
+   * - P7
+     - The tile plan set no clock-path slew limit and no clock-slew run,
+       although its tree drives the lanes' and SRAMs' clock pins over long
+       wires.
+     - medium
+     - The tile's release 2.0 constraints carry the same limit, and
+       ``make clock-slew`` runs on the tile.
+     - ``make clock-slew`` on the tile
+   * - P8
+     - The region chains are sized at ss only, and a 10% difference in the
+       ss to tt ratio of chain and lane tree moves a lane 0.16 ns against
+       the top at tt.
+     - low
+     - ``make clock-spread`` measures the lanes against the top at every
+       corner on the first tile trial, and the chains are sized again if
+       it misses.
+     - ``make clock-spread`` on the tile
+   * - P9
+     - The sink table summed to 4,408 registers against 4,453, with 96
+       column gates instead of 100 and 12 registers on the pixel threshold
+       gate instead of 13.
+     - low
+     - Corrected from the netlist.
+     - ``make clock-spread`` (register count)
+   * - P10
+     - The tile's budget copy of the lane views took the middle of the
+       earliest and latest clock paths, while the budget counts from the
+       mean, up to 0.20 ns apart with a 0.40 ns spread.
+     - low
+     - The tile of release 2.0 raises the views by the mean insertion.
+     - ``make flat-timing`` (budgets in all four instances)
+   * - P11
+     - The SRAM clock pins fall under no spread target, and hold at their
+       inputs at ff rests on a typical-only model.
+     - low
+     - ``make clock-spread`` reports them against the top's mean. Hold at
+       the SRAM pins stays an estimate, as in release 1.1.
+     - ``make clock-spread`` on the tile

@@ -1345,3 +1345,170 @@ thresholded at the first write's edge, show that edge.
 The latency and workload runs are the frozen cases, run on the patched RTL
 with every lane unmasked, and must give the same figures as before the
 change.
+
+Release 2.0
+-----------
+
+Release 2.0 lays out both levels again to lower power, with release 1.1's
+function, ports, pins, pin order, outlines and latency. No RTL line changes:
+the netlist is the lane mask's reference synthesis, the frozen RTL with the
+class-three and lane mask patches. Release 1.1 stays buildable from its own
+scripts and configurations (``make signoff-1.1``), and release 2.0
+has its own build folders (``build/edt_lane_2``, ``build/edt_tile_2``),
+scripts (``flow/edt_lane_2``, ``flow/edt_tile_2``), constraints and sign-off
+configurations.
+
+The targets are 10% below release 1.1's power on the sustained workload at
+tt, with setup at ss at least +0.25 ns in both modes and hold at least
++0.03 ns at every corner:
+
+=====================  ================  ================
+Figure                 Release 1.1       Release 2.0 goal
+=====================  ================  ================
+Lane power             12.65 mW          11.38 mW
+Tile power             102.05 mW         91.84 mW
+Lane ``clk`` spread    1.02 ns           0.40 ns
+Top ``clk`` spread     (not measured)    0.50 ns
+=====================  ================  ================
+
+The tile's figure counts each lane at its own run's power. In release
+1.1's tile sign-off the macros take 89.1 mW of the 102.05 mW (Power grid
+and IR drop above): the four lanes 50.6 mW and the four SRAMs 38.5 mW,
+their typical Liberty power on the workload plus the 5 mW each that the
+specification adds. The top's own logic therefore draws about 13.0 mW, not
+the 31.4 mW that a 20 mW SRAM share would leave. The tile must give up
+10.21 mW. Four lanes at their goal give 5.08 mW, so the top would have to
+fall from 13.0 mW to 7.9 mW, and the SRAMs' share is set by the function
+and the specification. The tile's goal is therefore met only if the lanes
+go well below their own goal, to about 10.1 mW each with the top as in
+release 1.1, or to about 10.35 mW each if the top's own logic gives up
+1.0 mW as well. The lane's trees are built to reach that.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The run record "Power of release 1.1" breaks release 1.1's sign-off power
+down by group, by clock structure and by unit. The levers below are sized
+from it and from trial trees on the placed lane.
+
+The lane's clock network carries the largest share that layout can reach.
+Release 1.1 built the lane's trees from ``clkbuf_16`` alone: the tree
+builder takes the largest buffer of its list as the sink buffer unless
+told otherwise, and 740 of its 745 buffers were ``clkbuf_16``, each driving
+a cluster of at most 20 registers within 60 um. On the same placement, with
+the report's default activity, the clock group fell from 12.9 mW to
+10.8 mW with ``clkbuf_8`` named as the sink buffer and clusters of 24
+registers within 100 um. That basis toggles every clock net on every
+cycle, including the gated branches that the workload seldom opens (the
+1,100 calibration registers and the line buffer's slot gates), so it
+overstates both figures. Only the sign-off's power on the workload decides,
+and the levers are judged on it.
+
+Hold repair is the second lever. Release 1.1 inserted 529 hold buffers at
+the tree stage alone, most of them on shift hops between early and late
+branches. A tree whose branches are balanced to 0.40 ns needs far fewer:
+the first trial tree needed 79.
+
+Sizing down is no lever here. ``repair_timing -recover_power`` on the
+release 1.1 tree resized 62 cells (0.1% of the area), because synthesis and
+repair already chose small cells, and with both corners loaded it stopped
+with a segmentation fault after the hold repair.
+
+Lane clock plan
+~~~~~~~~~~~~~~~
+
+==================================  =====  =========================================
+Sinks of ``clk``                    Count  Registers behind them
+==================================  =====  =========================================
+Ungated registers                   250    (and the 44 spare flops)
+Beat pipeline gate                  1      913
+Window gate                         1      360
+Line buffer slot gates              8      6 x 192, 2 x 24
+FIFO entry gates                    16     31 each
+Marker gates                        4      14 each
+Output word gate                    1      33
+Column offset and gain gates        100    12 and 10 each (48 columns and 2 halo)
+Threshold gates                     4      13, 16, 16, 16
+==================================  =====  =========================================
+
+``ring_clk`` has 91 registers and no gate. Each clock has its own tree from
+its west-edge pin, built by the tree builder with a ``clkbuf_16`` root,
+``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` inside the tree, and leaf
+clusters of up to 24 registers within 100 um, each on a ``clkbuf_8``, which
+is named as the sink buffer. The gates' outputs get trees of their own. The
+spare flops stay on ``clk`` so that they are timed like the rest, as in
+release 1.1.
+
+The tree builder balances each gate's own tree, but not the gates against
+each other or against the ungated registers. On the trial tree the line
+buffer's slot gates came out 0.2 to 0.3 ns before the ungated registers at
+ss, and the column gain gates 0.15 ns before. After the tree, therefore,
+each gate whose registers' mean arrival at ss lies more than 0.05 ns before
+the ungated registers' mean gets a ``clkbuf_2`` behind its output, and this
+is repeated up to four times. Behind the gate the buffer toggles only while
+the gate is open. A clock buffer scales with the tree across corners,
+unlike a delay cell.
+
+The targets, measured by ``make clock-spread`` on the final layout with
+sign-off's parasitics, are a spread of at most 0.40 ns for ``clk`` and for
+``ring_clk`` at ss, tt and ff, where the spread is the latest register
+clock arrival less the earliest. Clock gates are not registers here.
+
+The clock-path slew limit is ``set_max_transition 0.50 -clock_path`` in the
+lane's release 2.0 constraints. Sign-off already holds every register clock
+pin to 150 ps at tt, about 0.27 ns at ss, since the lane's clock paths are
+1.8 times slower at ss than at tt (its timing view, 3.05 against 1.67 ns).
+The limit bounds the other pins of the tree: the nets inside it, which
+drive buffer inputs over longer wires, and the root, which the port's
+``buf_4`` driver fed at 0.41 ns on the trial tree. At 0.50 ns, about
+0.28 ns at tt, a tree pin stays within twice a leaf's bound, so that a
+buffer's delay does not grow with its input ramp, and the tree builder
+meets it at ss. ``make clock-slew`` reads every pin of each tree at each
+corner and mode, and fails over it.
+
+Tile clock plan
+~~~~~~~~~~~~~~~
+
+The tile keeps release 1.1's scheme of a root buffer beside each clock pin,
+a branch to the four lanes and one branch for each region (Clock trees
+above), since the lanes block met1 to met4 and met5 runs east-west only.
+The tile's sinks are its own registers and clock gates, the four SRAMs'
+``clk0`` and ``clk1`` pins, and the four lanes' ``clk`` and ``ring_clk``
+pins. A lane's registers are clocked later than its pin by the lane's own
+insertion, the mean of its registers' arrival, which the lane's release 2.0
+timing views give at each corner. The regions' chains are sized at ss so
+that the top's registers meet the lanes' registers, and the chains use the
+tree's own ``clkbuf_16`` so that they scale with the lanes' trees.
+
+Release 1.1's region chains are the top's largest clock cost after its
+leaves, because the top's registers must wait for the lanes' 3.2 ns of
+insertion at ss. A lane tree with less insertion shortens every chain.
+
+The tile's release 2.0 constraints carry the same clock-path slew limit,
+and ``make clock-slew`` reads the tile's trees with the lanes' and SRAMs'
+clock pins at every corner and mode. The targets are a spread of at most
+0.50 ns for the top's own ``clk`` registers at every corner, and each
+lane's registers (its pin's arrival plus the lane's mean insertion) within
+0.30 ns of the top's mean at every corner, so that the lane budgets hold in
+all four instances. ``make clock-spread`` measures both on the tile, from
+the lane's own spread run, and reports the SRAM clock pins and ``ring_clk``
+against the same means. ``make flat-timing`` checks the budgets. The tile's
+last repair raises the lane views' input hold constraints by the lanes'
+mean insertion, as the lane budget defines it, where release 1.1 took the
+middle of the earliest and latest clock paths.
+
+Spare kits
+~~~~~~~~~~
+
+The lane keeps release 1.1's kits of about 1% of its cells: kits of four
+flops and ten gates on a ring around the FIFO output and around the ring
+decode, and kits of one flop and eight gates spread over the core. Each kit
+of release 2.0 also holds a clock gate (``sdlclkp_2``), a delay cell
+(``dlygate4sd3_1``) and a clock buffer (``clkbuf_4``), so that a later
+change can gate a new register or mend a hold path. The spare clock gate's
+inputs are tied low like the gates', so it sits off the tree and draws no
+clock power.
+
+The top carries kits of its own, about 1% of its cells, each on its own tie
+cell: beside the merger, beside the history writer and beside the tile's
+register node, as Mondego-EDT integration notes ask of a next top spin.

@@ -101,7 +101,12 @@ TILE_LANE_SIGNOFF ?= build/signoff/edt_lane_class_three
 # lane mask ECO in its four lanes; RELEASE=1.0 gives the final checks, flat
 # timing and hand-off of release 1.0 instead.
 RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
+ifeq ($(RELEASE),2.0)
+RELEASE_LANE := build/edt_lane_2
+RELEASE_LANE_SIGNOFF := build/signoff/edt_lane_2
+RELEASE_TILE := build/edt_tile_2
+RELEASE_TILE_SIGNOFF := build/signoff/edt_tile_2
+else ifeq ($(RELEASE),1.0)
 RELEASE_LANE := $(LANE_ECO)
 RELEASE_LANE_SIGNOFF := $(TILE_LANE_SIGNOFF)
 RELEASE_TILE := build/edt_tile
@@ -190,13 +195,13 @@ ci-tile-function: $(MASK_CHANGE)/patched
 ci-lane-function:
 	signoff run signoff/edt_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/lane_function
 
-# Sign-off: the lane rebuilt from its sources to GDS, the class-three ECO
-# on it, the tile built with the changed lane (release 1.0), the lane mask
-# ECO on the released lane and the tile with it (release 1.1), the sign-off
-# command on all of them, then the project's own checks and the hand-off
-# views of release 1.1. Every step runs, and the target fails at the end if
-# any of them failed.
-SIGNOFF_STEPS := \
+# Sign-off of release 1.1: the lane rebuilt from its sources to GDS, the
+# class-three ECO on it, the tile built with the changed lane (release 1.0),
+# the lane mask ECO on the released lane and the tile with it (release 1.1),
+# the sign-off command on all of them, then the project's own checks and the
+# hand-off views of release 1.1. Every step runs, and the target fails at
+# the end if any of them failed.
+SIGNOFF_STEPS_1_1 := \
   "$(MAKE) --no-print-directory lane-final lane-abstract" \
   "$(MAKE) --no-print-directory -k -j 4 lane-signoff lane-eco-signoff signoff-tile-build lane-mask-signoff" \
   "$(MAKE) --no-print-directory -k -j 2 tile-signoff tile-mask-signoff" \
@@ -223,14 +228,31 @@ signoff-tile-build: lane-eco-views
 tile-signoff:
 	signoff run signoff/edt_tile.toml -j $(THREADS)
 
-signoff:
+# Sign-off of release 2.0: the lane laid out anew from the lane mask's
+# reference netlist, its sign-off and its clock checks
+SIGNOFF_STEPS_2_0 := \
+  "$(MAKE) --no-print-directory lane2-signoff" \
+  "$(MAKE) --no-print-directory clock-spread clock-slew CLOCK_LEVEL=lane" \
+  "$(MAKE) --no-print-directory clock-spread-selftest clock-slew-selftest CLOCK_LEVEL=lane"
+
+# Run every step, then fail if any of them failed
+define run_steps
 	@failed=0; \
-	  for step in $(SIGNOFF_STEPS); do \
+	  for step in $(1); do \
 	    echo "signoff: $$step"; \
 	    if ! bash -c "$$step"; then echo "signoff: FAILED $$step"; failed=$$((failed + 1)); fi; \
 	  done; \
 	  echo "signoff: $$failed steps failed"; \
 	  test $$failed -eq 0
+endef
+
+.PHONY: signoff-1.1
+
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS_2_0))
+
+signoff-1.1:
+	$(call run_steps,$(SIGNOFF_STEPS_1_1))
 
 clean-lane:
 	rm -rf $(LANE)
@@ -246,3 +268,4 @@ clean-lane:
 -include flow/edt_lane_2.mk
 -include flow/clock_checks.mk
 -include flow/power.mk
+-include flow/edt_tile_2.mk

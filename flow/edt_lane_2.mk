@@ -93,7 +93,7 @@ $(LANE2)/7_route.odb: $(LANE2)/stamps/route
 	$(call lane2_stage,route,BUILD=$(LANE2) FLOW_CORNERS="ss_100C_1v60 ff_n40C_1v95" $(LANE2_OPENROAD) flow/edt_lane_2/detail_route.tcl)
 
 $(LANE2)/stamps/eco: $(LANE2)/7_route.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(LANE2_SETTINGS) flow/edt_lane/extract.tcl flow/edt_lane_2/eco.tcl
+	@$(STAMP) $@ $< $(COMMON) $(LANE2_SETTINGS) flow/edt_lane/extract.tcl flow/edt_lane_2/eco.tcl flow/edt_lane_2/balance.tcl
 
 $(LANE2)/7_eco.odb: $(LANE2)/stamps/eco
 	$(call lane2_stage,extract_ss,BUILD=$(LANE2) EXTRACT_STAGE=7_route FLOW_CORNERS=ss_100C_1v60 $(LANE2_OPENROAD) flow/edt_lane/extract.tcl)

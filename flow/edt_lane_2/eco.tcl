@@ -78,10 +78,57 @@ foreach net [$block getNets] {
   }
 }
 
+# Size up each leaf buffer whose registers see a slow clock edge at ss.
+# Sign-off holds register clock pins to 150 ps at tt. On the first routed
+# lane, 37 clkbuf_8 leaves of 24 registers reached 0.24 to 0.31 ns at ss and
+# 717 pins went over at tt, and every pin over was on a leaf above 0.235 ns.
+set leaf_slew_limit 0.20
+set larger {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set sized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match clkbuf_* [$inst getName]] || ![dict exists $larger $master]} continue
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[[$load getMaster] findMTerm Q] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set pin [sta::find_pin [$load getName]/CLK]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  if {$worst <= $leaf_slew_limit} continue
+  replace_cell [sta::find_instance [$inst getName]] [dict get $larger $master]
+  puts [format "eco: leaf %s from %s at %.3f ns" [$inst getName] $master $worst]
+  incr sized
+}
+puts "eco: $sized leaf buffers sized up"
+
+# Balance the gated branches again on the extracted wires, in one pass of
+# buffers behind the early gates, placed by the legalisation below. On the
+# first routed lane the rarely opened gates' registers (calibration,
+# thresholds, FIFO entries) came 0.4 ns before the pipeline's at ss.
+source flow/edt_lane_2/balance.tcl
+set delay_master [[ord::get_db] findMaster $tree_delay_buffer]
+set stage_delay 0.16
+set times [branch_arrivals]
+set target [lindex [dict get $times ungated] 0]
+set added 0
+dict for {name entry} $times {
+  lassign $entry time count
+  if {$name eq "ungated" || $time >= $target - $balance_tolerance} continue
+  set stages [expr {min(3, max(1, int(round(($target - $time) / $stage_delay))))}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    delay_branch [$block findInst $name] $delay_master eco_balance_$added
+    incr added
+  }
+  puts [format "eco: %s at %.3f ns against %.3f ns, %d buffers" $name $time $target $stages]
+}
+puts "eco: $added balance buffers"
+
 # Repair slew and capacitance with a margin for the extracted wires, then
-# setup and hold, test controls freed as after the tree
+# setup and hold, test controls freed as after the tree. With 15% the
+# reroute left five data pins up to 2% over the slew limit at ss.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -232,7 +232,7 @@ tile-signoff:
 # reference netlist, its sign-off and its clock checks
 SIGNOFF_STEPS_2_0 := \
   "$(MAKE) --no-print-directory lane2-signoff" \
-  "$(MAKE) --no-print-directory clock-spread clock-slew CLOCK_LEVEL=lane" \
+  "$(MAKE) --no-print-directory -k clock-spread clock-slew CLOCK_LEVEL=lane" \
   "$(MAKE) --no-print-directory clock-spread-selftest clock-slew-selftest CLOCK_LEVEL=lane"
 
 # Run every step, then fail if any of them failed

@@ -44,3 +44,7 @@ tile_closure_run17,2026-12-25,7947f57,edt_tile,final,1.213,0.000,0.122,0,0,10940
 tile_closure_run18,2026-12-25,154831c,edt_tile,final,1.146,0.000,0.122,0,0,109700,70.3
 lane_mask_eco,2026-12-26,9bd54ab+,edt_lane,lane_mask,0.462,0.000,0.047,,0,264236,51.8
 make_signoff_clean_1_1,2026-12-26,09b8a84,edt_tile,final,1.146,0.000,0.122,0,0,109700,70.3
+tile_2_first_placement,2026-12-26,26063bb+,edt_tile,place,3.740,0.000,-1.203,0.0993,,82562,69.7
+tile_2_first_placement_run1,2026-12-26,26063bb+,edt_tile,grt,0.942,0.000,0.080,0,,105359,70.2
+tile_2_first_placement_run2,2026-12-26,26063bb+,edt_tile,grt,0.948,0.000,0.068,0,,106096,70.2
+tile_2_first_placement_run3,2026-12-26,26063bb+,edt_tile,grt,1.673,0.000,0.081,0,,106644,70.2

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""ECO picture: a block's cells in grey, an ECO's cells and wires in colour."""
+"""ECO picture: a block's logic cells in grey, an ECO's cells and wires in colour."""
 
 import argparse
 import re
@@ -79,13 +79,14 @@ def main():
         bottom = max(top + 1, height - int((y - die[1]) * args.scale))
         pixels[max(top, 0):min(bottom, height), max(left, 0):min(right, width)] = colour
 
+    # Fill and tap cells cover every free site, so only logic cells are drawn
     highlighted = []
     for name, master, x, y, _ in components:
         w, h = sizes.get(master, (0.46, 2.72))
         if name.replace("\\", "") in cells:
             highlighted.append((x, y, w, h))
-        else:
-            box(x, y, w, h, (200, 200, 200))
+        elif not re.search(r"__(fill|tap|decap)", master):
+            box(x, y, w, h, (185, 185, 185))
 
     # Draw the rerouted wires, three pixels wide so that they show at this scale
     drawn = 0

@@ -22,7 +22,7 @@ LANE_RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(s
 COMMON := flow/common/setup.tcl flow/common/scan.tcl
 LANE_SETTINGS := flow/edt_lane/settings.tcl constraints/edt_lane_func.sdc constraints/edt_lane_shift.sdc
 
-.PHONY: FORCE signoff ci ci-model ci-tile-function ci-lane-function ci-flow lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-abstract \
+.PHONY: FORCE signoff ci ci-model ci-tile-function ci-lane-function ci-flow ci-flow-2 lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-abstract \
   check-floorplan check-floorplan-selftest clean-lane
 
 # Run a stage into its log, and keep its time
@@ -181,9 +181,17 @@ CI := build/ci
 
 ci:
 	@start=$$(date +%s); \
-	  $(MAKE) --no-print-directory -j 4 --output-sync=line ci-model ci-tile-function ci-lane-function ci-flow tile-early && \
+	  $(MAKE) --no-print-directory -j 4 --output-sync=line ci-model ci-tile-function ci-lane-function ci-flow tile-early ci-flow-2 && \
 	  echo "ci: done in $$(( $$(date +%s) - start )) s" && \
-	  echo "ci: 5 passed, 0 failed"
+	  echo "ci: 6 passed, 0 failed"
+
+# The release 2.0 lane through global placement, and the early sign-off
+# run on it
+ci-flow-2: $(MASK_CHANGE)/patched
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory build/edt_lane_2/4_gpl.odb && \
+	  signoff run signoff/edt_lane_2.toml -j $(THREADS) --early build/edt_lane_2/4_gpl.odb --out build/signoff_early_lane2 && \
+	  echo "ci-flow-2: done in $$(( $$(date +%s) - start )) s"
 
 ci-model: $(CHANGE)/patched $(MASK_CHANGE)/patched
 	python3 model/edt_model.py --self-test

@@ -1449,6 +1449,20 @@ is repeated up to four times. Behind the gate the buffer toggles only while
 the gate is open. A clock buffer scales with the tree across corners,
 unlike a delay cell.
 
+The routed lane's wires change the picture, so the routed repair takes
+the tree up again on the extracted wires at ss. First each clock gets a
+``clkbuf_16`` beside its pin, because the tree builder puts its root at the
+middle of the sinks, and the wire from the pin to it, driven by the tile's
+``buf_4``, had 1.1 ns of slew at ss. Then every clock buffer whose
+registers see more than 0.20 ns at ss, or whose other loads see more than
+0.45 ns, is sized up by one step (``clkbuf_8`` to ``clkbuf_16``). On the
+first routed lane 37 ``clkbuf_8`` leaves of 22 to 24 registers gave 0.24
+to 0.31 ns at ss, and all of their 717 register clock pins were over
+sign-off's 150 ps at tt, while no pin on a faster leaf was. Last the gates
+are balanced again, with one to three ``clkbuf_2`` behind each gate whose
+registers come more than 0.05 ns before the ungated registers' mean, since
+the rarely opened gates' registers came 0.4 ns before the pipeline's there.
+
 The targets, measured by ``make clock-spread`` on the final layout with
 sign-off's parasitics, are a spread of at most 0.40 ns for ``clk`` and for
 ``ring_clk`` at ss, tt and ff, where the spread is the latest register

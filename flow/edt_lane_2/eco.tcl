@@ -78,29 +78,55 @@ foreach net [$block getNets] {
   }
 }
 
-# Size up each leaf buffer whose registers see a slow clock edge at ss.
-# Sign-off holds register clock pins to 150 ps at tt. On the first routed
-# lane, 37 clkbuf_8 leaves of 24 registers reached 0.24 to 0.31 ns at ss and
-# 717 pins went over at tt, and every pin over was on a leaf above 0.235 ns.
+# Drive each clock from a clkbuf_16 beside its pin. The tree builder puts
+# its root at the middle of the sinks, and the wire from the pin to it,
+# driven by the tile's buf_4, had 1.1 ns of slew at ss against the 0.50 ns
+# clock-path limit.
+set pin_buffer [[ord::get_db] findMaster $tree_root_buffer]
+foreach clock {clk ring_clk} {
+  set bterm [$block findBTerm $clock]
+  set port_net [$bterm getNet]
+  set root_net [odb::dbNet_create $block clknet_pin_$clock]
+  $root_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] { $iterm disconnect; $iterm connect $root_net }
+  set buffer [odb::dbInst_create $block $pin_buffer clkbuf_pin_$clock]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $root_net
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {[[$block getCoreArea] xMin]}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "eco: $clock driven from clkbuf_pin_$clock"
+}
+
+# Size up each clock buffer that gives a slow edge at ss. Sign-off holds
+# register clock pins to 150 ps at tt. On the first routed lane, 37
+# clkbuf_8 leaves of 24 registers reached 0.24 to 0.31 ns at ss and 717
+# pins went over at tt, and every pin over was on a leaf above 0.235 ns.
+# Other tree pins are held to the 0.50 ns limit with 10% to spare.
 set leaf_slew_limit 0.20
-set larger {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set tree_slew_limit 0.45
+set larger {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set sized 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match clkbuf_* [$inst getName]] || ![dict exists $larger $master]} continue
+  set over 0
   set worst 0.0
   foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
     set load [$iterm getInst]
-    if {[[$load getMaster] findMTerm Q] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} continue
-    set pin [sta::find_pin [$load getName]/CLK]
-    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set pin [sta::find_pin [$load getName]/[[$iterm getMTerm] getName]]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set limit [expr {[[$load getMaster] findMTerm Q] ne "NULL" ? $leaf_slew_limit : $tree_slew_limit}]
+    if {$slew > $limit} { set over 1 }
+    set worst [expr {max($worst, $slew)}]
   }
-  if {$worst <= $leaf_slew_limit} continue
+  if {!$over} continue
   replace_cell [sta::find_instance [$inst getName]] [dict get $larger $master]
-  puts [format "eco: leaf %s from %s at %.3f ns" [$inst getName] $master $worst]
+  puts [format "eco: clock buffer %s from %s at %.3f ns" [$inst getName] $master $worst]
   incr sized
 }
-puts "eco: $sized leaf buffers sized up"
+puts "eco: $sized clock buffers sized up"
 
 # Balance the gated branches again on the extracted wires, in one pass of
 # buffers behind the early gates, placed by the legalisation below. On the

@@ -1,0 +1,110 @@
+Release 2.0 lane
+================
+
+These runs laid out the lane of release 2.0 from the lane mask's reference
+netlist (``build/mask/1_synth.v``, 26,382 cells) with ``make lane2-final``
+and signed it off with ``make lane2-signoff``. Floorplan, grid, placement,
+finish and views are the released lane's scripts on ``build/edt_lane_2``;
+spares, clock tree, global route, detailed route and routed repair are
+``flow/edt_lane_2``. Every stage ran on this 15-core machine with release
+1.1's lane, its class-three ECO and a tile build running beside it, so the
+times below are of a loaded machine.
+
+Trial trees
+-----------
+
+Trees were built on the placed lane with placement RC, without repair, and
+timed at ss. The first figures show why release 1.1's tree is costly: with
+release 1.1's settings the tree builder makes ``clkbuf_16`` the sink buffer
+too, and 740 of the tree's cells were ``clkbuf_16``::
+
+   [INFO CTS-0050] Root buffer is sky130_fd_sc_hd__clkbuf_16.
+   [INFO CTS-0051] Sink buffer is sky130_fd_sc_hd__clkbuf_16.
+
+=====================================================  =====  ==========  ========
+Tree (root ``clkbuf_16``)                               Cells  ``clk`` ss  Clock mW
+=====================================================  =====  ==========  ========
+Release 1.1: list 4/8/16, clusters 20 within 60 um      740    0.771 ns    12.9
+List 4/8/16, ``clkbuf_8`` sinks, 24 within 100 um       680    0.358 ns    10.8
+List 4/8, ``clkbuf_8`` sinks, 24 within 100 um          685    0.459 ns    10.4
+List 4/8/16, ``clkbuf_8`` sinks, 30 within 120 um       660    0.624 ns    10.7
+=====================================================  =====  ==========  ========
+
+The spread is the latest register arrival less the earliest. The clock
+power is the report's default activity, on which every gated branch clocks
+every cycle, so it only ranks the trees. ``-balance_levels`` changed
+nothing. Per gate, the registers of one gate lay within 0.05 ns of each
+other, and the spread came from whole branches: the line buffer's slot
+gates 0.2 to 0.3 ns before the ungated registers. The tree stage therefore
+puts a ``clkbuf_2`` behind each early gate, in up to four passes (51
+buffers), which brought the branches within 0.19 ns at ss.
+
+``repair_timing -recover_power`` on release 1.1's placed tree resized 62
+cells (0.1% of the area) at 50% and stopped with a segmentation fault in
+``RecoverPower::recoverPower`` at 100% with both corners loaded, so it is
+not used.
+
+Global route and detailed routing
+---------------------------------
+
+Release 1.1's detailed routing met 22,035 violations in its first pass,
+11,557 of them met1 shorts, with 455 mm of wire on met1, because the lane
+is wide and short and most wires run east-west on met1 and met3. Trial
+global routes on the tree's database:
+
+==============================  ==========  ===========  ========
+Adjustment met1, met2, met3, 4  met1 demand  met3 demand  Overflow
+==============================  ==========  ===========  ========
+0.35, 0.35, 0.2, 0.15 (1.1)     58,232       44,784       0
+0.5, 0.35, 0.1, 0.1             48,242       54,125       0
+0.6, 0.35, 0.05, 0.1            37,112       62,556       183
+==============================  ==========  ===========  ========
+
+With the second setting the first pass met 18,714 violations (7,820 met1
+shorts) and the detailed route took 3,055 s, against 3,888 s for release
+1.1's lane on the same machine the same day. The routed repair took 1,826 s
+against 3,317 s.
+
+Run 1
+-----
+
+The first whole sign-off of the routed lane passed 27 checks and failed
+three::
+
+   FAIL  electrical   9 of 13 items passed
+        fail slew/func/ss_100C_1v60: 5 pins over; worst _28044_/Y 1.527 ns (at most 1.496)
+        fail capacitance/func/ss_100C_1v60: 2 pins over; worst _41881_/Y 140.4 fF (at most 137.3)
+   FAIL  clocks       13 of 16 items passed
+        fail port_skew/func/ss_100C_1v60/clk: 0.31225 ns (at most 0.3), u_correction.g_pixel[6].high_sum[4]_reg/CLK at 4.71, mean 4.398; 2 of 152 port registers over
+        fail slew/func/tt_025C_1v80: 300.78 ps (at most 150), spare_flop_172/CLK; 717 of 4588 pins over
+
+Power was 10.87 mW (clock 4.50, sequential 4.31, combinational 2.07),
+setup +0.616 ns at ss and hold +0.076 ns at ff. Every one of the 717 clock
+pins over 150 ps at tt hung on one of 37 ``clkbuf_8`` leaves of 22 to 24
+registers, whose output slew at ss was 0.237 to 0.31 ns; no pin on a leaf
+under 0.235 ns was over. The sign-off's register arrivals spread over
+0.624 ns at ss (0.365 at tt, 0.229 at ff): the pipeline's registers, behind
+those slow leaves, came last at 4.79 ns, and the rarely opened gates'
+registers (calibration, thresholds, FIFO entries, output word) first at
+4.17 ns.
+
+The routed repair now sizes up each clock leaf whose registers see more
+than 0.20 ns at ss on the extracted wires (``clkbuf_8`` to ``clkbuf_16``),
+then puts one to three ``clkbuf_2`` behind each gate whose registers come
+more than 0.05 ns before the ungated registers' mean, and repairs slew with
+25% margin instead of 15%.
+
+Run 2
+-----
+
+Run 2 repeated the routed repair with the leaf sizing and the second
+balance. It sized up 69 leaves and added 98 balance buffers, and rerouted
+1,634 nets, which took the detailed router four passes from 21,891
+violations plus two antenna rounds (33 nets, 150 diodes, then 3 nets). The
+repair script was edited for run 3 while run 2 was still reading it, and
+OpenROAD reads a script as it runs it, so run 2 stopped after its last
+route::
+
+   Error: eco.tcl, 202 invalid command name "et"
+
+Its database was not kept.

@@ -12,7 +12,9 @@ top `edt_tile`. A register ring at 25 MHz reaches every register, and full
 scan runs at 25 MHz. The third charge class came late and was added to the
 signed-off lane as an ECO (release 1.0). Release 1.1 adds a lane mask, which
 switches one lane's candidates off, as a metal-only ECO built from the
-released lane's spare cells.
+released lane's spare cells. Release 2.0, in progress, lays both levels
+out again from release 1.1's netlists to lower power, with clock trees
+built to a written plan (Mondego-EDT plan, Release 2.0).
 
 ![Routed tile](doc/tile_routed.png)
 
@@ -31,10 +33,29 @@ rewired spare cells in yellow on black (the mask flop and its kit near the
 pixel threshold register in the middle, the read-back kit by the ring
 decode to its west, the pair flags' kit to the east) and the whole of every
 net they join, by layer (met1 blue, met2 red, met3 green, met4 ochre), over
-the lane's cells in grey. `make lane-mask-picture` draws it with
+the lane's logic cells in grey (fill and tap cells, which cover every free
+site, are left out). `make lane-mask-picture` draws it with
 `scripts/eco_picture.py` from the ECO's DEF.
 
 ## Status
+
+Release 1.1 is the signed-off release. Release 2.0 is in progress and not
+signed off. `make signoff` now builds and signs off release 2.0, which so
+far means its lane, the lane's sign-off and the lane's clock checks; the
+tile of release 2.0 is not yet in it. `make signoff-1.1` runs release
+1.1's whole sign-off as before. The release 2.0 figures below come from
+runs on this machine in the working tree of this README's commit, named
+with each figure.
+
+| Release 2.0 item | State |
+|---|---|
+| Power of release 1.1 broken down (`make power-breakdown`, record "Power of release 1.1") | lane done: 12.648 mW, clock network 6.30 mW (half), 740 of its buffers `clkbuf_16`; tile open: its rebuild had not reached sign-off in this session |
+| Release 2.0 section of the plan and its review | written: doc/plan.rst, Release 2.0, and review rows P1 to P11; P1 corrected the power arithmetic (the top's own logic draws about 13.0 mW, since the SRAMs take 38.5 mW in the sign-off, so the tile's goal needs lanes near 10.1 mW) |
+| Lane of release 2.0 (`make lane2-final`, `make lane2-signoff`, record "Release 2.0 lane") | open: the first routed lane drew 10.87 mW (goal 11.38 mW, release 1.1 12.65 mW), setup +0.616 ns, hold +0.076 ns, and passed 27 sign-off checks, but failed `clocks` (717 register clock pins over 150 ps at tt on 37 slow `clkbuf_8` leaves, port skew 0.312 ns against 0.3 ns) and `electrical` (five data pins up to 2% over the slew limit); the routed repair now sizes up slow leaves, drives each clock from a buffer at its pin and balances the gates again (run 3 of the record) |
+| Clock checks (`make clock-spread`, `make clock-slew`, with self-tests) | written and self-tested; on release 1.1's lane the `clk` spread is 0.992 ns at ss and the clock-path slew 1.108 ns, and on release 2.0's first routed lane 0.624 ns and 1.118 ns (the pin's input wire), both over their limits |
+| Tile of release 2.0 (`make tile2-grt`, record "Tile of release 2.0, first placement and global route") | open: placed with spare kits of its own (99 cells, 1.10%), clock trees built and globally routed with no overflow, setup +1.673 ns and hold +0.081 ns on global-route wires (estimates); the top's `clk` registers spread over 0.781 ns at ss against 0.50 ns; not routed in detail, no sign-off |
+| Flat timing, final checks, IR sum and hand-off of release 2.0 | open: they need the tile of release 2.0 (`RELEASE=2.0` selects its databases) |
+| Whole `make signoff` of release 2.0 from a clean checkout, `--release` runs | open |
 
 Release 1.1 is commit 631adef (tag `v1.1` where tags were fetched): the
 design of commit 09b8a84, whose whole `make signoff` from a clean checkout
@@ -127,11 +148,11 @@ and three change nothing that a port shows (record "Mutant survivors").
   clock gates) and balanced by chains of `clkbuf_16` sized at ss on the
   extracted wires, in steps of about 0.24 ns. At ff and tt the branches
   agree within the port-skew bound, but no chain is sized for them.
-* Within a lane, `clk` registers spread over 0.80 ns of arrival, gated
-  against ungated branches, and over 1.02 ns after the change, whose two
-  new clock gates sit on their own leaves. The skew at the lane's port
-  registers stays within the sign-off's bound. The lane was not rebuilt to
-  balance it, since the closure needed no lane change.
+* Within release 1.1's lane, `clk` registers spread over 0.992 ns of
+  arrival at ss (0.525 ns at tt, 0.330 ns at ff, `make clock-spread` on its
+  sign-off run, spare flops included), gated against ungated branches. The
+  skew at the lane's port registers stays within the sign-off's bound.
+  Release 2.0's lane is built to 0.40 ns.
 * The tile's last repair works with the lanes' input budget through a copy
   of their views, whose hold constraints take the middle of each lane
   view's earliest and latest clock paths as the lane registers' mean
@@ -154,22 +175,29 @@ and three change nothing that a port shows (record "Mutant survivors").
 * A row with more candidates in one lane than the list deadline leaves time
   for (about 18 in lane 3 at 48 columns) loses its last candidates, which
   the interface specification states.
-* The SDC sets no slew limit on clock paths (`set_max_transition
-  -clock_path`), so the project's own runs have no clock-path slew check.
+* Release 1.1's constraints set no clock-path slew limit. Release 2.0's
+  set 0.50 ns (`constraints/edt_lane_clock_2.sdc`,
+  `constraints/edt_tile_clock_2.sdc`). OpenSTA does not judge a
+  `-clock_path` limit in its slew checks (a 0.10 ns limit gave the same
+  count as 0.50 ns), so neither the flow's repair nor the sign-off's
+  electrical check holds it, and `make clock-slew` is the only check of
+  it. On release 1.1's lane it reads 1.108 ns at ss on the wire from the
+  `clk` pin to the tree's root, driven by the tile's `buf_4` model.
 * The tile's mutant survivor (`u_lane3.u_ring_node.sample` load enable) and
   the lane's two control survivors change nothing that a port shows
   (record "Mutant survivors"). The sign-off's draws landed on none of the
   change's new lines, which were mutated by hand instead.
 * The tile's repair steps and the frozen lane's repair share their reroute
   steps as copies, since the lane's scripts are frozen with the lane.
-* The top has no spare cells, so any change in the top needs new base
-  layers. A next top spin should carry spare kits like the lane's (about 1%
-  of its cells), with clock gates and delay cells among them, beside the
-  merger, the history writer and the tile's register node.
-* The lane's spare kits hold no clock gate and no delay cell. After the
-  lane mask, 33 spare flops and 214 spare gates are left (record "Lane mask
-  as a metal-only ECO"); a change that needs a new gated register bank or
-  hold delay in the lane needs new base layers.
+* Release 1.1's top has no spare cells, so any change in it needs new base
+  layers. Release 2.0's tile carries seven kits (99 cells, 1.10% of the
+  top's cells) beside the merger, the history writer and the register node
+  and in each other region, each with a clock gate, a delay cell and a
+  clock buffer.
+* Release 1.1's lane spare kits hold no clock gate and no delay cell.
+  After the lane mask, 33 spare flops and 214 spare gates are left (record
+  "Lane mask as a metal-only ECO"). Release 2.0's lane kits add a clock
+  gate, a delay cell and a clock buffer to each kit (280 spare cells).
 * The lane mask's ECO changed li1 in 12 small via enclosures (0.062 um2 in
   all) where the router's new pin-access vias reach past a cell's li1 pin.
   li1 lies above the contact mask licon, which is unchanged, so the change
@@ -181,6 +209,20 @@ and three change nothing that a port shows (record "Mutant survivors").
   deadline (Mondego-EDT interface, Lane registers; review M1).
 * A release 1.0 host that wrote bit 15 of `PIXEL_THRESHOLD` now masks that
   lane, and reads the bit back.
+* The testbench does not compare `CANDIDATES_DROPPED` of a masked run with
+  an unmasked run of the same frame. The bench is held unchanged for
+  release 2.0, so the gap stays.
+* Release 2.0's flow scripts copy release 1.1's where a stage changes
+  (spares, global and detailed route, routed repair), since release 1.1's
+  scripts stay unchanged so that it still builds; `duplicates` lists these
+  copies. The lane's tree stage holds its own copy of the gate balancing
+  procedures that `flow/edt_lane_2/balance.tcl` gives the routed repair.
+* The spare flops of both releases stay on the core clock so that they are
+  timed, which costs 0.109 mW in release 1.1's lane (record "Power of
+  release 1.1") and counts them in the clock spread.
+* Each round of antenna repair in the routed repair reruns the detailed
+  router over the whole lane, and most of the lane's repair time is in
+  those rounds.
 * The tile's sign-off of release 1.1 takes release 1.0's tile in DEF form as
   its `[frozen]` start, because the command refuses a start that is byte for
   byte the final database, which the tile of release 1.1 is.
@@ -232,7 +274,12 @@ sign-off of that commit and a tile build running beside it (5 minutes
 | `make tile-mask-final`, `make tile-mask-views`, `make tile-mask-signoff` | the tile of release 1.1 in `build/edt_tile_mask/`: release 1.0's database with the lane mask's GDS merged in and timing views written with its views, and its sign-off |
 | `make tile-place`, `make tile-final` | the tile placed with four copies of the changed lane, then routed to GDS in `build/edt_tile/` |
 | `make tile-views`, `make tile-arrivals` | the tile's LEF, netlist, SPEF and Liberty per mode and corner; each clock region's mean arrival against the lanes' registers |
-| `make signoff` | the lane rebuilt to GDS, both ECOs, the tile, the sign-off command on the lane, both changed lanes and the tile of each release, the benches of both changes, and the checks below and the hand-off of release 1.1; it fails at the end if any step failed |
+| `make signoff` | release 2.0 so far: its lane built to GDS with its views, its sign-off, and the clock checks with their self-tests; it fails at the end if any step failed |
+| `make signoff-1.1` | release 1.1: the lane rebuilt to GDS, both ECOs, the tile, the sign-off command on the lane, both changed lanes and the tile of each release, the benches of both changes, and the checks below and the hand-off of release 1.1; it fails at the end if any step failed |
+| `make lane2-final`, `make lane2-views`, `make lane2-signoff` | the lane of release 2.0 in `build/edt_lane_2/`, from the lane mask's reference netlist, with its GDS, SPEF and abstract, and its sign-off |
+| `make tile2-grt` | the tile of release 2.0 in `build/edt_tile_2/`, with the release 2.0 lane's abstract, through its spare kits, clock trees and global route |
+| `make clock-spread`, `make clock-slew` | each clock's register arrival spread at every corner, and the slew at every clock tree pin against the constraints' clock-path limit, on a sign-off run (`CLOCK_LEVEL=lane` or `tile`) |
+| `make power-breakdown` | a sign-off run's power by group, clock structure and unit (release 1.1's by default, `POWER_LANE_RUN` and `POWER_TILE_RUN` for others) |
 | `make check-final` | release 1.1's final databases held to the partition utilization, channels, pins and chains, and a pattern shifted through every chain of both final netlists |
 | `make check-ir-sum` | the two levels' static IR drops added rail by rail against 3% |
 | `make flat-timing` | flat timing of both final netlists with their SPEFs, and the lane budgets in all four instances |
@@ -242,22 +289,22 @@ sign-off of that commit and a tile build running beside it (5 minutes
 Each check of the project's own has a self-test target (`...-selftest`)
 that feeds it a bad copy and must see it fail. Each stage saves its
 database and is redone only when the content of its inputs changes.
-`build/` may be a link to a cache folder. A whole `make signoff` from a
-clean clone of release 1.0 took 3 hours 13 minutes with other work beside
-it, most of it in the lane's routing and repair and the tile's repair. It
-rebuilt the lane and the changed lane byte for byte, signed off all three
-levels, and passed every own check, flat timing and the hand-off. Its one
-failed step is described in the record "Whole sign-off from a clean
-checkout". On the 15-core, 2.0 GHz machine of release 1.1's clean run, the
-whole run takes about 8 hours: the lane 2 hours 48 minutes (its detailed
-routing 93 minutes and its routed repair 67), the class-three ECO 41
-minutes, the tile to its balance stage 26 minutes, its repair 2 hours 8
-minutes and its fix stage 42 minutes, and the sign-offs, benches, checks
-and hand-off about 1 hour more. That is longer than one sitting, and the
-run was stopped once and taken up again. Since no stage is redone while
-its inputs are unchanged, `make signoff` run again in the same folder
-takes up the build where it stopped; a stage that was stopped midway runs
-again from its start.
+`build/` may be a link to a cache folder. Since no stage is redone while
+its inputs are unchanged, a `make` run again in the same folder takes the
+build up where it stopped; a stage that was stopped midway runs again from
+its start.
+
+All durations here were measured on this machine (15 cores, 2.0 GHz, 48
+GiB) with other runs beside them. Release 1.1's whole `make signoff-1.1`
+from a clean checkout takes about 8 hours (record "Whole sign-off from a
+clean checkout", Release 1.1): the lane 2 hours 48 minutes, the
+class-three ECO 41 minutes, the tile to its balance stage 26 minutes, its
+repair 2 hours 8 minutes and its fix stage 42 minutes, and the sign-offs,
+benches, checks and hand-off about 1 hour more. In this session's rebuild
+the released lane's detailed route took 3,888 s and its routed repair
+3,317 s, against 3,055 s and 1,826 s for the first routing of release
+2.0's lane beside it (record "Release 2.0 lane"). No whole run of release
+2.0 has been made yet.
 
 ## Layout of the repository
 

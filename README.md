@@ -253,8 +253,11 @@ own failing self-test; the tile's placement with the placed lane's abstract
 and the same check on the placed tile (chains through lanes 0 to 3 and then
 the top's segment, channels, macro orientations) with its self-test; a scan
 shift through every chain of the placed lane and a four-state simulation of
-the tile after reset, each with its self-test; and the tile's synthesis with
-`signoff run --early` on its netlist. `.ci/run` installs `patch` if it is
+the tile after reset, each with its self-test; the tile's synthesis with
+`signoff run --early` on its netlist; and the release 2.0 lane through
+global placement with `signoff run --early` on it. The release 2.0 tile
+has no early run in CI, since its configuration reads the routed release
+2.0 lane's abstract, which CI does not build. `.ci/run` installs `patch` if it is
 missing and calls it. From a clean clone with an empty HOME it took
 7 minutes 22 seconds on this machine at commit 546e8e3, with the whole
 sign-off of that commit and a tile build running beside it (5 minutes

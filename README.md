@@ -101,7 +101,7 @@ from a clean checkout", Release 1.1).
 | Whole `make signoff` from a clean checkout | closed for release 1.1: `signoff: 0 steps failed`, exit 0, on commit 09b8a84 over two sittings (the first, on 1dc1fb7, stopped in the tile's repair after its lane mask sign-off had failed on a make dependency fixed in b8de76f; the second took the build up from there in 3 h 51 min); the lane and class-three lane byte for byte equal to release 1.0's, all five sign-offs SIGNOFF PASS with the lock compared, both benches, every own check, flat timing and 25 of 25 hand-off checks passed. Release 1.0's ended with exit 0 (commit 9bd54ab) |
 | `signoff run --release` on every configuration of release 1.1 | closed: SIGNOFF PASS for `edt_lane` (29), `edt_lane_class_three` (30), `edt_lane_mask` (30) and `edt_tile_lane_mask` (32), each with `lock` and `record` passed, in the working tree at 546e8e3 and again on the clean build at 09b8a84 (`runs/release_1_1.rst`) |
 
-Nothing is open in `signoff/pending`. The weaknesses that remain are listed below.
+For release 1.1 nothing is open. `signoff/pending` lists release 2.0's open items under the project's own keys (the tile not routed, its power goal not measured, the tile's power breakdown not run). The weaknesses that remain are listed below.
 
 ## Targets
 

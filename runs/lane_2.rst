@@ -108,3 +108,59 @@ route::
    Error: eco.tcl, 202 invalid command name "et"
 
 Its database was not kept.
+
+Run 3
+-----
+
+Run 3 is the routed repair of commit 24f18e4 on run 1's routed lane: each
+clock driven from a ``clkbuf_16`` beside its pin, 69 clock buffers sized
+up (``clkbuf_8`` to ``clkbuf_16``), 99 balance buffers behind early
+gates, 42 hold buffers, and 1,577 nets rerouted. The repair took 7,097 s:
+the detailed router needed eight passes from about 13,000 violations, and
+each of the two antenna rounds that followed (33 nets, then 4) routed the
+whole lane again. The whole sign-off, run with ``--record``, passed 25
+checks and failed four::
+
+   fail hold/func/ff_n40C_1v95: -0.048794 ns (at least 0), u_capture.u_frame_tracker.since_start[1]_reg/Q to u_capture.slot_stage[4][7]_reg/SCD; 7 of 9216 endpoints miss, by 0.1379 ns in all
+   fail slew/func/tt_025C_1v80: 201.37 ps (at most 150), spare_flop_136/CLK; 22 of 4588 pins over
+   fail slew/func/ss_100C_1v60: 3 pins over; worst _41852_/Y 1.604 ns (at most 1.488)
+   fail hold_slack_ns: -0.048794 (at least 0.03)
+
+``make clock-spread`` and ``make clock-slew`` on the same run::
+
+   lane func ss_100C_1v60 clk registers 4497 least 3.748 mean 3.990 most 4.260 spread 0.513 limit 0.400 FAIL
+   lane func tt_025C_1v80 clk registers 4497 least 2.092 mean 2.227 most 2.392 spread 0.300 limit 0.400 PASS
+   lane func ff_n40C_1v95 clk registers 4497 least 1.375 mean 1.462 most 1.565 spread 0.190 limit 0.400 PASS
+   lane func ss_100C_1v60 clk pins 6978 worst 0.557 at clkbuf_leaf_16_clk_regs/A (buffer) limit 0.500 over 80 FAIL
+
+==========================  ===========  ===========  ===========
+Figure (sign-off)           Release 1.1  Run 1        Run 3
+==========================  ===========  ===========  ===========
+Power (workload, tt)        12.648 mW    10.875 mW    11.374 mW
+Clock group                 6.296 mW     4.498 mW     5.022 mW
+Setup at ss                 +0.462 ns    +0.616 ns    +0.653 ns
+Hold (worst corner)         +0.047 ns    +0.076 ns    -0.049 ns
+Register clock pins >150ps  0            717          22
+Port skew at ss             (passed)     0.312 ns     0.261 ns
+clk spread at ss        0.992 ns     0.624 ns     0.513 ns
+Worst clock-path slew, ss   1.108 ns     1.118 ns     0.557 ns
+==========================  ===========  ===========  ===========
+
+The pin buffers took the input wire off the limit (``ring_clk``'s worst is
+now 0.289 ns), and 695 of the 717 slow register clock pins are gone. The
+repair's changes cost 0.50 mW, so the lane is 10.1% below release 1.1,
+just inside its goal, and far from the 10.1 mW that the tile's goal needs.
+Four faults are left, each with a cause that the next lane build can
+remove in the tree stage rather than in the repair:
+
+* The leaves sized up to ``clkbuf_16`` load their parent nets more, and 80
+  leaf inputs on the ``clk_regs`` tree now see 0.557 ns at ss.
+* The spread at ss is the rarely opened calibration and counter registers
+  (earliest) against the pipeline's (latest). One balance pass with a
+  fixed 0.16 ns a stage, on nets with no parasitics yet, did not close it.
+* The hold misses are shift hops into the slot stages whose clocks the
+  balance buffers moved after the hold repair had run on the old arrivals.
+* Three data pins are over the slew limit after the reroute, as in run 1.
+
+A fourth routed repair would take another two hours, so run 3 is the lane
+of record for now (``signoff/pending``).

@@ -14,6 +14,21 @@ edt_lane,setup_slack_ns,0.476666
 edt_lane,synth_cells,26361
 edt_lane,timed_endpoints,18530
 edt_lane,wire_length_um,1.18887e+06
+edt_lane_2,bench_latency_cycles,14
+edt_lane_2,bench_pixels_per_cycle,8
+edt_lane_2,cell_area_um2,260834
+edt_lane_2,core_area_um2,526987
+edt_lane_2,die_area_um2,539091
+edt_lane_2,excepted_endpoints,5152
+edt_lane_2,exceptions,24
+edt_lane_2,hold_slack_ns,-0.048794
+edt_lane_2,max_delays_ns,12
+edt_lane_2,period_ns,12
+edt_lane_2,power_mw,11.3739
+edt_lane_2,setup_slack_ns,0.653114
+edt_lane_2,synth_cells,26382
+edt_lane_2,timed_endpoints,18602
+edt_lane_2,wire_length_um,1.20362e+06
 edt_lane_class_three,bench_latency_cycles,14
 edt_lane_class_three,bench_pixels_per_cycle,8
 edt_lane_class_three,cell_area_um2,264236

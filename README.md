@@ -129,6 +129,10 @@ and are estimates.
 | Lane cells | 18,000 planned, 36,000 ceiling | 26,361 synthesized, 29,027 placed (29,212 after the class-three change, unchanged by the mask) | Lane sign-offs |
 | Top's own cells | 11,000 planned, 22,000 ceiling | 8,312 synthesized, 11,548 placed | Tile sign-off |
 | Power, sustained workload at tt | none set | tile 102.1 mW, lane 12.65 mW | Tile and lane sign-offs |
+| Release 2.0 lane power, sustained workload at tt | at most 11.38 mW (10% below 1.1) | 11.374 mW, not signed off (10.875 mW in run 1 before the routed repair's clock fixes) | Release 2.0 lane, run 3 |
+| Release 2.0 lane setup and hold | setup +0.25 ns, hold +0.03 ns | +0.653 ns, -0.049 ns (7 shift hops at ff) | Release 2.0 lane, run 3 |
+| Release 2.0 lane `clk` spread | at most 0.40 ns at every corner | 0.513 ns at ss, 0.300 at tt, 0.190 at ff (release 1.1: 0.992, 0.525, 0.330) | `make clock-spread` |
+| Release 2.0 tile power | at most 91.84 mW | not measured (tile at global route) | Tile of release 2.0 |
 | Coverage, lines and branches | 90% | tile 99.7% and 98.8%, lane 99.7% and 99.3%, changed lanes 99.7% and 99.4% | sign-off runs |
 | Mutants, tile | 85% and 70% | 100% (30 of 30) and 95% (19 of 20) | Mutant survivors |
 | Mutants, lane and changed lanes | 85% and 70% | 100% (30 of 30) and 90% (18 of 20); the class-three change's own lines 11 of 11 and the lane mask's 19 of 19 by hand | Mutant survivors, Class-three bench, Lane mask bench |

@@ -44,8 +44,9 @@ signed off. `make signoff` now builds and signs off release 2.0, which so
 far means its lane, the lane's sign-off and the lane's clock checks; the
 tile of release 2.0 is not yet in it. `make signoff-1.1` runs release
 1.1's whole sign-off as before. The release 2.0 figures below come from
-runs on this machine in the working tree of this README's commit, named
-with each figure.
+runs on this machine, named with each figure; the records give each run's
+commit (the lane's run 3 is commit 24f18e4, whose lane flow is unchanged
+since).
 
 | Release 2.0 item | State |
 |---|---|

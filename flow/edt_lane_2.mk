@@ -12,7 +12,7 @@ LANE2_SETTINGS := $(LANE_SETTINGS) flow/edt_lane_2/settings.tcl constraints/edt_
 LANE2_SPEFS := $(foreach corner,$(CORNERS),$(LANE2)/8_final_$(corner).spef)
 LANE2_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(LANE2_ABSTRACT)/edt_lane_$(mode)_$(corner).lib))
 
-.PHONY: lane2-floorplan lane2-place lane2-cts lane2-grt lane2-route lane2-eco lane2-final lane2-spef lane2-abstract \
+.PHONY: lane2-floorplan lane2-place lane2-cts lane2-grt lane2-route lane2-repair lane2-eco lane2-final lane2-spef lane2-abstract \
   lane2-views lane2-signoff
 
 lane2-floorplan: $(LANE2)/2_floorplan.odb
@@ -20,6 +20,7 @@ lane2-place: $(LANE2)/5_place.odb
 lane2-cts: $(LANE2)/6_cts.odb
 lane2-grt: $(LANE2)/7_grt.odb
 lane2-route: $(LANE2)/7_route.odb
+lane2-repair: $(LANE2)/7_repair.odb
 lane2-eco: $(LANE2)/7_eco.odb
 lane2-final: $(LANE2)/8_final.gds
 lane2-spef: $(LANE2_SPEFS)
@@ -75,7 +76,7 @@ $(LANE2)/5_place.odb: $(LANE2)/stamps/place
 
 # Clock tree, routing and routed repair of release 2.0, at ss and ff
 $(LANE2)/stamps/cts: $(LANE2)/5_place.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(LANE2_SETTINGS) flow/edt_lane_2/cts.tcl
+	@$(STAMP) $@ $< $(COMMON) $(LANE2_SETTINGS) flow/edt_lane_2/cts.tcl flow/edt_lane_2/balance.tcl
 
 $(LANE2)/6_cts.odb: $(LANE2)/stamps/cts
 	$(call lane2_stage,cts,BUILD=$(LANE2) FLOW_CORNERS="ss_100C_1v60 ff_n40C_1v95" $(LANE2_OPENROAD) flow/edt_lane_2/cts.tcl)
@@ -92,13 +93,22 @@ $(LANE2)/stamps/route: $(LANE2)/7_grt.odb FORCE
 $(LANE2)/7_route.odb: $(LANE2)/stamps/route
 	$(call lane2_stage,route,BUILD=$(LANE2) FLOW_CORNERS="ss_100C_1v60 ff_n40C_1v95" $(LANE2_OPENROAD) flow/edt_lane_2/detail_route.tcl)
 
-$(LANE2)/stamps/eco: $(LANE2)/7_route.odb FORCE
+$(LANE2)/stamps/repair: $(LANE2)/7_route.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(LANE2_SETTINGS) flow/edt_lane/extract.tcl flow/edt_lane_2/eco.tcl flow/edt_lane_2/balance.tcl
+
+$(LANE2)/7_repair.odb: $(LANE2)/stamps/repair
+	$(call lane2_stage,extract_route_ss,BUILD=$(LANE2) EXTRACT_STAGE=7_route FLOW_CORNERS=ss_100C_1v60 $(LANE2_OPENROAD) flow/edt_lane/extract.tcl)
+	$(call lane2_stage,extract_route_ff,BUILD=$(LANE2) EXTRACT_STAGE=7_route FLOW_CORNERS=ff_n40C_1v95 $(LANE2_OPENROAD) flow/edt_lane/extract.tcl)
+	$(call lane2_stage,repair,BUILD=$(LANE2) ECO_STEP=repair FLOW_CORNERS="ss_100C_1v60 ff_n40C_1v95" $(LANE2_OPENROAD) flow/edt_lane_2/eco.tcl)
+
+# Fix what the repair's reroute moved, on wires extracted again
+$(LANE2)/stamps/eco: $(LANE2)/7_repair.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(LANE2_SETTINGS) flow/edt_lane/extract.tcl flow/edt_lane_2/eco.tcl flow/edt_lane_2/balance.tcl
 
 $(LANE2)/7_eco.odb: $(LANE2)/stamps/eco
-	$(call lane2_stage,extract_ss,BUILD=$(LANE2) EXTRACT_STAGE=7_route FLOW_CORNERS=ss_100C_1v60 $(LANE2_OPENROAD) flow/edt_lane/extract.tcl)
-	$(call lane2_stage,extract_ff,BUILD=$(LANE2) EXTRACT_STAGE=7_route FLOW_CORNERS=ff_n40C_1v95 $(LANE2_OPENROAD) flow/edt_lane/extract.tcl)
-	$(call lane2_stage,eco,BUILD=$(LANE2) FLOW_CORNERS="ss_100C_1v60 ff_n40C_1v95" $(LANE2_OPENROAD) flow/edt_lane_2/eco.tcl)
+	$(call lane2_stage,extract_repair_ss,BUILD=$(LANE2) EXTRACT_STAGE=7_repair FLOW_CORNERS=ss_100C_1v60 $(LANE2_OPENROAD) flow/edt_lane/extract.tcl)
+	$(call lane2_stage,extract_repair_ff,BUILD=$(LANE2) EXTRACT_STAGE=7_repair FLOW_CORNERS=ff_n40C_1v95 $(LANE2_OPENROAD) flow/edt_lane/extract.tcl)
+	$(call lane2_stage,fix,BUILD=$(LANE2) ECO_STEP=fix FLOW_CORNERS="ss_100C_1v60 ff_n40C_1v95" $(LANE2_OPENROAD) flow/edt_lane_2/eco.tcl)
 
 $(LANE2)/stamps/final: $(LANE2)/7_eco.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(LANE_SETTINGS) flow/edt_lane/finish.tcl flow/common/stream_gds.py

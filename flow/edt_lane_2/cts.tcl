@@ -14,14 +14,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
-# Build the trees of clk and ring_clk. Leaf clusters of up to 24 registers
-# within 100 um, each on a clkbuf_8; the gates' outputs get trees of their
-# own. No non-default rule, since repair after the tree stops on one
-# (ODB-0445).
+# Build the trees of clk and ring_clk: leaf clusters of up to
+# $tree_cluster_size registers within $tree_cluster_diameter um, each on a
+# clkbuf_8, clkbuf_8 for the levels above, a buffer at least every
+# $tree_buffer_distance um, and no dummy loads. The gates' outputs get trees
+# of their own. No non-default rule, since repair after the tree stops on
+# one (ODB-0445). The choices are the trial trees' of the record "Release
+# 2.0 lane".
 set_placement_padding -masters $tie_master -left 1 -right 1
-clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
+clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers -tree_buf $tree_level_buffer \
   -sink_clustering_enable -sink_clustering_buffer $tree_leaf_buffer \
   -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
+  -distance_between_buffers $tree_buffer_distance -dont_use_dummy_load \
   -apply_ndr none -repair_clock_nets
 detailed_placement
 connect_supplies {*}$supply_nets
@@ -29,105 +33,40 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 read_constraints $clock_sdc
 estimate_parasitics -placement
+source flow/edt_lane_2/balance.tcl
+puts [format "cts: clk spread %.3f ns at ss as built" [clk_spread]]
 
-# The registers below each clock gate of clk, found through the gate's tree
-proc gate_registers {gate} {
-  set found {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master findMTerm Q] ne "NULL"} {
-        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
-      } elseif {[$master findMTerm X] ne "NULL" && [[$iterm getMTerm] getName] eq "A"} {
-        lappend nets [[$inst findITerm X] getNet]
-      }
-    }
-  }
-  return $found
+# Drive each clock from a clkbuf_16 beside its pin, and give each flop
+# left on a trunk net a buffer of its own
+pin_buffers $tree_root_buffer {clk ring_clk}
+buffer_trunk_flops sky130_fd_sc_hd__clkbuf_4 trunk cts
+
+# Size up slow clock buffers. The limits are on placement wires at ss,
+# below the routed ones: on the first routed lane a leaf over 0.18 ns here
+# always read over 0.235 ns extracted, the slew at which its registers went
+# over 150 ps at tt, and the median leaf read 1.3 times its placement slew.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  if {![size_clock_buffers $cts_leaf_slew $cts_tree_slew cts]} break
 }
 
-proc clock_gates {} {
-  set gates {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    lappend gates $inst
-  }
-  return $gates
-}
-
-# Mean arrival at ss of each gate's registers and of the ungated ones, in ns
-proc branch_arrivals {} {
-  set arrivals [dict get [::clock_arrival::latencies] clk]
-  set gated {}
-  set times {}
-  foreach gate [clock_gates] {
-    set values {}
-    foreach name [gate_registers $gate] {
-      set pin [sta::find_pin $name]
-      dict set gated $name 1
-      if {$pin ne "NULL" && [dict exists $arrivals $pin $::slow_corner]} {
-        lappend values [expr {[dict get $arrivals $pin $::slow_corner] * 1e9}]
-      }
-    }
-    if {[llength $values]} {
-      dict set times [$gate getName] [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
-    }
-  }
-  set values {}
-  dict for {pin corners} $arrivals {
-    if {[dict exists $gated [get_full_name $pin]]} continue
-    lappend values [expr {[dict get $corners $::slow_corner] * 1e9}]
-  }
-  dict set times ungated [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
-  return $times
-}
-
-# Delay early gated branches toward the ungated registers. The tree builder
-# balances each gate's own tree, but not the gates against each other: the
-# line buffer's slot gates came out 0.2 to 0.3 ns before the ungated
-# registers at ss. A clock buffer behind a gate's output delays its branch
-# and toggles only while the gate is open, and clock buffers scale with the
-# tree across corners.
-set delay_master [[ord::get_db] findMaster $tree_delay_buffer]
+# Balance the branches, re-measured after each legalisation
 set added 0
 for {set pass 1} {$pass <= $balance_passes} {incr pass} {
-  set times [branch_arrivals]
-  set target [lindex [dict get $times ungated] 0]
-  set early 0
-  dict for {name entry} $times {
-    lassign $entry time count
-    if {$name eq "ungated" || $time >= $target - $balance_tolerance} continue
-    set gate [$block findInst $name]
-    set pin [$gate findITerm GCLK]
-    set branch [$pin getNet]
-    set gated [odb::dbNet_create $block clknet_balance_$added]
-    $gated setSigType CLOCK
-    set buffer [odb::dbInst_create $block $delay_master clkbuf_balance_$added]
-    $pin disconnect
-    $pin connect $gated
-    [$buffer findITerm A] connect $gated
-    [$buffer findITerm X] connect $branch
-    $buffer setLocation {*}[$gate getLocation]
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: pass %d, %s at %.3f ns against %.3f ns, delayed" $pass $name $time $target]
-    incr added
-    incr early
-  }
-  if {!$early} break
   set_placement_padding -masters $tie_master -left 1 -right 1
   detailed_placement
   estimate_parasitics -placement
+  puts [format "cts: pass %d, clk spread %.3f ns at ss" $pass [clk_spread]]
+  set new [balance_branches $tree_delay_buffer $balance_stage_delay $balance_tolerance 2 $tree_register_root balance cts]
+  if {!$new} break
+  incr added $new
 }
+set_placement_padding -masters $tie_master -left 1 -right 1
+detailed_placement
 connect_supplies {*}$supply_nets
 estimate_parasitics -placement
 puts "cts: $added balance buffers"
+puts [format "cts: clk spread %.3f ns at ss after balancing" [clk_spread]]
 set handle [open $reports/6_cts_branches.txt w]
 dict for {name entry} [branch_arrivals] { puts $handle "$name [lindex $entry 0] [lindex $entry 1]" }
 close $handle

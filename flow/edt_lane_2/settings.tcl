@@ -11,23 +11,38 @@ set spare_gates {
 }
 set spare_clock_cells {sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__clkbuf_4}
 
-# Clock tree
+# Clock tree (the record "Release 2.0 lane", trial trees)
 set tree_root_buffer sky130_fd_sc_hd__clkbuf_16
 set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set tree_level_buffer sky130_fd_sc_hd__clkbuf_8
 set tree_leaf_buffer sky130_fd_sc_hd__clkbuf_8
-set tree_cluster_size 24
-set tree_cluster_diameter 100
+set tree_cluster_size 16
+set tree_cluster_diameter 80
+set tree_buffer_distance 150
+set tree_register_root clkbuf_regs_0_clk
 set tree_delay_buffer sky130_fd_sc_hd__clkbuf_2
 set balance_passes 4
-set balance_tolerance 0.05
+set balance_tolerance 0.08
+set balance_stage_delay 0.15
+
+# Clock slew limits at ss for the tree stage (placement wires) and for the
+# routed repair (extracted wires)
+set cts_leaf_slew 0.15
+set cts_tree_slew 0.30
+set eco_leaf_slew 0.22
+set eco_tree_slew 0.45
 
 # Repair margins
 set cts_setup_margin 0.30
 set cts_hold_margin 0.08
 set route_setup_margin 0.30
 set route_hold_margin 0.08
-set eco_setup_margin 0.30
-set eco_hold_margin 0.08
+set repair_setup_margin 0.30
+set repair_hold_margin 0.08
+# The fix after the repair's reroute mends only what the reroute moved,
+# against sign-off's goals (setup 0.25 ns, hold 0.03 ns) with a little over
+set fix_setup_margin 0.28
+set fix_hold_margin 0.05
 
 # Global route
 # The lane is wide and short, so most of its wires run east-west on met1

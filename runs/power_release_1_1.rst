@@ -8,8 +8,7 @@ extracted parasitics, mode ``func``, corner tt_025C_1v80. Half of it is
 the clock network. Release 2.0 must lower each level's power by 10% with no
 RTL change, so this record splits the sign-off's figure by clock structure
 and by unit, and sizes the layout levers against it. The tile's sign-off
-run did not exist when this record was written, so the tile is not broken
-down here (see The tile).
+run came later in the same rebuild, and its table is in The tile.
 
 How it was run
 --------------
@@ -171,18 +170,60 @@ workload, since their gates never open.
 The tile
 --------
 
-Not run. ``build/signoff/edt_tile_lane_mask`` did not exist when this
-record was written, so ``make power-breakdown-tile`` failed on the missing
-report and the tile has no table here. Its sign-off's total, 102.05 mW,
-counts each lane at its own run's 12.65 mW (50.6 mW for four) and each SRAM
-at its typical Liberty power plus the specification's 5 mW, 38.5 mW for
-four (the plan, Release 2.0). The top's own logic therefore draws about
-13.0 mW, not the 31.4 mW that a 20 mW SRAM share would leave. Where those
-13.0 mW go (clock network, region chains, pixel bus, merger, history path)
-is left for ``make power-breakdown-tile`` once the run exists. The script
-then adds each lane's own run and each SRAM's 5 mW from the tile's
-configuration before the sum check, and lists the pixel bus repeaters, the
-macros and the top's own cells in rows of their own.
+The tile's run folder is ``build/signoff/edt_tile_lane_mask``, from the
+lane mask tile's sign-off of the same rebuild (SIGNOFF PASS, 32 passed,
+102.05 mW, setup +1.146 ns, hold +0.122 ns, all equal to release 1.1's
+record). ``make power-breakdown-tile`` adds each lane's own run (12.648 mW)
+and each SRAM's 5 mW from the tile's configuration before its sum check::
+
+   power-breakdown: read 205026 instances from build/signoff/edt_tile_lane_mask/power/instances.tsv
+   power-breakdown: PASS, tables written to build/power/edt_tile_lane_mask.txt in 4 s
+
+==================================  =======  ======
+Share of the tile                   mW       % tile
+==================================  =======  ======
+Four lanes (their own runs)         50.593   49.6
+Four SRAMs (Liberty and 5 mW each)  38.484   37.7
+The top's own cells                 12.973   12.7
+Total (power_mw)                    102.051  100.0
+==================================  =======  ======
+
+The top's own 12.97 mW, not the 31.4 mW that a 20 mW SRAM share would
+leave, split as follows:
+
+========================================  =====  ========
+The top's own cells                       Cells  mW
+========================================  =====  ========
+Clock network, ``clk`` and ``ring_clk``   576    7.267
+  region chains and roots                 93     1.731
+  leaf buffers                            219    2.624
+  trunk and branch buffers                49     1.976
+  SRAM and lane clock pin buffers         16     0.462
+  dummy loads                             167    0.458
+  clock gates                             6      0.017
+Registers (clock pins mostly)             1530   2.854
+Pixel bus repeaters                       420    1.604
+Repair buffers                            666    0.446
+Unit logic                                6752   0.427
+Hold and delay buffers                    507    0.319
+Port buffers and shared trees             66     0.058
+========================================  =====  ========
+
+Of the registers, the 634 on the ungated ``clk`` tree take 2.432 mW, and
+213 of them switch less than 10 nW at their outputs (0.708 mW, most in
+``u_tile_registers`` and ``u_history_writer``). The clock network is
+56% of the top's own power, and its region chains (the hand-built
+``clkbuf_16`` chains that balance the regions against the lanes' clock
+pins) and dummy loads are 2.19 mW of it.
+
+For the tile's goal of 91.84 mW, the lanes and the top's own cells must
+together come to 53.36 mW, since the SRAMs' 38.48 mW do not change. At the
+top the layout levers are the region chains and dummy loads (up to
+2.2 mW), ``clkbuf_8`` leaves in place of ``clkbuf_16`` (about half of the
+leaves' 1.5 mW of internal power) and smaller pixel bus repeaters (a share
+of 1.6 mW), so the top can reach about 10 mW. The lanes must then come to
+about 10.8 mW each, 15% below release 1.1, against their own goal of
+11.38 mW.
 
 Levers for release 2.0
 ----------------------
@@ -254,7 +295,7 @@ that the tile's goal asks of the lanes.
 Not checked
 -----------
 
-The tile was not broken down (no run). The estimates are arithmetic on
+The estimates are arithmetic on
 this run's classes, not trial layouts, and the workload's activity comes
 from a simulation without cell delays, so glitch power is not counted (the
 sign-off's note). The unit rule places shared logic (decoders, read

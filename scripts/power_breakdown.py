@@ -372,9 +372,12 @@ def read_instances(path):
 
 
 def resolve(value, variables):
-    for key, text in variables.items():
-        value = value.replace(f"${key}", text)
-    return value
+    """Replace each $name by its [vars] entry, whole names only."""
+    def lookup(match):
+        if match.group(1) not in variables:
+            fail(f"{value} names ${match.group(1)}, which [vars] does not set")
+        return variables[match.group(1)]
+    return re.sub(r"\$(\w+)", lookup, value)
 
 
 def read_config(config_path):

@@ -50,7 +50,7 @@ since).
 
 | Release 2.0 item | State |
 |---|---|
-| Power of release 1.1 broken down (`make power-breakdown`, record "Power of release 1.1") | lane done: 12.648 mW, clock network 6.30 mW (half), 740 of its buffers `clkbuf_16`; tile open: its rebuild had not reached sign-off in this session |
+| Power of release 1.1 broken down (`make power-breakdown`, record "Power of release 1.1") | done: lane 12.648 mW, clock network 6.30 mW (half), 740 of its buffers `clkbuf_16`; tile 102.05 mW = lanes 50.59 + SRAMs 38.48 + the top's own 12.97 mW, of which its clock network 7.27 mW (region chains and dummy loads 2.19 mW) and the pixel bus repeaters 1.60 mW |
 | Release 2.0 section of the plan and its review | written: doc/plan.rst, Release 2.0, and review rows P1 to P11; P1 corrected the power arithmetic (the top's own logic draws about 13.0 mW, since the SRAMs take 38.5 mW in the sign-off, so the tile's goal needs lanes near 10.1 mW) |
 | Lane of release 2.0 (`make lane2-final`, `make lane2-signoff`, record "Release 2.0 lane") | open, not signed off: run 3 draws 11.374 mW against release 1.1's 12.648 mW (goal 11.38 mW, met by 0.006 mW), setup +0.653 ns; its sign-off passed 25 checks and failed hold (-0.049 ns at ff on 7 shift hops), clock slew at tt (22 register clock pins over 150 ps, 717 in run 1) and data slew (3 pins); `make clock-spread` gives 0.513 ns at ss (0.300 tt, 0.190 ff) against 0.40 ns and `make clock-slew` 0.557 ns at ss against 0.50 ns. Each miss stands in `signoff/pending` with its cause |
 | Clock checks (`make clock-spread`, `make clock-slew`, with self-tests) | written and self-tested (each fails on six bad inputs); release 1.1's lane: `clk` spread 0.992 ns at ss, clock-path slew 1.108 ns at ss; release 2.0's lane, run 3: 0.513 ns and 0.557 ns, both over at ss only |
@@ -102,7 +102,7 @@ from a clean checkout", Release 1.1).
 | Whole `make signoff` from a clean checkout | closed for release 1.1: `signoff: 0 steps failed`, exit 0, on commit 09b8a84 over two sittings (the first, on 1dc1fb7, stopped in the tile's repair after its lane mask sign-off had failed on a make dependency fixed in b8de76f; the second took the build up from there in 3 h 51 min); the lane and class-three lane byte for byte equal to release 1.0's, all five sign-offs SIGNOFF PASS with the lock compared, both benches, every own check, flat timing and 25 of 25 hand-off checks passed. Release 1.0's ended with exit 0 (commit 9bd54ab) |
 | `signoff run --release` on every configuration of release 1.1 | closed: SIGNOFF PASS for `edt_lane` (29), `edt_lane_class_three` (30), `edt_lane_mask` (30) and `edt_tile_lane_mask` (32), each with `lock` and `record` passed, in the working tree at 546e8e3 and again on the clean build at 09b8a84 (`runs/release_1_1.rst`) |
 
-For release 1.1 nothing is open. `signoff/pending` lists release 2.0's open items: the release 2.0 lane's sign-off misses and its clock checks, the tile not routed, its power goal not measured and the tile's power breakdown not run. The weaknesses that remain are listed below.
+For release 1.1 nothing is open. `signoff/pending` lists release 2.0's open items: the release 2.0 lane's sign-off misses and its clock checks, the tile not routed and its power goal not measured. The weaknesses that remain are listed below.
 
 ## Targets
 

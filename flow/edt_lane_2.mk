@@ -82,7 +82,7 @@ $(LANE2)/6_cts.odb: $(LANE2)/stamps/cts
 	$(call lane2_stage,cts,BUILD=$(LANE2) FLOW_CORNERS="ss_100C_1v60 ff_n40C_1v95" $(LANE2_OPENROAD) flow/edt_lane_2/cts.tcl)
 
 $(LANE2)/stamps/grt: $(LANE2)/6_cts.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(LANE2_SETTINGS) flow/edt_lane_2/global_route.tcl
+	@$(STAMP) $@ $< $(COMMON) $(LANE2_SETTINGS) flow/edt_lane_2/global_route.tcl flow/edt_lane_2/balance.tcl
 
 $(LANE2)/7_grt.odb: $(LANE2)/stamps/grt
 	$(call lane2_stage,grt,BUILD=$(LANE2) FLOW_CORNERS="ss_100C_1v60 ff_n40C_1v95" $(LANE2_OPENROAD) flow/edt_lane_2/global_route.tcl)

@@ -137,10 +137,10 @@ proc size_clock_buffers {leaf_limit tree_limit tag} {
   return $sized
 }
 
-# Put a clock buffer in front of an instance's clock input A
-proc delay_input {inst master name} {
+# Put a clock buffer in front of an instance's clock input
+proc delay_input {inst pin_name master name} {
   set block [ord::get_db_block]
-  set pin [$inst findITerm A]
+  set pin [$inst findITerm $pin_name]
   set net [$pin getNet]
   set delayed [odb::dbNet_create $block clknet_$name]
   $delayed setSigType CLOCK
@@ -155,22 +155,29 @@ proc delay_input {inst master name} {
 
 # Bring the clk branches together at ss. The branches are the registers
 # behind each clock gate and the ungated registers, whose tree starts at the
-# tree builder's register root (root_name). Each branch whose registers come
-# more than tolerance before the latest branch's mean gets clock buffers of
+# tree builder's register root (root_name). The target is the latest mean of
+# the branches with at least target_registers registers, so that a few
+# registers on a small late gate do not delay the whole lane. Each branch
+# whose registers come more than tolerance before it gets clock buffers of
 # about stage_delay each, at most max_stages in one call: behind its gate,
 # where they toggle only while the gate is open, or in front of the register
-# root. Returns the buffers added.
-proc balance_branches {master_name stage_delay tolerance max_stages root_name prefix tag} {
+# root. A buffer behind a gate comes out of its enable's setup time, so a
+# gate whose enable has less than enable_slack of setup slack gets its
+# buffers in front of its clock input instead. Returns the buffers added.
+proc balance_branches {master_name stage_delay tolerance max_stages target_registers enable_slack root_name prefix tag} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set times [branch_arrivals]
   set target 0.0
-  dict for {name entry} $times { set target [expr {max($target, [lindex $entry 0])}] }
+  dict for {name entry} $times {
+    if {[lindex $entry 1] >= $target_registers} { set target [expr {max($target, [lindex $entry 0])}] }
+  }
   set added 0
   dict for {name entry} $times {
     lassign $entry time count
     if {$time >= $target - $tolerance} continue
     set stages [expr {min($max_stages, max(1, int(round(($target - $time) / $stage_delay))))}]
+    set ahead 0
     if {$name eq "ungated"} {
       set inst [$block findInst $root_name]
       if {$inst eq "NULL"} {
@@ -179,18 +186,23 @@ proc balance_branches {master_name stage_delay tolerance max_stages root_name pr
       }
     } else {
       set inst [$block findInst $name]
+      set slack [get_property [sta::find_pin [$inst getName]/GATE] slack_max]
+      set ahead [expr {$slack < $enable_slack}]
     }
     for {set stage 0} {$stage < $stages} {incr stage} {
       set index 0
       while {[$block findInst clkbuf_${prefix}_$index] ne "NULL"} { incr index }
       if {$name eq "ungated"} {
-        delay_input $inst $master ${prefix}_$index
+        delay_input $inst A $master ${prefix}_$index
+      } elseif {$ahead} {
+        delay_input $inst CLK $master ${prefix}_$index
       } else {
         delay_branch $inst $master ${prefix}_$index
       }
       incr added
     }
-    puts [format "$tag: %s (%d registers) at %.3f ns against %.3f ns, %d buffers" $name $count $time $target $stages]
+    puts [format "$tag: %s (%d registers) at %.3f ns against %.3f ns, %d buffers%s" $name $count $time $target $stages \
+      [expr {$ahead ? " ahead of its gate" : ""}]]
   }
   return $added
 }

@@ -16,17 +16,17 @@ set block [ord::get_db_block]
 
 # Build the trees of clk and ring_clk: leaf clusters of up to
 # $tree_cluster_size registers within $tree_cluster_diameter um, each on a
-# clkbuf_8, clkbuf_8 for the levels above, a buffer at least every
-# $tree_buffer_distance um, and no dummy loads. The gates' outputs get trees
-# of their own. No non-default rule, since repair after the tree stops on
-# one (ODB-0445). The choices are the trial trees' of the record "Release
-# 2.0 lane".
+# clkbuf_8, a buffer at least every $tree_buffer_distance um, and no dummy
+# loads. The gates' outputs get trees of their own. No non-default rule,
+# since repair after the tree stops on one (ODB-0445). The register tree's
+# root drove its leaves over up to 1 mm without the buffer distance, 0.58 ns
+# at their inputs at ss on routed wires, and repairing those wires after
+# the tree put up to 0.9 ns between its branches.
 set_placement_padding -masters $tie_master -left 1 -right 1
-clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers -tree_buf $tree_level_buffer \
+clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_buffer $tree_leaf_buffer \
   -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
-  -distance_between_buffers $tree_buffer_distance -dont_use_dummy_load \
-  -apply_ndr none -repair_clock_nets
+  -distance_between_buffers $tree_buffer_distance -dont_use_dummy_load -apply_ndr none -repair_clock_nets
 detailed_placement
 connect_supplies {*}$supply_nets
 set ::clock_tree_built 1
@@ -50,29 +50,17 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {![size_clock_buffers $cts_leaf_slew $cts_tree_slew cts]} break
 }
 
-# Balance the branches, re-measured after each legalisation
-set added 0
-for {set pass 1} {$pass <= $balance_passes} {incr pass} {
-  set_placement_padding -masters $tie_master -left 1 -right 1
-  detailed_placement
-  estimate_parasitics -placement
-  puts [format "cts: pass %d, clk spread %.3f ns at ss" $pass [clk_spread]]
-  set new [balance_branches $tree_delay_buffer $balance_stage_delay $balance_tolerance 2 $tree_register_root balance cts]
-  if {!$new} break
-  incr added $new
-}
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 connect_supplies {*}$supply_nets
 estimate_parasitics -placement
-puts "cts: $added balance buffers"
-puts [format "cts: clk spread %.3f ns at ss after balancing" [clk_spread]]
+puts [format "cts: clk spread %.3f ns at ss before balancing" [clk_spread]]
 set handle [open $reports/6_cts_branches.txt w]
 dict for {name entry} [branch_arrivals] { puts $handle "$name [lindex $entry 0] [lindex $entry 1]" }
 close $handle
 
 report_clock_latency -digits 3 > $reports/6_cts_latency.rpt
-report_stage_metrics cts_tree $reports/6_cts_tree.metrics balance_buffers $added
+report_stage_metrics cts_tree $reports/6_cts_tree.metrics
 
 # Repair slew and timing at both corners. The test controls are freed so
 # that the shift paths into every SCD pin get their hold repair too, and
@@ -101,4 +89,4 @@ report_checks -path_delay min -group_path_count 5 -format end > $reports/6_cts_h
 report_checks -path_delay min -group_path_count 3 -digits 3 > $reports/6_cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_cts_electrical.rpt
 report_stage_metrics cts $reports/6_cts.metrics \
-  clock_buffers [llength [get_cells -quiet clkbuf_*]] balance_buffers $added
+  clock_buffers [llength [get_cells -quiet clkbuf_*]]

@@ -66,7 +66,7 @@ buffer_trunk_flops sky130_fd_sc_hd__clkbuf_4 eco_trunk eco
 # 1,577 nets.
 set sized [size_clock_buffers $eco_leaf_slew $eco_tree_slew eco]
 puts "eco: $sized clock buffers sized up"
-set added [balance_branches $tree_delay_buffer $balance_stage_delay [expr {2 * $balance_tolerance}] 2 $tree_register_root eco_balance eco]
+set added [balance_branches $tree_delay_buffer $balance_stage_delay [expr {2 * $balance_tolerance}] 2 $balance_target_registers $balance_enable_slack $tree_register_root eco_balance eco]
 puts "eco: $added balance buffers"
 }
 

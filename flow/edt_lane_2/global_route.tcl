@@ -30,6 +30,30 @@ if {$route_overflow > 0} { error "route: global route overflows by $route_overfl
 estimate_parasitics -global_routing
 report_stage_metrics grt_before_repair $reports/7_grt_before_repair.metrics route_overflow $route_overflow
 
+# Balance the clk branches on global-route wires. On placement wires the
+# branches of run 4 lay within 0.23 ns, and routed they spread over 0.82 ns.
+source flow/edt_lane_2/balance.tcl
+set balance_added 0
+for {set pass 1} {$pass <= $balance_passes} {incr pass} {
+  puts [format "route: pass %d, clk spread %.3f ns at ss" $pass [clk_spread]]
+  global_route -start_incremental
+  set added [balance_branches $tree_delay_buffer $balance_stage_delay $balance_tolerance 2 $balance_target_registers \
+    $balance_enable_slack $tree_register_root balance route]
+  set_placement_padding -masters $tie_master -left 1 -right 1
+  detailed_placement
+  connect_supplies {*}$supply_nets
+  global_route -end_incremental
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  if {!$added} break
+  incr balance_added $added
+}
+puts "route: $balance_added balance buffers"
+puts [format "route: clk spread %.3f ns at ss after balancing" [clk_spread]]
+set handle [open $reports/7_grt_branches.txt w]
+dict for {name entry} [branch_arrivals] { puts $handle "$name [lindex $entry 0] [lindex $entry 1]" }
+close $handle
+
 # Repair with global-route wires at both corners, test controls freed as
 # after the tree, and reroute what changed
 global_route -start_incremental
@@ -58,5 +82,5 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -format end > $reports/7_grt_setup_ends.rpt
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 3 > $reports/7_grt_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $reports/7_grt_hold_ends.rpt
-report_stage_metrics grt $reports/7_grt.metrics route_overflow $route_overflow antenna_nets $antenna_nets
+report_stage_metrics grt $reports/7_grt.metrics route_overflow $route_overflow antenna_nets $antenna_nets balance_buffers $balance_added
 write_db $build/7_grt.odb

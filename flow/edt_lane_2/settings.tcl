@@ -11,19 +11,22 @@ set spare_gates {
 }
 set spare_clock_cells {sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__clkbuf_4}
 
-# Clock tree (the record "Release 2.0 lane", trial trees)
+# Clock tree (the record "Release 2.0 lane", trial trees and run 4)
 set tree_root_buffer sky130_fd_sc_hd__clkbuf_16
 set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set tree_level_buffer sky130_fd_sc_hd__clkbuf_8
 set tree_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set tree_cluster_size 16
 set tree_cluster_diameter 80
-set tree_buffer_distance 150
+set tree_buffer_distance 300
 set tree_register_root clkbuf_regs_0_clk
+
+# Branch balance on global-route wires
 set tree_delay_buffer sky130_fd_sc_hd__clkbuf_2
-set balance_passes 4
+set balance_passes 3
 set balance_tolerance 0.08
-set balance_stage_delay 0.15
+set balance_stage_delay 0.17
+set balance_target_registers 100
+set balance_enable_slack 1.0
 
 # Clock slew limits at ss for the tree stage (placement wires) and for the
 # routed repair (extracted wires)

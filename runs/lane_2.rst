@@ -164,3 +164,89 @@ remove in the tree stage rather than in the repair:
 
 A fourth routed repair would take another two hours, so run 3 is the lane
 of record for now (``signoff/pending``).
+
+Tree stage choices for run 4
+----------------------------
+
+Run 3's faults all came from clock choices made in the routed repair, so
+run 4 (commit 3f42426) makes them in the tree stage. Two measurements set
+the stage's limits.
+
+The first compares run 1's clock buffers on placement wires (its tree
+database) with the same buffers on its extracted routed wires, at ss. The
+leaves (``clkbuf_8``) read a median 1.30 times their placement slew, at
+most 2.2 times. Every leaf over 0.18 ns on placement wires read over
+0.235 ns extracted, the slew at which its registers went over 150 ps at tt,
+and 38 of the 39 leaves over 0.235 ns read over 0.15 ns placed. The tree
+stage therefore sizes a leaf up at 0.15 ns on placement wires and any other
+tree pin at 0.30 ns. The register tree's root (``clkbuf_regs_0_clk``)
+drove its 23 leaves over up to 1 mm: 0.25 ns at their inputs placed, 0.58 ns
+extracted.
+
+The second is a set of trial trees on the placed lane, timed at ss on
+placement wires, with the workload's activity for power:
+
+=====================================================  ======  ===========  ===========  ======  ==========
+Tree (root ``clkbuf_16``, ``clkbuf_8`` leaves)         Leaves  Leaves over  Tree inputs  Spread  Clock mW
+                                                               0.15 ns      over 0.30    at ss   (placed)
+=====================================================  ======  ===========  ===========  ======  ==========
+Runs 1 to 3: 24 within 100 um, dummy loads             122     76           82           0.340   3.52
+16 within 80 um, no dummy loads                        159     5            82           0.658   3.65
+As above, a buffer every 150 um                        159     5            2            0.607   3.90
+As above, ``clkbuf_8`` levels (run 4)                  159     6            2            0.580   3.68
+=====================================================  ======  ===========  ===========  ======  ==========
+
+Smaller clusters took the slow leaves away, and a buffer distance the long
+register-tree wires. Run 4 took the last row, drove each clock pin from a
+``clkbuf_16`` and buffered the one flop left on a trunk net in the tree
+stage, sized 5 leaves up, and balanced every gated branch and the ungated
+registers toward the latest branch in four passes (409 ``clkbuf_2``),
+which brought the registers within 0.222 ns at ss on placement wires.
+
+Run 4
+-----
+
+Run 4 routed in 3,069 s and was stopped in its routed repair. On the
+extracted wires its branches did not hold their balance::
+
+   branch ungated 4.832 ns (294 registers)
+   branch u_line_buffer.g_slot_gate[1] 4.812 ns (192)
+   branch u_line_buffer.u_window_gate 5.023 ns (360)
+   branch u_pipeline_gate.u_gate 5.189 ns (913)
+   clk spread 0.820 ns at ss (0.230 ns on placement wires of the same database)
+
+The ``clkbuf_8`` levels drove long wires, whose slew at ss was 0.47 to
+0.58 ns routed against under 0.30 ns placed, so the pipeline gate's
+subtree came 1.27 ns later routed than placed and the others 0.9 ns. The
+same subtree length costs the gate's enable its setup time, since the
+enable is launched by ungated registers as late as the gated ones and
+captured at the gate's clock pin, far up the tree::
+
+   u_capture.beat_frame_start_reg/CLK   5.166 ns
+   u_pipeline_gate.u_gate/CLK          14.160 ns (2.160 ns after the edge)
+   u_pipeline_gate.u_gate/GATE          -0.219 ns slack (VIOLATED)
+
+The routed repair then found 7 setup misses it could not repair and
+started to balance 123 branches again, with 1,733 nets to reroute, so the
+run was stopped.
+
+Run 5 (commit f92c28f) keeps the clusters and the tree stage's pin buffers,
+trunk flops and leaf sizing, and changes three things. The tree's levels
+are the tree builder's own choice of buffer again, with a buffer every
+300 um. The branches are balanced in the global-route stage on the
+router's wires instead of on placement wires, toward the latest branch of
+100 registers or more, so that small late gates do not drag the lane. A
+gate whose enable has under 1.0 ns of setup slack gets its balance
+buffers ahead of its clock pin rather than behind it, where they would
+come out of the enable's time. A trial of that stage on run 5's tree::
+
+   route: pass 1, clk spread 0.704 ns at ss
+   route: clk spread 0.322 ns at ss after balancing
+   grt: setup_wns_ss_100C_1v60 0.275
+   grt: hold_wns_ff_n40C_1v95 0.074
+
+Repeating the long clock wires after the tree (``repair_clock_nets
+-max_wire_length 300``) instead of the buffer distance was tried and
+dropped, since the 31 repeaters it put into 17 nets spread the registers
+over 1.55 ns at ss on placement wires.
+

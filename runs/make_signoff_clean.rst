@@ -143,6 +143,38 @@ stop, the whole run on this machine would take about 7 h 50 min (first
 sitting less the lost repair, plus the second sitting), more than one
 sitting allows.
 
+Release 1.1 on the replaced machine
+-----------------------------------
+
+The machine was replaced while release 2.0 was being built, and its build
+cache started empty. Release 1.1 was built again there from the committed
+files in the shared working tree's build folder, in pieces beside the
+release 2.0 runs: the lane, both lane ECOs and their sign-offs by 19:47 on
+26 December, the tile to its final database, GDS and views by 00:04 on 27
+December. ``make signoff-1.1`` was then run once in that tree (at commit
+d1d88f8, whose release 1.1 files equal release 1.1's), from 00:55:52 to
+02:59:53, niced beside the release 2.0 lane's routing. Every stage was up
+to date by its content stamp, so the run built nothing and ran every
+sign-off and check again::
+
+   SIGNOFF PASS edt_lane: 29 passed
+   SIGNOFF PASS edt_lane_class_three: 30 passed
+   SIGNOFF PASS edt_lane_mask: 30 passed
+   SIGNOFF PASS edt_tile: 31 passed
+   SIGNOFF PASS edt_tile_lane_mask: 32 passed
+   check-scan: PASS lane chains of 555 554 555 571 555 554 555 554 91 flops shift bit for bit (50 s)
+   check-ir-sum: PASS
+   flat-timing: func_ss_100C_1v60 PASS
+   handoff-check: PASS, 25 checks, 0 failed
+   signoff: 0 steps failed
+   real    124m1.188s
+
+The tile's sign-off gave 102.05 mW, setup +1.146 ns and hold +0.122 ns,
+and the flat timing summary came out equal to ``runs/flat_timing.txt``.
+This is not a run from a clean checkout in one sitting: the databases were
+built over two sittings, the first while another job loaded the machine,
+so their stage times are not comparable with the record above.
+
 Release 1.0
 -----------
 

@@ -250,3 +250,70 @@ Repeating the long clock wires after the tree (``repair_clock_nets
 dropped, since the 31 repeaters it put into 17 nets spread the registers
 over 1.55 ns at ss on placement wires.
 
+Run 5
+-----
+
+Run 5 (commit f92c28f) built the tree in 128 s, 15 leaves sized up and 191
+hold buffers, with the registers within 0.394 ns at ss on placement wires
+before any balance. The global-route stage (563 s) balanced the branches
+in three passes with 438 ``clkbuf_2``, 54 of them ahead of a gate (all 16
+FIFO entry gates, the pipeline gate and some column gates), and repaired::
+
+   route: pass 1, clk spread 0.704 ns at ss
+   route: clk spread 0.399 ns at ss after balancing
+   grt: setup_wns_ss_100C_1v60 0.275
+   grt: hold_wns_ff_n40C_1v95 0.074
+
+Detailed routing took 4,634 s with the machine loaded (first pass 20,123
+violations, one antenna round of 28 nets that routed the whole lane
+again). On the extracted routed wires, before any repair:
+
+=================================  =========  =========  =========
+Figure (extracted, at ss)          Run 3      Run 4      Run 5
+                                   (final)    (routed)   (routed)
+=================================  =========  =========  =========
+``clk`` register spread            0.513 ns   0.820 ns   0.360 ns
+Branch means, big branches         n/a        4.81-5.19  4.34-4.55
+Pipeline gate enable setup         +0.653 ns  -0.219 ns  -0.070 ns
+Worst leaf output slew             n/a        0.314 ns   0.319 ns
+Worst other tree slew              0.557 ns   0.577 ns   0.519 ns
+Workload power at tt               11.374 mW  n/a        11.3 mW
+Clock network at tt                5.02 mW    n/a        4.99 mW
+=================================  =========  =========  =========
+
+The power of run 5 comes from ``report_power`` on the routed database with
+tt wires extracted and the workload activity of run 3's sign-off
+(annotated by net name, with the clock tree's own nets left to
+propagation); the same session on run 3's final database gave 11.4 mW and
+5.02 mW for its clock, equal to that sign-off. By class, run 5's leaves
+draw 2.30 mW (run 3: 2.64), its tree levels 1.21 mW (1.00), the tree
+builder's delay chains ahead of the register tree 0.59 mW in 25
+``clkbuf_16`` (0.53 in 18), and the balance buffers 0.25 mW. The slowest
+tree pins (0.52 ns) are the roots of two slot gates' subtrees, already
+``clkbuf_16``.
+
+The routed repair started and was stopped: it sized 8 leaves up, balanced
+52 branches (54 buffers), and its ``repair_design`` with a 25% margin
+resized 448 cells, so 1,418 nets went to the router, whose first pass met
+25,262 violations, more than a whole route's. It could not have ended
+before this sitting did. A session on the same routed database with the
+extracted wires showed what the repair changes:
+
+=========================  =======  ==============================
+``repair_design`` margin   Resized  Pipeline gate enable after
+                                    ``repair_timing -setup``
+=========================  =======  ==============================
+25% (the flow's)           448      +0.336 ns (one driver sized up)
+10%                        168      not read: repair_timing crashed
+0%                         69       not read: repair_timing crashed
+=========================  =======  ==============================
+
+``repair_timing -setup`` stopped with a segmentation fault in two of the
+three sessions, after its first pass on the one endpoint.
+
+Run 5's database is kept at its route stage. What the next lane build
+changes, each from a figure above: a 10% slew margin in the routed repair
+with the fix stage behind it (a third of the resized cells and rerouted
+nets), a shorter buffer distance for the gated subtrees' roots, and a
+smaller buffer for the delay chains.
+

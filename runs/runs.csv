@@ -50,3 +50,5 @@ tile_2_first_placement_run2,2026-12-26,26063bb+,edt_tile,grt,0.948,0.000,0.068,0
 tile_2_first_placement_run3,2026-12-26,26063bb+,edt_tile,grt,1.673,0.000,0.081,0,,106644,70.2
 lane_2_run1,2026-12-26,26063bb,edt_lane,final,0.616,0.000,0.076,0,0,259391,50.9
 lane_2_run3,2026-12-26,24f18e4,edt_lane,final,0.653,0.000,-0.049,0,0,260834,51.2
+lane_2_run4,2026-12-27,3f42426,edt_lane,route,-0.219,-0.482,0.003,0,0,259687,51.0
+lane_2_run5,2026-12-27,f92c28f,edt_lane,route,-0.070,-0.088,0.035,0,0,258913,50.8

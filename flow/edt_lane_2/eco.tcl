@@ -71,10 +71,12 @@ puts "eco: $added balance buffers"
 }
 
 # Repair slew and capacitance with a margin for the extracted wires, then
-# setup and hold, test controls freed as after the tree. With 15% the
-# reroute left five data pins up to 2% over the slew limit at ss.
+# setup and hold, test controls freed as after the tree. The fix step
+# mends what the reroute leaves over the limits, so the repair keeps its
+# margin small: on run 5's routed lane 25% resized 448 cells and 15% 232.
+set design_margin [dict get {repair 15 fix 5} $step]
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 25 -cap_margin 25
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup -setup_margin [set ${step}_setup_margin] -repair_tns 100
 repair_timing -hold -hold_margin [set ${step}_hold_margin] -max_buffer_percent 2
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -709,3 +709,98 @@ come.
      - ``make clock-spread`` reports them against the top's mean. Hold at
        the SRAM pins stays an estimate, as in release 1.1.
      - ``make clock-spread`` on the tile
+
+Review of the release 2.0 lane tree, runs 4 and 5
+-------------------------------------------------
+
+After runs 4 and 5 the lane's tree plan changed (smaller clusters, a buffer
+distance, no dummy loads, the tree stage's pin buffers and leaf sizing, the
+branch balance moved to global route). One reviewer who had no part in the
+change read the requirements and the changed section. Findings T1 to T6
+were ranked serious by the reviewer, T7 to T10 minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or answer
+     - Covered by
+   * - T1
+     - If the gates hang on the same tree as the ungated registers, a
+       buffer in front of the register root delays the gates too, and the
+       ungated branch never catches up.
+     - serious
+     - The tree builder gives the registers a tree of their own below its
+       own delay chain (``clkbuf_regs_0_clk``), and the gates hang on the
+       gate tree, so the buffer delays the ungated registers only. The
+       section now says so. Run 5's global route took the spread from
+       0.704 to 0.399 ns at ss.
+     - run record "Release 2.0 lane", run 5
+   * - T2
+     - The list of tree buffers still holds ``clkbuf_8``, which made the
+       subtrees slow in run 4.
+     - serious
+     - Run 4 forced ``clkbuf_8`` for every level. Run 5 leaves the choice
+       to the tree builder, whose levels came out mostly ``clkbuf_16``;
+       its routed branches lay within 0.21 ns of each other.
+     - run record "Release 2.0 lane", run 5
+   * - T3
+     - Small branches that come late are never made earlier and still
+       count in the spread.
+     - serious
+     - Open. Run 5's column gates came up to 0.14 ns after the target at
+       global route; its routed spread was 0.360 ns. The spread is judged
+       on the final layout.
+     - ``make clock-spread``
+   * - T4
+     - The tolerances bound branch means, not single registers, such as a
+       flop moved off a trunk net.
+     - serious
+     - Open, measured per register by the spread check, which names the
+       earliest and latest register.
+     - ``make clock-spread``
+   * - T5
+     - A gate with just over 1.0 ns of enable slack can be delayed below
+       the 0.25 ns setup goal.
+     - serious
+     - A pass adds at most two buffers (about 0.34 ns at ss) and reads the
+       slack again before the next, so such a gate keeps at least 0.66 ns
+       on the estimate. The routed margin is the sign-off's to show.
+     - sign-off setup at ss, both modes
+   * - T6
+     - No figure shows the adopted tree reaching the lanes' power need.
+     - serious
+     - Measured: run 5's routed lane draws 11.3 mW (clock 4.99 mW), about
+       the same as run 3, against the lane goal of 11.38 mW and the
+       10.1 mW that the tile's goal needs. The tile's goal is expected to
+       be missed and stays open.
+     - ``make lane2-signoff`` (power)
+   * - T7
+     - The ss to tt slew ratios disagree (1.57 against 1.8), and a leaf
+       under 0.15 ns placed can still exceed 0.235 ns routed.
+     - minor
+     - The routed repair sizes leaves again at 0.22 ns on extracted wires;
+       run 5 sized 8.
+     - sign-off clock slew at tt
+   * - T8
+     - The target set named "the slot gates" without their size.
+     - minor
+     - The six slot gates of 192 registers are in it; the section's sink
+       table gives the sizes.
+     - ``flow/edt_lane_2/global_route.tcl`` report
+   * - T9
+     - The root's slew margin assumes the tile's ``buf_4`` at the pin.
+     - minor
+     - The sign-off drives every lane port from ``buf_4``; the tile's own
+       tree is judged by ``make clock-slew`` on the tile.
+     - ``make clock-slew``, both levels
+   * - T10
+     - The balance works at ss only, while the spread target covers tt
+       and ff.
+     - minor
+     - Open; the spread check reads all three corners on the final layout
+       (run 3: 0.513, 0.300 and 0.190 ns).
+     - ``make clock-spread``

@@ -1432,36 +1432,53 @@ Threshold gates                     4      13, 16, 16, 16
 ==================================  =====  =========================================
 
 ``ring_clk`` has 91 registers and no gate. Each clock has its own tree from
-its west-edge pin, built by the tree builder with a ``clkbuf_16`` root,
-``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` inside the tree, and leaf
-clusters of up to 24 registers within 100 um, each on a ``clkbuf_8``, which
-is named as the sink buffer. The gates' outputs get trees of their own. The
-spare flops stay on ``clk`` so that they are timed like the rest, as in
-release 1.1.
+its west-edge pin, built by the tree builder with a ``clkbuf_16`` root and
+``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` inside the tree, leaf clusters
+of up to 16 registers within 80 um, each on a ``clkbuf_8``, a buffer at
+least every 300 um and no dummy loads. The gates' outputs get trees of
+their own. The spare flops stay on ``clk`` so that they are timed like the
+rest, as in release 1.1. In the trial trees on the placed lane, clusters of
+24 within 100 um left 76 leaves over 0.15 ns at ss and the smaller clusters
+5, and without a buffer distance the register tree's root drove its leaves
+over up to 1 mm. ``clkbuf_8`` levels inside the tree were tried in run 4
+and dropped, since their long wires made the gated subtrees 0.9 to 1.3 ns
+slower routed than placed.
+
+Right after the tree, each clock gets a ``clkbuf_16`` beside its pin,
+because the tree builder puts its root at the middle of the sinks and the
+wire from the pin to it, driven by the tile's ``buf_4``, had 1.1 ns of
+slew at ss. A flop that the tree builder left on a trunk net gets a
+``clkbuf_4`` of its own. Every leaf whose registers see more than 0.15 ns
+at ss on placement wires, and every other tree buffer whose loads see more
+than 0.30 ns, is sized up. Both limits come from the first routed lane,
+whose leaves read a median 1.3 times their placement slew routed: every
+leaf over 0.18 ns placed was over 0.235 ns routed, the slew at which its
+registers went over sign-off's 150 ps at tt.
 
 The tree builder balances each gate's own tree, but not the gates against
-each other or against the ungated registers. On the trial tree the line
-buffer's slot gates came out 0.2 to 0.3 ns before the ungated registers at
-ss, and the column gain gates 0.15 ns before. After the tree, therefore,
-each gate whose registers' mean arrival at ss lies more than 0.05 ns before
-the ungated registers' mean gets a ``clkbuf_2`` behind its output, and this
-is repeated up to four times. Behind the gate the buffer toggles only while
-the gate is open. A clock buffer scales with the tree across corners,
-unlike a delay cell.
+each other or against the ungated registers, and placement wires do not
+predict the routed balance (run 4: 0.23 ns placed, 0.82 ns routed). The
+branches are therefore balanced in the global-route stage on the router's
+wires at ss. The target is the latest mean arrival among the branches of
+100 registers or more (the pipeline gate, the window gate, the six slot
+gates of 192 registers and the ungated registers), so that a small late gate does not delay the whole
+lane. Each branch whose mean lies more than 0.08 ns before it gets one or
+two ``clkbuf_2`` a pass, in up to three passes with a global route after
+each: behind its gate, where the buffer toggles only while the gate is
+open, or in front of the register tree's root for the ungated registers. The
+tree builder puts the ungated registers on a tree of their own behind its
+delay chain, apart from the gates, so a buffer there delays only them. A
+buffer behind a gate lengthens the path from the gate's clock pin to its
+registers, which comes out of the gate enable's setup time, so a gate
+whose enable has less than 1.0 ns of setup slack gets its buffers in front
+of its clock pin instead. A clock buffer scales with the tree across
+corners, unlike a delay cell.
 
-The routed lane's wires change the picture, so the routed repair takes
-the tree up again on the extracted wires at ss. First each clock gets a
-``clkbuf_16`` beside its pin, because the tree builder puts its root at the
-middle of the sinks, and the wire from the pin to it, driven by the tile's
-``buf_4``, had 1.1 ns of slew at ss. Then every clock buffer whose
-registers see more than 0.20 ns at ss, or whose other loads see more than
-0.45 ns, is sized up by one step (``clkbuf_8`` to ``clkbuf_16``). On the
-first routed lane 37 ``clkbuf_8`` leaves of 22 to 24 registers gave 0.24
-to 0.31 ns at ss, and all of their 717 register clock pins were over
-sign-off's 150 ps at tt, while no pin on a faster leaf was. Last the gates
-are balanced again, with one to three ``clkbuf_2`` behind each gate whose
-registers come more than 0.05 ns before the ungated registers' mean, since
-the rarely opened gates' registers came 0.4 ns before the pipeline's there.
+The routed repair takes the tree up again on the extracted wires at ss,
+with looser limits: a leaf is sized up over 0.22 ns and another tree
+buffer over 0.45 ns, and a branch more than 0.16 ns early is balanced
+again. A fix step after the repair's reroute mends what the reroute moved,
+on wires extracted again, without clock edits.
 
 The targets, measured by ``make clock-spread`` on the final layout with
 sign-off's parasitics, are a spread of at most 0.40 ns for ``clk`` and for

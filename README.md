@@ -43,16 +43,20 @@ Release 1.1 is the signed-off release. Release 2.0 is in progress and not
 signed off. `make signoff` now builds and signs off release 2.0, which so
 far means its lane, the lane's sign-off and the lane's clock checks; the
 tile of release 2.0 is not yet in it. `make signoff-1.1` runs release
-1.1's whole sign-off as before. The release 2.0 figures below come from
-runs on this machine, named with each figure; the records give each run's
-commit (the lane's run 3 is commit 24f18e4, whose lane flow is unchanged
-since).
+1.1's whole sign-off as before, and on the replaced machine it ran through
+again with every step passed (record "Whole sign-off from a clean
+checkout", Release 1.1 on the replaced machine). The release 2.0 figures
+below come from runs on this machine, named with each figure; the records
+give each run's commit. The release 2.0 lane of record is run 3 (commit
+24f18e4), the last one signed off in full; runs 4 and 5 (commits 3f42426
+and f92c28f) moved the clock choices into the tree and global-route stages
+and were stopped before their routed repair ended.
 
 | Release 2.0 item | State |
 |---|---|
 | Power of release 1.1 broken down (`make power-breakdown`, record "Power of release 1.1") | done: lane 12.648 mW, clock network 6.30 mW (half), 740 of its buffers `clkbuf_16`; tile 102.05 mW = lanes 50.59 + SRAMs 38.48 + the top's own 12.97 mW, of which its clock network 7.27 mW (region chains and dummy loads 2.19 mW) and the pixel bus repeaters 1.60 mW |
 | Release 2.0 section of the plan and its review | written: doc/plan.rst, Release 2.0, and review rows P1 to P11; P1 corrected the power arithmetic (the top's own logic draws about 13.0 mW, since the SRAMs take 38.5 mW in the sign-off, so the tile's goal needs lanes near 10.1 mW) |
-| Lane of release 2.0 (`make lane2-final`, `make lane2-signoff`, record "Release 2.0 lane") | open, not signed off: run 3 draws 11.374 mW against release 1.1's 12.648 mW (goal 11.38 mW, met by 0.006 mW), setup +0.653 ns; its sign-off passed 25 checks and failed hold (-0.049 ns at ff on 7 shift hops), clock slew at tt (22 register clock pins over 150 ps, 717 in run 1) and data slew (3 pins); `make clock-spread` gives 0.513 ns at ss (0.300 tt, 0.190 ff) against 0.40 ns and `make clock-slew` 0.557 ns at ss against 0.50 ns. Each miss stands in `signoff/pending` with its cause |
+| Lane of release 2.0 (`make lane2-final`, `make lane2-signoff`, record "Release 2.0 lane") | open, not signed off. Run 3 (of record): 11.374 mW against release 1.1's 12.648 mW (goal 11.38 mW), setup +0.653 ns; its sign-off passed 25 checks and failed hold (-0.049 ns at ff on 7 shift hops), clock slew at tt (22 register clock pins over 150 ps) and data slew (3 pins); `make clock-spread` 0.513 ns at ss against 0.40 ns, `make clock-slew` 0.557 ns at ss against 0.50 ns. Run 5, routed, before its repair (extracted): `clk` spread 0.360 ns at ss, pipeline gate enable -0.070 ns (+0.38 ns after one driver sized up in a trial session), power 11.3 mW by `report_power`, slowest tree pin 0.519 ns. Each miss of run 3 stands in `signoff/pending` with its cause |
 | Clock checks (`make clock-spread`, `make clock-slew`, with self-tests) | written and self-tested (each fails on six bad inputs); release 1.1's lane: `clk` spread 0.992 ns at ss, clock-path slew 1.108 ns at ss; release 2.0's lane, run 3: 0.513 ns and 0.557 ns, both over at ss only |
 | Tile of release 2.0 (`make tile2-grt`, record "Tile of release 2.0, first placement and global route") | open: placed with spare kits of its own (99 cells, 1.10%), clock trees built and globally routed with no overflow, setup +1.673 ns and hold +0.081 ns on global-route wires (estimates); the top's `clk` registers spread over 0.781 ns at ss against 0.50 ns; not routed in detail, no sign-off |
 | Flat timing, final checks, IR sum and hand-off of release 2.0 | open: they need the tile of release 2.0 (`RELEASE=2.0` selects its databases) |
@@ -220,14 +224,24 @@ and three change nothing that a port shows (record "Mutant survivors").
 * Release 2.0's flow scripts copy release 1.1's where a stage changes
   (spares, global and detailed route, routed repair), since release 1.1's
   scripts stay unchanged so that it still builds; `duplicates` lists these
-  copies. The lane's tree stage holds its own copy of the gate balancing
-  procedures that `flow/edt_lane_2/balance.tcl` gives the routed repair.
+  copies.
 * The spare flops of both releases stay on the core clock so that they are
   timed, which costs 0.109 mW in release 1.1's lane (record "Power of
   release 1.1") and counts them in the clock spread.
-* Each round of antenna repair in the routed repair reruns the detailed
-  router over the whole lane, and most of the lane's repair time is in
-  those rounds.
+* Each round of antenna repair after a detailed route reruns the router
+  over the whole lane (28 nets in run 5's route stage took it from no
+  violation back to 3,455), and an incremental reroute of the routed
+  repair's nets starts from more violations than a whole route (25,262
+  against 20,123 in run 5). The routed repair's own edits are the cause:
+  its slew margin of 25% resized 448 cells, so the release 2.0 lane's
+  repair now takes 15% and leaves the rest to a fix step.
+* The release 2.0 lane's tightest setup path is the pipeline clock gate's
+  enable: it is launched by ungated registers at the lane's full clock
+  latency and captured at the gate's clock pin, high in the tree, so the
+  gate's subtree latency (2.1 to 3.0 ns) comes out of its 12 ns. A tree
+  with `clkbuf_8` levels lost it (-0.219 ns routed, run 4).
+* The tree builder's delay chains ahead of the register tree are
+  `clkbuf_16` (25 in run 5, 0.59 mW at tt), chosen by the tool.
 * The tile's sign-off of release 1.1 takes release 1.0's tile in DEF form as
   its `[frozen]` start, because the command refuses a start that is byte for
   byte the final database, which the tile of release 1.1 is.
@@ -264,9 +278,9 @@ global placement with `signoff run --early` on it. The release 2.0 tile
 has no early run in CI, since its configuration reads the routed release
 2.0 lane's abstract, which CI does not build. `.ci/run` installs `patch` if it is
 missing and calls it. From a clean clone with an empty HOME it took
-7 minutes 22 seconds on this machine at commit 546e8e3, with the whole
-sign-off of that commit and a tile build running beside it (5 minutes
-23 seconds at commit 7a0c854 with less beside it).
+15 minutes 54 seconds on this machine at commit ec57270, with a lane
+routing and a tile build beside it (7 minutes 22 seconds at commit
+546e8e3, before the release 2.0 lane joined CI).
 
 ## Building
 
@@ -311,8 +325,10 @@ repair 2 hours 8 minutes and its fix stage 42 minutes, and the sign-offs,
 benches, checks and hand-off about 1 hour more. In this session's rebuild
 the released lane's detailed route took 3,888 s and its routed repair
 3,317 s, against 3,055 s and 1,826 s for the first routing of release
-2.0's lane beside it (record "Release 2.0 lane"). No whole run of release
-2.0 has been made yet.
+2.0's lane beside it (record "Release 2.0 lane"). Release 2.0's lane
+run 5 took 128 s for its tree, 563 s for global route with the branch
+balance and 4,634 s for detailed routing, with release 1.1's sign-offs
+beside it. No whole run of release 2.0 has been made yet.
 
 ## Layout of the repository
 

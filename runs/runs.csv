@@ -52,3 +52,7 @@ lane_2_run1,2026-12-26,26063bb,edt_lane,final,0.616,0.000,0.076,0,0,259391,50.9
 lane_2_run3,2026-12-26,24f18e4,edt_lane,final,0.653,0.000,-0.049,0,0,260834,51.2
 lane_2_run4,2026-12-27,3f42426,edt_lane,route,-0.219,-0.482,0.003,0,0,259687,51.0
 lane_2_run5,2026-12-27,f92c28f,edt_lane,route,-0.070,-0.088,0.035,0,0,258913,50.8
+tile_2_routing_dev_grt,2026-12-27,8535654+,edt_tile,grt,1.384,0.000,0.068,0,,107278,70.2
+tile_2_routing_dev_route,2026-12-27,8535654+,edt_tile,route,1.064,0.000,0.046,,0,107519,70.2
+tile_2_routing_grt,2026-12-27,8535654+,edt_tile,grt,1.309,0.000,-0.038,0,,109449,70.3
+tile_2_routing_route,2026-12-27,8535654+,edt_tile,route,1.032,0.000,0.060,,0,109449,70.3

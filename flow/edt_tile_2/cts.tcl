@@ -134,7 +134,7 @@ clock_tree_synthesis -clk_nets [join $region_nets " "] -root_buf $tree_root_buff
   -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
   -distance_between_buffers $tree_buffer_distance -apply_ndr none -repair_clock_nets
 report_clock_buffers "cts: tree builder"
-puts "cts: [bound_leaf_nets 300 120 sky130_fd_sc_hd__clkbuf_8] buffers on long leaf nets"
+puts "cts: [group_long_net_sinks 300 120 $tree_join_reach $tree_leaf_buffer] buffers on long tree nets"
 puts "cts: [relay_far_sinks 800 sky130_fd_sc_hd__clkbuf_16] relays to far sinks"
 detailed_placement
 connect_supplies {*}$supply_nets

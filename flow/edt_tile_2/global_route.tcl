@@ -48,9 +48,10 @@ report_region_arrivals grt
 report_register_spread grt
 
 # Split the tree nets over the clock-path slew limit on the global route's
-# wires, then delay the regions again on them, and route again after each
-# step, until neither changes the tree
+# wires, then delay the early subtrees and the regions again on them, and
+# route again after each step, until none changes the tree
 set split_nets 0
+set delayed_subtrees 0
 for {set pass 1} {$pass <= $balance_passes} {incr pass} {
   set split [split_slow_clock_nets]
   if {$split} {
@@ -59,6 +60,16 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
     connect_supplies {*}$supply_nets
     set route_overflow [route_all "pass $pass, $split tree nets split"]
     incr split_nets $split
+  }
+  set delayed 0
+  foreach clock {clk ring_clk} {
+    incr delayed [balance_subtrees $clock $slow_corner $subtree_tolerance $subtree_spread_target $subtree_buffer]
+  }
+  if {$delayed} {
+    detailed_placement
+    connect_supplies {*}$supply_nets
+    set route_overflow [route_all "pass $pass, $delayed subtrees delayed"]
+    incr delayed_subtrees $delayed
   }
   set added 0
   foreach clock {clk ring_clk} {
@@ -69,13 +80,18 @@ for {set pass 1} {$pass <= $balance_passes} {incr pass} {
     connect_supplies {*}$supply_nets
     set route_overflow [route_all "pass $pass, $added delay stages"]
   }
-  if {!$split && !$added} break
+  report_register_spread grt_pass_$pass
+  if {!$split && !$delayed && !$added} break
 }
 report_region_arrivals grt_balanced
 
 # Repair with global-route wires at both corners, test controls freed as
 # after the tree, and reroute what changed. The slew margin leaves room
-# for the antenna diodes that follow.
+# for the antenna diodes that follow. The lanes are read through their
+# budget views here, so that the hold buffers for the lanes' input budget
+# go in before the detailed route. Left to the routed repair, they were
+# made for about 560 endpoints, most of them in the west strip beside the
+# lanes' pixel pins, and the reroute after them took over 30 minutes.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 30 -cap_margin 20
@@ -110,5 +126,5 @@ report_register_spread grt_repaired
 set slew_pins [slew_violations "route: repaired" $reports/7_grt_electrical.rpt]
 report_stage_metrics grt $reports/7_grt.metrics route_overflow $route_overflow antenna_nets $antenna_nets \
   clock_buffers [report_clock_buffers "route: repaired"] hold_buffers [llength [get_cells -quiet hold*]] \
-  split_nets $split_nets slew_violations $slew_pins clock_path_slew_violations [clock_path_slew "route: repaired"]
+  split_nets $split_nets delayed_subtrees $delayed_subtrees slew_violations $slew_pins clock_path_slew_violations [clock_path_slew "route: repaired"]
 write_db $build/7_grt.odb

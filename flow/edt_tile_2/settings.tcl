@@ -35,13 +35,37 @@ set tree_cluster_diameter 100
 set tree_buffer_distance 250
 set balance_stage_delay 0.24
 set balance_passes 3
+# A subtree whose registers come this much before its latest sibling's at
+# ss gets a buffer in front, about one stage
+set subtree_tolerance 0.10
+# Subtrees are balanced only while the registers spread more than this at
+# ss on the router's wires, which leaves room for detailed routing under
+# the 0.50 ns target
+set subtree_spread_target 0.35
+set subtree_buffer sky130_fd_sc_hd__clkbuf_4
+# A register that the tree builder left on an inner net joins a leaf net
+# whose driver is this close
+set tree_join_reach 150
 
 # Repair margins
 set cts_setup_margin 0.10
 set cts_hold_margin 0.10
 set route_setup_margin 0.05
 set route_hold_margin 0.08
+# The repairs on extracted wires keep the release's setup goal (0.25 ns)
+# in hand, and hold_margin of the released settings for the reroute after
+set repair_setup_margin 0.30
+set repair_hold_margin $hold_margin
+set fix_setup_margin 0.28
+set fix_hold_margin $hold_margin
 
 # Global route
 # Room on the lower layers for pin access in the top's cell rows
 set route_adjustments {met1 0.35 met2 0.35 met3 0.2 met4 0.15 met5 0.15}
+
+# Routed repair
+# Each repair step routes only the nets that it changed (touched), or
+# every net again from the guides (all), or chooses by the count (auto)
+set reroute_scheme auto
+set reroute_net_limit 100
+if {[info exists ::env(TILE2_REROUTE)]} { set reroute_scheme $::env(TILE2_REROUTE) }

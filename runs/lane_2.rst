@@ -317,3 +317,19 @@ with the fix stage behind it (a third of the resized cells and rerouted
 nets), a shorter buffer distance for the gated subtrees' roots, and a
 smaller buffer for the delay chains.
 
+
+Run 6
+-----
+
+Run 6 (commit 3ea83e8) is the routed repair of run 5's routed lane with the
+15% margin. It sized 8 leaves up, added 54 balance buffers and 19 hold
+buffers, resized 232 cells and sent 834 nets to the router (1,418 with
+25%). The router's first pass met 16,047 violations (25,262 with 25%); it
+was down to 42 after 18 passes, about 80 minutes on the loaded machine,
+when the sitting ended and the run was stopped, so run 6 has no repaired
+database. The tile's flow found that a detailed route started from a
+freshly read database begins with far fewer violations than one that
+follows another in the same session (record "Tile of release 2.0, routing
+and routed repair"); the lane's route and repair stages still route twice
+in one session when antennas are repaired, and should be split the same
+way.

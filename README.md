@@ -58,7 +58,7 @@ and were stopped before their routed repair ended.
 | Release 2.0 section of the plan and its review | written: doc/plan.rst, Release 2.0, and review rows P1 to P11; P1 corrected the power arithmetic (the top's own logic draws about 13.0 mW, since the SRAMs take 38.5 mW in the sign-off, so the tile's goal needs lanes near 10.1 mW) |
 | Lane of release 2.0 (`make lane2-final`, `make lane2-signoff`, record "Release 2.0 lane") | open, not signed off. Run 3 (of record): 11.374 mW against release 1.1's 12.648 mW (goal 11.38 mW), setup +0.653 ns; its sign-off passed 25 checks and failed hold (-0.049 ns at ff on 7 shift hops), clock slew at tt (22 register clock pins over 150 ps) and data slew (3 pins); `make clock-spread` 0.513 ns at ss against 0.40 ns, `make clock-slew` 0.557 ns at ss against 0.50 ns. Run 5, routed, before its repair (extracted): `clk` spread 0.360 ns at ss, pipeline gate enable -0.070 ns (+0.38 ns after one driver sized up in a trial session), power 11.3 mW by `report_power`, slowest tree pin 0.519 ns. Each miss of run 3 stands in `signoff/pending` with its cause |
 | Clock checks (`make clock-spread`, `make clock-slew`, with self-tests) | written and self-tested (each fails on six bad inputs); release 1.1's lane: `clk` spread 0.992 ns at ss, clock-path slew 1.108 ns at ss; release 2.0's lane, run 3: 0.513 ns and 0.557 ns, both over at ss only |
-| Tile of release 2.0 (`make tile2-grt`, record "Tile of release 2.0, first placement and global route") | open: placed with spare kits of its own (99 cells, 1.10%), clock trees built and globally routed with no overflow, setup +1.673 ns and hold +0.081 ns on global-route wires (estimates); the top's `clk` registers spread over 0.781 ns at ss against 0.50 ns; not routed in detail, no sign-off |
+| Tile of release 2.0 (`make tile2-grt` to `make tile2-signoff`, records "Tile of release 2.0, first placement and global route" and "Tile of release 2.0, routing and routed repair") | open: its flow now runs to GDS, views and sign-off; built on the lane of run 3 and stopped in its routed repair's antenna round, so no final database and no sign-off. Top `clk` spread at ss from 0.781 to 0.337 ns at global route, 0.424 ns on extracted wires after the routed balance (limit 0.50 ns); setup +1.032 ns and hold +0.060 ns at ff on the routed, extracted wires (estimates: lane views, typical-only SRAM). The repair's reroute ran clean in 1,486 s, against release 1.1's 8,756 s repair, once every detailed route and antenna round ran in a session of its own |
 | Flat timing, final checks, IR sum and hand-off of release 2.0 | open: they need the tile of release 2.0 (`RELEASE=2.0` selects its databases) |
 | Whole `make signoff` of release 2.0 from a clean checkout, `--release` runs | open |
 
@@ -106,7 +106,7 @@ from a clean checkout", Release 1.1).
 | Whole `make signoff` from a clean checkout | closed for release 1.1: `signoff: 0 steps failed`, exit 0, on commit 09b8a84 over two sittings (the first, on 1dc1fb7, stopped in the tile's repair after its lane mask sign-off had failed on a make dependency fixed in b8de76f; the second took the build up from there in 3 h 51 min); the lane and class-three lane byte for byte equal to release 1.0's, all five sign-offs SIGNOFF PASS with the lock compared, both benches, every own check, flat timing and 25 of 25 hand-off checks passed. Release 1.0's ended with exit 0 (commit 9bd54ab) |
 | `signoff run --release` on every configuration of release 1.1 | closed: SIGNOFF PASS for `edt_lane` (29), `edt_lane_class_three` (30), `edt_lane_mask` (30) and `edt_tile_lane_mask` (32), each with `lock` and `record` passed, in the working tree at 546e8e3 and again on the clean build at 09b8a84 (`runs/release_1_1.rst`) |
 
-For release 1.1 nothing is open. `signoff/pending` lists release 2.0's open items: the release 2.0 lane's sign-off misses and its clock checks, the tile not routed and its power goal not measured. The weaknesses that remain are listed below.
+For release 1.1 nothing is open. `signoff/pending` lists release 2.0's open items: the release 2.0 lane's sign-off misses and its clock checks, the tile not signed off and its power goal. The weaknesses that remain are listed below.
 
 ## Targets
 
@@ -137,7 +137,7 @@ and are estimates.
 | Release 2.0 lane power, sustained workload at tt | at most 11.38 mW (10% below 1.1) | 11.374 mW, not signed off (10.875 mW in run 1 before the routed repair's clock fixes) | Release 2.0 lane, run 3 |
 | Release 2.0 lane setup and hold | setup +0.25 ns, hold +0.03 ns | +0.653 ns, -0.049 ns (7 shift hops at ff) | Release 2.0 lane, run 3 |
 | Release 2.0 lane `clk` spread | at most 0.40 ns at every corner | 0.513 ns at ss, 0.300 at tt, 0.190 at ff (release 1.1: 0.992, 0.525, 0.330) | `make clock-spread` |
-| Release 2.0 tile power | at most 91.84 mW | not measured (tile at global route) | Tile of release 2.0 |
+| Release 2.0 tile power | at most 91.84 mW | not measured (no final tile yet); expected to be missed (record "Power of release 1.1", The tile) | Tile of release 2.0 |
 | Coverage, lines and branches | 90% | tile 99.7% and 98.8%, lane 99.7% and 99.3%, changed lanes 99.7% and 99.4% | sign-off runs |
 | Mutants, tile | 85% and 70% | 100% (30 of 30) and 95% (19 of 20) | Mutant survivors |
 | Mutants, lane and changed lanes | 85% and 70% | 100% (30 of 30) and 90% (18 of 20); the class-three change's own lines 11 of 11 and the lane mask's 19 of 19 by hand | Mutant survivors, Class-three bench, Lane mask bench |
@@ -235,6 +235,12 @@ and three change nothing that a port shows (record "Mutant survivors").
   against 20,123 in run 5). The routed repair's own edits are the cause:
   its slew margin of 25% resized 448 cells, so the release 2.0 lane's
   repair now takes 15% and leaves the rest to a fix step.
+* A second detailed route in the same OpenROAD session starts far worse
+  than one from a freshly read database (an antenna round for 11 nets of
+  the tile: 1,134 markers and unfinished after 35 minutes, against 87
+  markers and 172 s for 6 nets). The release 2.0 tile runs each detailed
+  route and antenna round in a session of its own; the release 2.0 lane's
+  route and repair stages do not yet.
 * The release 2.0 lane's tightest setup path is the pipeline clock gate's
   enable: it is launched by ungated registers at the lane's full clock
   latency and captured at the gate's clock pin, high in the tree, so the
@@ -299,7 +305,7 @@ routing and a tile build beside it (7 minutes 22 seconds at commit
 | `make signoff` | release 2.0 so far: its lane built to GDS with its views, its sign-off, and the clock checks with their self-tests; it fails at the end if any step failed |
 | `make signoff-1.1` | release 1.1: the lane rebuilt to GDS, both ECOs, the tile, the sign-off command on the lane, both changed lanes and the tile of each release, the benches of both changes, and the checks below and the hand-off of release 1.1; it fails at the end if any step failed |
 | `make lane2-final`, `make lane2-views`, `make lane2-signoff` | the lane of release 2.0 in `build/edt_lane_2/`, from the lane mask's reference netlist, with its GDS, SPEF and abstract, and its sign-off |
-| `make tile2-grt` | the tile of release 2.0 in `build/edt_tile_2/`, with the release 2.0 lane's abstract, through its spare kits, clock trees and global route |
+| `make tile2-grt`, `make tile2-views`, `make tile2-signoff` | the tile of release 2.0 in `build/edt_tile_2/`, with the release 2.0 lane's abstract, through its spare kits, clock trees and global route, then routed, repaired and finished to GDS with its views, and its sign-off |
 | `make clock-spread`, `make clock-slew` | each clock's register arrival spread at every corner, and the slew at every clock tree pin against the constraints' clock-path limit, on a sign-off run (`CLOCK_LEVEL=lane` or `tile`) |
 | `make power-breakdown` | a sign-off run's power by group, clock structure and unit (release 1.1's by default, `POWER_LANE_RUN` and `POWER_TILE_RUN` for others) |
 | `make check-final` | release 1.1's final databases held to the partition utilization, channels, pins and chains, and a pattern shifted through every chain of both final netlists |

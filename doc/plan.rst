@@ -417,13 +417,40 @@ History writes
 
 ``history_writer`` takes words from the match register. It writes the first
 three candidates of row r that reach it, rejected ones included, into slots 0
-to 2 of bank ``r % 4`` at the current frame parity. At the row's end-of-row
-word it fills the unused slots with empty entries (class 0), so each row
-that gets an end of row has all three slots written. A bank's rows are four
-rows apart, at least 4B cycles, so the fill of one row never meets the next
-write to that bank. The write registers sit in the strips beside the
-``din0`` pins. The writer also keeps, for each frame parity, whether any row
-received an end of row and the last row that did, for the prefetch.
+to 2 of bank ``r % 4`` at the frame parity that the word carries. At the
+row's end-of-row word it fills the unused slots with empty entries (class 0),
+so each row that gets an end of row has all three slots written. A bank's
+rows are four rows apart, at least 4B cycles, so the fill of one row never
+meets the next write to that bank. The write registers sit in the strips
+beside the ``din0`` pins. The writer also keeps, for each frame parity,
+whether any row received an end of row and the last row that did, for the
+prefetch. A frame start clears the written flag of its own parity.
+
+A frame's words can still be on their way to the writer when the next frame
+starts, and the end-of-row word of row R-2 of an R-row frame always is. They
+count for their own frame. A frame start of their parity, however, makes them two frames
+old, and from then on they must write nothing and must not mark their parity
+as written. Each word therefore carries a keep flag, which is set when its
+row opens at the merger. A frame start clears the flag of every word of its
+parity in the cycle in which it is seen, wherever the word is:
+
+==============================  ==============================================
+The word is                     The flag is cleared by
+==============================  ==============================================
+in an open row at the merger    ``merger``, in the row's entry
+at the merge step               ``merger``, as it loads the merge register
+in the merge register           ``repeat_match``, as it loads the match register
+in the match register           ``history_writer``, before it writes or updates
+                                the written flag and the last row
+==============================  ==============================================
+
+A word without the flag still steps through its row's slots, and its
+end-of-row word still starts the fill, but neither writes. Writes that the
+writer has already issued (the write register and the fill of the remaining
+slots) complete after such a start. They are never read, because the new
+frame rewrites every slot of each row that gets an end of row before a
+prefetch can read that row, and its rows after the last of them count as
+empty.
 
 Event output
 ~~~~~~~~~~~~

@@ -849,6 +849,38 @@ def case_repeat():
     case.pixels(frame_beats(lone_hits(256, [(98, 61), (99, 151), (99, 99), (100, east)])))
     case.drain()
     case.read_counters()
+
+    # Frame Q has no end of row, so R is not matched, while the end-of-row
+    # words of O, two frames before Q and of its parity, leave around Q's start.
+    case.say("repeat: end-of-row words of a frame late across two frame starts")
+    case.program(pixel_thresholds=[50] * m.LANES)
+    hits = [(1, C // 2), (1, 3 * C + 20), (2, C + 7), (3, 2 * C + 20), (4, C // 4), (4, 2 * C + 3)]
+    sparse = lone_hits(6, hits, peak=2500)
+    line = blank(1)[0]
+
+    def late_rows(first, k, q_beats):
+        """O, then P of k beats, Q of q_beats beats, R, two blank frames and a frame start."""
+        rejected = case.tile.read(0, m.TILE_EVENTS_REJECTED)
+        case.pixels(frame_beats(first) + row_beats(line, count=k, start="frame") + row_beats(line, count=q_beats, start="frame")
+                    + frame_beats(sparse) + frame_beats(blank(3)) + frame_beats(blank(3)) + row_beats(line, count=1, start="frame"))
+        case.drain()
+        case.read(0, m.TILE_EVENTS_REJECTED)
+        assert case.tile.read(0, m.TILE_EVENTS_REJECTED) == rejected
+
+    # Q of one whole row, then Q cut short
+    for k in range(8, 13):
+        late_rows(sparse, k, B)
+    for k in range(9, 13):
+        for q_beats in (2, 4, 6):
+            late_rows(sparse, k, q_beats)
+    case.read_counters()
+
+    # Row 4 of O is dense in lane 3 and closes at its deadline. The model
+    # leaves that row loose, so only EVENTS_REJECTED is read from here on.
+    case.say("repeat: late end-of-row words after a row closed at its deadline")
+    dense = lone_hits(6, hits + [(4, 3 * C + 1 + 2 * i) for i in range(20)], peak=2500)
+    for k in range(B - 4, B + 4):
+        late_rows(dense, k, B)
     return case
 
 

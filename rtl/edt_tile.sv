@@ -264,6 +264,8 @@ module edt_tile
     .word_parity(word_parity),
     .word_keep(word_keep),
     .word_data(word_data),
+    .frame_begin(frame_begin),
+    .frame_parity(frame_parity),
     .match_enable(match_enable),
     .entry_valid(entry_valid),
     .entry_column(entry_column),

@@ -37,12 +37,17 @@ module history_writer
   logic [BANKS-1:0]                    slot_free;
   logic [BANKS-1:0]                    candidate_write;
   logic [BANKS-1:0]                    fill_write;
+  logic                                keep;
+
+  // A frame start of the same parity makes the word two frames old, and
+  // takes priority over its writes and its end of row.
+  assign keep = match_keep & !(frame_begin && (match_parity == frame_parity));
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       bank_hit[bank] = (match_row[1:0] == 2'(bank));
       slot_free[bank] = (slot_count[bank] != SLOT_BITS'(HISTORY_SLOTS));
-      candidate_write[bank] = match_valid & match_keep & bank_hit[bank] & slot_free[bank];
+      candidate_write[bank] = match_valid & keep & bank_hit[bank] & slot_free[bank];
       fill_write[bank] = filling[bank] & slot_free[bank];
     end
   end
@@ -74,7 +79,7 @@ module history_writer
       if (match_end_of_row && bank_hit[bank]) begin
         fill_row_high[bank] <= match_row[ROW_BITS-1:2];
         fill_parity[bank] <= match_parity;
-        fill_keep[bank] <= match_keep;
+        fill_keep[bank] <= keep;
       end
     end
   end
@@ -108,7 +113,7 @@ module history_writer
       frame_written <= '0;
     end else begin
       for (int parity = 0; parity < 2; parity++) begin
-        if (match_end_of_row && match_keep && (match_parity == 1'(parity))) begin
+        if (match_end_of_row && keep && (match_parity == 1'(parity))) begin
           frame_written[parity] <= 1'b1;
         end else if (frame_begin && (frame_parity == 1'(parity))) begin
           frame_written[parity] <= 1'b0;
@@ -118,7 +123,7 @@ module history_writer
   end
 
   always_ff @(posedge clk) begin
-    if (match_end_of_row && match_keep) begin
+    if (match_end_of_row && keep) begin
       frame_last_row[match_parity] <= match_row;
     end
   end

@@ -181,8 +181,10 @@ module merger
     end
   end
 
+  // A frame start of the same parity clears the flag of the word that leaves
+  // in its cycle as well as those of the rows that stay open.
   always_ff @(posedge clk) begin
-    word_keep <= open_keep[0];
+    word_keep <= open_keep[0] & !(frame_begin && (open_parity[0] == frame_parity));
     if (end_of_row_now) begin
       word_parity <= open_parity[0];
       word_data <= {2'b00, open_row[0], 22'd0};

@@ -13,6 +13,8 @@ module repeat_match
   input  logic                                    word_parity,
   input  logic                                    word_keep,
   input  logic [31:0]                             word_data,
+  input  logic                                    frame_begin,
+  input  logic                                    frame_parity,
   input  logic                                    match_enable,
   input  logic [1:0][ENTRIES-1:0]                 entry_valid,
   input  logic [1:0][ENTRIES-1:0][COLUMN_BITS-1:0] entry_column,
@@ -59,9 +61,10 @@ module repeat_match
     end
   end
 
+  // drop the keep flag of a word two frames old
   always_ff @(posedge clk) begin
     match_parity <= word_parity;
-    match_keep <= word_keep;
+    match_keep <= word_keep & !(frame_begin && (word_parity == frame_parity));
     match_data <= word_data;
   end
 

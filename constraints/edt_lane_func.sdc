@@ -77,9 +77,10 @@ set_false_path -hold -from [get_ports {lane_index[*]}]
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells {*u_request_sync.first_stage_reg}]
 # A synchroniser has no hold race with the other clock.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_cells {*u_request_sync.first_stage_reg}]
-# The held command, address and data words are loaded one ring cycle before
-# the request rises and stay still until the acknowledge is seen, so the core
-# side that the synchronised request qualifies reads them settled.
+# The held command, address and data words are loaded on the ring edge that
+# raises the request and stay still until the acknowledge is seen. The core
+# side uses them only after the request has passed its synchroniser, so one
+# clk period bounds them.
 set_max_delay 12.0 -ignore_clock_latency -from [get_cells {*handshake_read_reg *handshake_address*_reg *handshake_data*_reg}] -to [get_clocks clk]
 # Held words change only while the core side ignores them.
 set_false_path -hold -from [get_cells {*handshake_read_reg *handshake_address*_reg *handshake_data*_reg}] -to [get_clocks clk]
@@ -89,9 +90,9 @@ set_false_path -hold -from [get_cells {*handshake_read_reg *handshake_address*_r
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {*u_acknowledge_sync.first_stage_reg}]
 # A synchroniser has no hold race with the other clock.
 set_false_path -hold -from [get_clocks clk] -to [get_cells {*u_acknowledge_sync.first_stage_reg}]
-# The read sample is loaded before the acknowledge rises and holds until the
-# next request, so the ring side that the synchronised acknowledge qualifies
-# takes it settled.
+# The read sample is loaded on the clk edge that raises the acknowledge and
+# holds until the next request. The ring side takes it only after the
+# acknowledge has passed its synchroniser, so one clk period bounds it.
 set_max_delay 12.0 -ignore_clock_latency -from [get_cells {*read_sample*_reg}] -to [get_clocks ring_clk]
 # The sample changes only while the ring side ignores it.
 set_false_path -hold -from [get_cells {*read_sample*_reg}] -to [get_clocks ring_clk]

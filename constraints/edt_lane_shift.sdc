@@ -87,9 +87,9 @@ set_false_path -hold -from [get_cells {*handshake_read_reg *handshake_address*_r
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {*u_acknowledge_sync.first_stage_reg}]
 # A synchroniser has no hold race with the other clock.
 set_false_path -hold -from [get_clocks clk] -to [get_cells {*u_acknowledge_sync.first_stage_reg}]
-# The read sample holds from before the acknowledge rises until the next
-# request, so the ring side that the synchronised acknowledge qualifies takes
-# it settled.
+# The read sample is loaded on the clk edge that raises the acknowledge and
+# holds until the next request. The ring side takes it only after the
+# acknowledge has passed its synchroniser, so one clk period bounds it.
 set_max_delay 12.0 -ignore_clock_latency -from [get_cells {*read_sample*_reg}] -to [get_clocks ring_clk]
 # The sample changes only while the ring side ignores it.
 set_false_path -hold -from [get_cells {*read_sample*_reg}] -to [get_clocks ring_clk]

@@ -12,7 +12,12 @@ def main():
     stamp = pathlib.Path(sys.argv[1])
     lines = []
     for name in sys.argv[2:]:
-        digest = hashlib.sha256(pathlib.Path(name).read_bytes()).hexdigest()
+        data = pathlib.Path(name).read_bytes()
+        # A comment line of a constraints file changes no stage's result
+        if name.endswith(".sdc"):
+            data = b"".join(line for line in data.splitlines(keepends=True)
+                            if not line.lstrip().startswith(b"#"))
+        digest = hashlib.sha256(data).hexdigest()
         lines.append(f"{digest}  {name}\n")
     text = "".join(lines)
 

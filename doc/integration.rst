@@ -155,6 +155,15 @@ Clock           Period                                      Note
 ``ring_clk``    40.0 ns (25 MHz) in both modes              asynchronous to ``clk``
 ==============  ==========================================  ================================
 
+``clk`` must run at least twice as fast as ``ring_clk`` (Mondego-EDT
+interface, Tile ports, which also gives when a clock may run slower or
+stop). The ring-domain copy of ``rst_n`` is released a fixed number of
+``ring_clk`` edges after the core's synchroniser, and the core leaves reset
+a fixed number of ``clk`` edges after it. With ``ring_clk`` at 25 MHz and a
+``clk`` period above about 23 ns, the ring would therefore serve
+core-register words while the core is still in reset. The rated clocks have
+a ratio of 3.3.
+
 The tile's port budgets count from the mean clock arrival at its own
 registers, not from its clock pins. Treat each tile's ``clk`` and
 ``ring_clk`` pins as tree sinks with the insertion delay that its timing
@@ -190,14 +199,14 @@ to reach it. Bring a tile up as follows:
 
 #. Start ``clk`` and ``ring_clk``. Both must run while either reset is
    asserted.
-#. Assert ``rst_n`` and ``ring_rst_n`` and hold each low for at least 120 ns
-   (three ``ring_clk`` periods and ten ``clk`` cycles).
+#. Assert ``rst_n`` and ``ring_rst_n`` and hold each low for at least three
+   ``ring_clk`` periods and ten ``clk`` cycles (120 ns at the rated clocks).
 #. Release them in either order. The tile takes beats again from the eighth
    rising ``clk`` edge after the first edge that samples ``rst_n`` high, and
    ignores pixels until a frame start. The ring passes and serves words from
    the eighth rising ``ring_clk`` edge after ``ring_rst_n`` is sampled high,
-   and serves core-register words once the core has left reset, at most
-   eight ``ring_clk`` cycles later.
+   and serves core-register words at most eight ``ring_clk`` cycles after
+   the ``clk`` edge from which the tile takes beats again.
 #. Program calibration and thresholds over the ring between frames.
 
 Either reset may also be used alone, at the same minimum length. What each

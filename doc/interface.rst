@@ -61,6 +61,11 @@ high with it. There is no backpressure on either edge: every beat must be
 taken, and every event must be accepted by the packetizer in the cycle it is
 shown.
 
+``clk`` must run at least twice as fast as ``ring_clk``. Within that ratio
+either clock may run slower than rated. Outside reset either clock may stop
+and restart without a reset. Both clocks must run while a reset is asserted
+and until the ring serves core-register words again (Resets).
+
 Pixel stream
 ------------
 
@@ -98,8 +103,9 @@ a rejected row start counts once. Framing errors are counted by the top (tile
 register ``FRAMING_ERRORS``) and by every lane (lane register
 ``FRAMING_ERRORS``).
 
-Note that a row whose beats stop short with no following start stays open,
-and its last events are released only when the next start arrives.
+Note that a row whose beats stop short with no following start stays open.
+The events that its received beats complete are sent as usual, and the
+end-of-row word of the row before it is shown only once the row ends.
 
 Events
 ~~~~~~
@@ -200,13 +206,20 @@ candidate that would reach the east port before cycle ``T+B`` is sent, one
 that would reach it in cycle ``T+B+2`` or later is dropped, and in between
 either outcome is allowed. Candidates of row ``r``
 that reach the merge step after it closed are dropped and counted in the
-tile register ``EVENTS_DROPPED``. The end-of-row word of a row closed by its
-deadline is shown as usual. A lane whose candidate queue is full drops the
-new candidate and counts it in its register ``CANDIDATES_DROPPED``. When
-only some of a beat's candidates fit, the lowest columns are kept. Without
-contention no candidate is dropped. Note that a single lane can deliver one
-candidate a cycle, so a row with more than about 18 candidates in lane 3 and
-none elsewhere (at 48 columns) loses its last candidates to the deadline.
+tile register ``EVENTS_DROPPED``. The end-of-row word of a row closed at its
+deadline is shown in cycle ``T+B+1`` at the latest. A lane whose candidate
+queue is full drops the new candidate and counts it in its register
+``CANDIDATES_DROPPED``. When only some of a beat's candidates fit, the
+lowest columns are kept. Without contention no candidate is dropped.
+
+Note that a lane queues up to four candidates a beat but sends one a cycle.
+A dense row in one lane therefore loses candidates at the full queue once
+its burst goes beyond about 20 (``CANDIDATES_DROPPED``). When the next row
+follows at once, lane 3 at 48 columns has time for only about 17 candidates
+of a row before the deadline, and the rest of those queued are dropped
+there (``EVENTS_DROPPED``). A maximum at every other column of lane 3 and
+none elsewhere, for example, gives 23 candidates in a row: 3 are dropped at
+the queue, 3 at the deadline and 17 are sent.
 
 Repeat rejection
 ~~~~~~~~~~~~~~~~
@@ -229,15 +242,17 @@ event's neighbourhood is at the west port (cycle 0) to the cycle in which
 its record is at the east port. The beat that completes the neighbourhood
 of the pixel at row ``r`` and column ``c`` is the beat of row ``r+1`` that
 holds column ``c+1``. Without contention the latency is at most 15 cycles
-(the specification allows 17).
+(the specification allows 17). An event of row ``r`` is without contention
+when no other candidate is found in rows ``r-2`` to ``r`` of its frame.
 
 End-of-row words are timed from the cycle in which row ``r+1`` ends at the
 west port, which is its beat ``B-1`` or the start that cuts it short.
 Without contention, the end-of-row word of row ``r`` is shown at most 16
 cycles after that cycle, which is one cycle after the latest event that the
-same beat can complete. A row that waits for a missing row-done marker
-closes at its deadline instead, and its end-of-row word comes about
-``B+2`` cycles after that cycle.
+same beat can complete. The word is without contention when row ``r`` holds
+at most one candidate and rows ``r-2`` and ``r-1`` hold none. A row that
+waits for a missing row-done marker closes at its deadline instead, and
+Event order and framing gives the cycle of its end-of-row word.
 
 Register ring
 -------------
@@ -274,6 +289,11 @@ for a read, the data field with the register's value. A word that leaves the
 tile with its own command was not served, and the host must send it again.
 Done and idle words, and words of other tiles or units, pass unchanged.
 
+A word's pass at a node is the rising ``ring_clk`` edge that loads it into
+that node's stage, and the node decides at that edge whether it serves the
+word. For a word at the north edge in ring cycle ``t``, the pass at unit
+``u`` is the edge that begins cycle ``t+1+u``.
+
 ===========================  ===================================================
 Case                         Outcome
 ===========================  ===================================================
@@ -296,12 +316,15 @@ Word during ring reset       the node holds no word; words are lost
 ===========================  ===================================================
 
 A node is busy from the pass that opens a handshake until the handshake has
-closed. After a read opens it, the node keeps the sample with its address
-until the same read collects it or until ``READ_HOLD_CYCLES`` (256) ring
-cycles have passed after the sample arrived. While it holds a sample, every
-other access to its core registers is unserved. A read whose sample has arrived is collected by its next pass even before
-the handshake has closed. The host must therefore
-send an unserved read again within 200 ring cycles of it leaving the tile.
+closed. With both clocks running, the handshake closes at most ten
+``ring_clk`` cycles after that pass (five or six at the rated clocks).
+After a read opens it, the node keeps the sample with its address until
+the same read collects it or until ``READ_HOLD_CYCLES`` (256) ring cycles
+have passed after the sample arrived. While it holds a sample, every other
+access to its core registers is unserved. A read whose sample has arrived
+is collected by its next pass even before the handshake has closed. The
+host must therefore send an unserved read again within 200 ring cycles of
+it leaving the tile.
 Accesses to unused addresses and writes to counters open no handshake and
 are served even while the node is busy or its core is in reset. A stream of
 reads to one node always progresses, because the node takes the next read
@@ -347,8 +370,8 @@ Reset                      Effect
 both                       both of the above
 =========================  ===========================================================
 
-Each reset must be held low for at least 120 ns, which is three ``ring_clk``
-periods and ten ``clk`` cycles, with both clocks running.
+Each reset must be held low for at least three ``ring_clk`` periods and ten
+``clk`` cycles (120 ns at the rated clocks), with both clocks running.
 
 Both resets are asserted asynchronously and released through synchronisers,
 so their ends are seen at the ports with a fixed delay:
@@ -358,11 +381,14 @@ so their ends are seen at the ports with a fixed delay:
   start in that cycle is accepted. Beats before it are ignored.
 * The ring passes and serves words again from the eighth rising
   ``ring_clk`` edge after the first edge that samples ``ring_rst_n`` high.
-  Words presented before then may be lost.
+  Words presented before then may be lost or pass unserved.
 * Core-register words are unserved while the ring copy of ``rst_n`` is
-  asserted, which ends at most eight ``ring_clk`` cycles after the core
-  left reset. A write served as done in the first two ring cycles after
-  ``rst_n`` falls is not applied, so the register holds its reset value.
+  asserted, which ends at most eight ``ring_clk`` cycles after the ``clk``
+  edge from which the tile takes beats again.
+* A core-register word whose pass is at the first or second rising
+  ``ring_clk`` edge after ``rst_n`` falls may still be served, but a write
+  served then is not applied, and the register holds its reset value after
+  the reset. From the third edge on, such words are unserved.
 
 Register writes and the pixel stream are not ordered: a pixel, candidate or
 event that is processed within ten ``clk`` cycles of a write's pass may see
@@ -401,7 +427,8 @@ Lane registers (units 1 to 4)
 -----------------------------
 
 All lane registers are in the core domain and reset by ``rst_n``. Addresses
-not listed read 0 and ignore writes.
+not listed read 0 and ignore writes, and so do the bits of an address that
+no register in the table holds (bits 15:12 of ``OFFSET[i]``, for example).
 
 ========================  ==========  =====  ======  ======================================
 Name                      Address     Bits   Reset   Meaning
@@ -432,8 +459,8 @@ Any value of 36,855 or more keeps class 3 off in the same way.
 or noisy region of the sensor, while the other lanes run on. It is bit 15 of
 the register at 0x100 and shares it with ``PIXEL_THRESHOLD``, so a write to
 0x100 sets both, and you must give the threshold with every change of the
-mask. A read of 0x100 returns the mask in bit 15, 0 in bits 14:12 and the
-threshold in bits 11:0. Bits 14:12 ignore writes.
+mask. A read of 0x100 returns the mask in bit 15 and the threshold in bits
+11:0.
 
 Each candidate meets the mask that is in force at the edge that loads its
 pair flags (Resets), and that value alone decides what the lane does with
@@ -481,6 +508,10 @@ clear in every write to 0x100.
 
 Tile registers (unit 0)
 -----------------------
+
+All tile registers are in the core domain and reset by ``rst_n``. Addresses
+not listed read 0 and ignore writes, and bits 15:1 of ``MATCH_ENABLE`` ignore
+writes and read 0.
 
 =====================  ========  =====  =====  ==================================
 Name                   Address   Bits   Reset  Meaning

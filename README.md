@@ -123,7 +123,7 @@ and are estimates.
 | Tile setup and hold, both modes, lanes by their views | met | +1.146 ns, +0.122 ns, for both releases | Tile sign-off, run 18; `edt_tile_lane_mask` |
 | Flat timing, both levels, both modes (1.1) | met | setup +0.565 ns, hold +0.077 ns | `runs/flat_timing.txt` |
 | Lane port budgets in all four instances (1.1) | met | met in all four: worst +1.208 ns on the setup side and +0.184 ns on the hold side (`pix_data[44]` of lane 3 at ff) | `runs/flat_timing.txt` |
-| Latency without contention | at most 17 cycles | 14 cycles, in both releases, every lane unmasked | `+test=latency` |
+| Latency without contention | at most 17 cycles | 15 cycles at worst by design, 14 for most events (14 measured in both releases, every lane unmasked) | Mondego-EDT plan, Latency, and `+test=latency` |
 | Sustained input | 8 pixels a cycle | 8.000, in both releases, every lane unmasked | `+test=workload` |
 | Partition utilization | 52% (final) | 51.6%, 51.8% after either change | Lane sign-offs |
 | Channels between partitions | at most 30 um | 27.2 um | `make check-final` |
@@ -181,9 +181,9 @@ and three change nothing that a port shows (record "Mutant survivors").
   four-state check's RTL run uses a Yosys elaboration of the RTL, whose
   multiplexers are stricter about an unknown select than the RTL. The check
   runs on the frozen lane's netlists, not on the changed lane's.
-* A row with more candidates in one lane than the list deadline leaves time
-  for (about 18 in lane 3 at 48 columns) loses its last candidates, which
-  the interface specification states.
+* A dense row in one lane loses candidates at the lane's full queue beyond a
+  burst of about 20, and in lane 3 at 48 columns those beyond about 17 at
+  the list deadline (Mondego-EDT interface, Event order and framing).
 * Release 1.1's constraints set no clock-path slew limit. Release 2.0's
   set 0.50 ns (`constraints/edt_lane_clock_2.sdc`,
   `constraints/edt_tile_clock_2.sdc`). OpenSTA does not judge a

@@ -13,6 +13,7 @@ in which each tile chain runs through the lanes before the top's segment.
 The sixth (L1 to L7) read the late change's specification against the
 requirements, the plan and the RTL patch. The seventh (M1 to M9) read the
 lane mask's specification against the requirements and the changed plan.
+The last (K1 to K4) read the history writes' keep-flag rule of release 1.2.
 Each row gives the failing case in short, its severity, what
 was done and the testbench run or layout run that would fail on the fault.
 The runs are the plusargs of the tile testbench (``+test=NAME``) unless a
@@ -804,3 +805,65 @@ were ranked serious by the reviewer, T7 to T10 minor.
      - Open; the spread check reads all three corners on the final layout
        (run 3: 0.513, 0.300 and 0.190 ns).
      - ``make clock-spread``
+
+Review of the keep flag across a frame start
+--------------------------------------------
+
+Release 1.2 clears the keep flag of every word of a frame's parity when a
+frame start of that parity arrives, wherever the word is between the
+merger and the history writer. One reviewer who had no part in the change
+read the requirements, the interface's Repeat rejection and the plan's
+merger, prefetch, repeat match and history write sections, without the
+RTL. The reviewer found no failing case of the keep-flag rule itself among
+issued writes, frame starts of either parity, back-to-back starts, short
+frames, ``MATCH_ENABLE`` changes and resets. K1 to K4 concern what the
+plan left unsaid around it. Each was then checked against the RTL and
+simulated, and none is a fault of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or answer
+     - Covered by
+   * - K1
+     - A frame start one to six cycles after a row start clears the
+       written flag of the parity that the row's prefetch is reading. If the
+       prefetch read the flag after that, frame B's event at row 5 would be
+       shown instead of rejected against frame A.
+     - medium
+     - Not a fault. The prefetch takes the parity in cycle 1 and the
+       written flag and last row in cycle 2, and uses only those copies;
+       the earliest start clears the flag from cycle 3. Prefetch now says
+       so. An RTL copy that reads the flag at data time fails the new
+       sequences and passes the old repeat case.
+     - ``+test=repeat`` (72 sequences: starts 1 to 6 cycles after the row
+       start, rows 1 to 6, every lane, back-to-back starts)
+   * - K2
+     - "The end-of-row word of row R-2 always is" still on its way at the
+       next start is false when the next start comes late.
+     - low
+     - Now "can still be".
+     - none (text)
+   * - K3
+     - The statements that the write and read ports never meet and that a
+       bank's writes are 4B cycles apart do not hold across a frame
+       boundary.
+     - low
+     - No failing case at the ports: the first prefetch whose set is used
+       starts at row 2, after the older frame's last writes. Left as
+       written.
+     - ``+test=repeat``, ``+test=framing``
+   * - K4
+     - If the last row were kept as a running maximum, a short frame after
+       a long one of the same parity would let the next frame match against
+       the long frame's rows.
+     - low
+     - Not a fault. Each kept end-of-row word overwrites the last row; History
+       writes now says so. An RTL copy with a running maximum fails the new
+       sequence.
+     - ``+test=repeat`` (a 200-row frame, then a 10-row frame of its
+       parity)

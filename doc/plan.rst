@@ -389,8 +389,10 @@ The timing, counted from the start at the west port (cycle 0), is:
 =====  =============================================================================
 Cycle  Prefetch step
 =====  =============================================================================
-1      The top's frame tracker accepts the start.
-2      The read request is registered.
+1      The top's frame tracker accepts the start. The prefetch registers the row
+       number and the parity of the previous frame.
+2      The read request is registered. The banks to read are chosen from the
+       written flag and the last row of that parity as they stand in this cycle.
 3-5    The read address registers hold slots 0, 1 and 2, and the SRAMs take each
        at the end of the cycle.
 4-6    Read data leaves ``dout1`` after the falling edge and is registered beside
@@ -400,6 +402,15 @@ Cycle  Prefetch step
 
 The set is complete from cycle 8. The earliest candidate of row r is matched
 while it is in the merge register, in cycle 12, which leaves four cycles.
+
+After cycle 2 the prefetch uses only its own copies: the parity in the read
+address and the bank choice in the read enables, which follow the reads to
+the set entries. A frame start can come one cycle after the row start. The
+new frame has the parity being read, so its start clears the written flag
+of that parity. The start is accepted in cycle 2 at the earliest, and the
+cleared flag is seen from cycle 3, after the request has been made. The set
+is therefore loaded as the request found the previous frame, and the
+candidates of row r that the cut row completes are matched against it.
 
 Repeat match
 ~~~~~~~~~~~~
@@ -424,10 +435,15 @@ rows are four rows apart, at least 4B cycles, so the fill of one row never
 meets the next write to that bank. The write registers sit in the strips
 beside the ``din0`` pins. The writer also keeps, for each frame parity,
 whether any row received an end of row and the last row that did, for the
-prefetch. A frame start clears the written flag of its own parity.
+prefetch. A frame start clears the written flag of its own parity. Each
+kept end-of-row word overwrites the last row of its parity, and a frame's
+end-of-row words reach the writer in row order. Once a new frame has
+written its first row, the last row is therefore that frame's own, even
+when an older frame of the same parity had more rows. Until then the
+cleared written flag hides the old value.
 
 A frame's words can still be on their way to the writer when the next frame
-starts, and the end-of-row word of row R-2 of an R-row frame always is. They
+starts, and the end-of-row word of row R-2 of an R-row frame can still be. They
 count for their own frame. A frame start of their parity, however, makes them two frames
 old, and from then on they must write nothing and must not mark their parity
 as written. Each word therefore carries a keep flag, which is set when its

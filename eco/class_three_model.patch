@@ -316,7 +316,7 @@ diff -u a/model/make_cases.py b/model/make_cases.py
              for word, reply in self.noise:
                  f.write("%08x%08x\n" % (word, reply))
  
-@@ -1194,7 +1231,7 @@
+@@ -1247,7 +1284,7 @@
      case.say("ring: unused addresses of every unit")
      unused = {0: [0x001, 0x00F, 0x014, 0x0FF, 0x100, 0x110, 0x1FF]}
      for lane in range(m.LANES):
@@ -325,7 +325,7 @@ diff -u a/model/make_cases.py b/model/make_cases.py
      for unit in unused:
          while len(unused[unit]) < 14:
              address = rnd.randrange(512)
-@@ -1597,16 +1634,231 @@
+@@ -1650,16 +1687,231 @@
      return case
  
  
@@ -561,7 +561,7 @@ diff -u a/model/make_cases.py b/model/make_cases.py
  
  
  def compare(expected, actual):
-@@ -1622,29 +1874,37 @@
+@@ -1675,29 +1927,37 @@
  
  
  def main():

@@ -387,7 +387,7 @@ diff -u a/model/make_cases.py b/model/make_cases.py
  
                  # An event classed while its threshold changes may take either
                  # class; the bench takes the other from the beat field's top bits.
-@@ -1841,21 +1972,416 @@
+@@ -1894,21 +2025,416 @@
      return case
  
  
@@ -809,7 +809,7 @@ diff -u a/model/make_cases.py b/model/make_cases.py
              continue
          case.write_files(os.path.join(folder, CHANGE_FOLDER, name), CHANGE_HEADER)
          print(case.summary() + "  in " + CHANGE_FOLDER)
-@@ -1874,7 +2400,7 @@
+@@ -1927,7 +2453,7 @@
  
  
  def main():
@@ -818,7 +818,7 @@ diff -u a/model/make_cases.py b/model/make_cases.py
      parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
      parser.add_argument("--cases", default=CASES, help="the frozen design's cases folder (default %(default)s)")
      parser.add_argument("names", nargs="*", help="cases to write (all by default)")
-@@ -1889,7 +2415,7 @@
+@@ -1942,7 +2468,7 @@
          generate(cases, names, cases)
          return 0
  
@@ -827,7 +827,7 @@ diff -u a/model/make_cases.py b/model/make_cases.py
      changed = os.path.join(cases, CHANGE_FOLDER)
      with tempfile.TemporaryDirectory() as folder:
          generate(folder, list(CASES_BY_NAME), cases)
-@@ -1902,9 +2428,9 @@
+@@ -1955,9 +2481,9 @@
      for difference in differences:
          print(difference)
      if differences:

@@ -875,6 +875,59 @@ def case_repeat():
             late_rows(sparse, k, q_beats)
     case.read_counters()
 
+    # The next frame start, with the parity of the frame read, clears its
+    # written flag while the prefetch of the cut row's centre row still runs.
+    case.say("repeat: frame start while the prefetch of a cut row runs")
+
+    def cut_by_frame_start(row, column, beats, gap, then=()):
+        """Frames A and B with one hit at (row, column), B cut beats into row+1,
+        then a frame start gap+1 cycles after B's last beat."""
+        rejected = case.tile.read(0, m.TILE_EVENTS_REJECTED)
+        image = lone_hits(row + 2, [(row, column)], peak=2500)
+        cut = row_beats(image[row + 1], count=beats)
+        following = row_beats(line, count=1, start="frame") if then else frame_beats(blank(3))
+        following[0].gap = gap
+        case.pixels(frame_beats(lone_hits(8, [(row, column)], peak=2500)) + frame_beats(image[:row + 1]) + cut + following
+                    + [beat for frame in then for beat in frame])
+        assert case.tile.read(0, m.TILE_EVENTS_REJECTED) == rejected + 1
+
+    # the frame start 1 to 6 cycles after the row start, with and without beats between
+    for after in range(1, 7):
+        cut_by_frame_start(5, 4, after, 0)
+        cut_by_frame_start(5, 4, 1, after - 1)
+
+    # every bank and set, and two frame starts back to back
+    for row in range(1, 7):
+        for column in (1, 6):
+            cut_by_frame_start(row, column, 1, 0)
+        cut_by_frame_start(row, 3, 2, 1)
+        cut_by_frame_start(row, 5, 1, 0, then=[frame_beats(blank(3))])
+
+    # each lane, from the beat that completes the neighbourhood
+    for lane in range(m.LANES):
+        for column in (lane * C + 1, lane * C + C // 2, lane * C + C - 2):
+            complete = (column + 1) // 8 + 1
+            for beats, gap in ((complete, 0), (complete, 5), (min(complete + 3, B), 0)):
+                cut_by_frame_start(5, column, beats, gap)
+    case.drain()
+    case.read_counters()
+
+    # Frames A to D, with C of A's parity and ten rows, once whole and once
+    # with an eleventh row cut three beats in. D's hits beside C's are
+    # rejected, and those beside A's in rows after C's last end of row are sent.
+    case.say("repeat: short frame after a long frame of the same parity")
+    long_hits = [(r, 20 + 9 * r) for r in range(8, 16)] + [(100, 60), (150, 90), (197, 120)]
+    short_hits = [(7, 150), (8, 170)]
+    later_hits = [(r, 21 + 9 * r) for r in range(9, 15)] + [(100, 61), (150, 91), (197, 121), (8, 151), (9, 169)]
+    for cut in (0, 3):
+        rejected = case.tile.read(0, m.TILE_EVENTS_REJECTED)
+        short = lone_hits(11, short_hits)
+        case.pixels(frame_beats(blank(3)) + frame_beats(lone_hits(200, long_hits)) + frame_beats(blank(24)) + frame_beats(short[:10])
+                    + (row_beats(short[10], count=cut) if cut else []) + frame_beats(lone_hits(200, later_hits)))
+        case.drain()
+        assert case.tile.read(0, m.TILE_EVENTS_REJECTED) == rejected + 2
+    case.read_counters()
+
     # Row 4 of O is dense in lane 3 and closes at its deadline. The model
     # leaves that row loose, so only EVENTS_REJECTED is read from here on.
     case.say("repeat: late end-of-row words after a row closed at its deadline")

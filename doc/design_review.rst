@@ -854,8 +854,8 @@ simulated, and none is a fault of the design.
        boundary.
      - low
      - No failing case at the ports: the first prefetch whose set is used
-       starts at row 2, after the older frame's last writes. Left as
-       written.
+       starts at row 2, after the older frame's last writes. History banks
+       and addressing and History writes now give the cross-frame case.
      - ``+test=repeat``, ``+test=framing``
    * - K4
      - If the last row were kept as a running maximum, a short frame after

@@ -355,9 +355,13 @@ History banks and addressing
 Bank b holds the rows with ``row % 4 == b``. The address is
 ``{frame_parity, row[7:2], slot[1:0]}``, which gives each row three event
 slots in each of the two frames (slot 3 is spare). Port 0 writes the current
-frame and port 1 reads the previous one, so the two ports never address the
-same word, and the macro's undefined read of a word being written cannot
-occur. Only the class and the column of a candidate are stored, at their
+frame and port 1 reads the previous one. Within a frame the two ports
+therefore never address the same word. The last writes of a frame can meet
+the next frame's prefetch of rows 0 and 1, which read that frame's parity,
+but those sets serve only row 0, which has no candidates, and the first set
+in use (row 2) is read from 2B cycles after the start, long after those
+writes. The macro's undefined read of a word being written is therefore
+never used. Only the class and the column of a candidate are stored, at their
 record positions.
 
 =========================================  ===============  ========
@@ -430,9 +434,11 @@ History writes
 three candidates of row r that reach it, rejected ones included, into slots 0
 to 2 of bank ``r % 4`` at the frame parity that the word carries. At the
 row's end-of-row word it fills the unused slots with empty entries (class 0),
-so each row that gets an end of row has all three slots written. A bank's
-rows are four rows apart, at least 4B cycles, so the fill of one row never
-meets the next write to that bank. The write registers sit in the strips
+so each row that gets an end of row has all three slots written. Within a
+frame a bank's rows are four rows apart, at least 4B cycles, so the fill of
+one row never meets the next write to that bank. Across a frame start the
+older frame's last writes end by B+3 cycles after the start, and the new
+frame's first write comes B+13 cycles after it at the earliest. The write registers sit in the strips
 beside the ``din0`` pins. The writer also keeps, for each frame parity,
 whether any row received an end of row and the last row that did, for the
 prefetch. A frame start clears the written flag of its own parity. Each

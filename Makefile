@@ -87,35 +87,29 @@ $(LANE)/5_place.odb: $(LANE)/stamps/place
 LANE_ABSTRACT_STAGE ?= 8_final
 LANE_ABSTRACT := $(LANE)/abstract_$(LANE_ABSTRACT_STAGE)
 
-# The tile is built and signed off with the lane after the class-three ECO,
-# whose build folder has the lane's own layout. CI places the tile with the
-# placed lane instead (CI_TILE).
+# The tile is built and signed off with the released lane, the lane after
+# the class-three and lane mask ECOs, whose build folder has the lane's own
+# layout. CI places the tile with the placed lane instead (CI_TILE).
 LANE_ECO := build/edt_lane_eco
 CHANGE := build/eco
 MASK_CHANGE := build/mask
-TILE_LANE ?= $(LANE_ECO)
+TILE_LANE ?= build/edt_lane_mask
 TILE_LANE_ABSTRACT ?= $(TILE_LANE)/abstract_$(LANE_ABSTRACT_STAGE)
-TILE_LANE_SIGNOFF ?= build/signoff/edt_lane_class_three
+TILE_LANE_SIGNOFF ?= build/signoff/edt_lane_mask
 
-# Release of record. Release 1.1 is release 1.0's tile database with the
-# lane mask ECO in its four lanes; RELEASE=1.0 gives the final checks, flat
-# timing and hand-off of release 1.0 instead.
-RELEASE ?= 1.1
+# Release of record, 1.2; RELEASE=2.0 gives the final checks, flat timing
+# and hand-off of the release 2.0 databases instead
+RELEASE ?= 1.2
 ifeq ($(RELEASE),2.0)
 RELEASE_LANE := build/edt_lane_2
 RELEASE_LANE_SIGNOFF := build/signoff/edt_lane_2
 RELEASE_TILE := build/edt_tile_2
 RELEASE_TILE_SIGNOFF := build/signoff/edt_tile_2
-else ifeq ($(RELEASE),1.0)
-RELEASE_LANE := $(LANE_ECO)
-RELEASE_LANE_SIGNOFF := $(TILE_LANE_SIGNOFF)
-RELEASE_TILE := build/edt_tile
-RELEASE_TILE_SIGNOFF := build/signoff/edt_tile
 else
 RELEASE_LANE := build/edt_lane_mask
 RELEASE_LANE_SIGNOFF := build/signoff/edt_lane_mask
-RELEASE_TILE := build/edt_tile_mask
-RELEASE_TILE_SIGNOFF := build/signoff/edt_tile_lane_mask
+RELEASE_TILE := build/edt_tile
+RELEASE_TILE_SIGNOFF := build/signoff/edt_tile
 endif
 LANE_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(LANE_ABSTRACT)/edt_lane_$(mode)_$(corner).lib))
 LANE_SPEFS := $(foreach corner,$(CORNERS),$(LANE)/8_final_$(corner).spef)
@@ -198,21 +192,20 @@ ci-model: $(CHANGE)/patched $(MASK_CHANGE)/patched
 	$(MAKE) --no-print-directory frozen-cases-check lane-eco-model lane-mask-model
 
 ci-tile-function: $(MASK_CHANGE)/patched
-	signoff run signoff/edt_tile_lane_mask.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/tile_function
+	signoff run signoff/edt_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/tile_function
 
 ci-lane-function:
 	signoff run signoff/edt_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/lane_function
 
-# Sign-off of release 1.1: the lane rebuilt from its sources to GDS, the
-# class-three ECO on it, the tile built with the changed lane (release 1.0),
-# the lane mask ECO on the released lane and the tile with it (release 1.1),
-# the sign-off command on all of them, then the project's own checks and the
-# hand-off views of release 1.1. Every step runs, and the target fails at
-# the end if any of them failed.
-SIGNOFF_STEPS_1_1 := \
+# Sign-off of release 1.2: the lane rebuilt from its sources to GDS, the
+# class-three and lane mask ECOs on it, the tile built with the released
+# lane, the sign-off command on all of them, then the project's own checks
+# and the hand-off views. Every step runs, and the target fails at the end
+# if any of them failed.
+SIGNOFF_STEPS_1_2 := \
   "$(MAKE) --no-print-directory lane-final lane-abstract" \
-  "$(MAKE) --no-print-directory -k -j 4 lane-signoff lane-eco-signoff signoff-tile-build lane-mask-signoff" \
-  "$(MAKE) --no-print-directory -k -j 2 tile-signoff tile-mask-signoff" \
+  "$(MAKE) --no-print-directory -k -j 4 lane-signoff lane-eco-signoff lane-mask-signoff signoff-tile-build" \
+  "$(MAKE) --no-print-directory tile-signoff" \
   "$(MAKE) --no-print-directory -k -j 2 lane-eco-bench lane-mask-bench" \
   "$(MAKE) --no-print-directory lane-eco-budget-selftest lane-mask-layers lane-mask-layers-selftest" \
   "$(MAKE) --no-print-directory check-final" \
@@ -223,17 +216,17 @@ SIGNOFF_STEPS_1_1 := \
   "$(MAKE) --no-print-directory handoff" \
   "$(MAKE) --no-print-directory handoff-check handoff-check-selftest"
 
-# Once the lane is routed, its sign-off, the class-three ECO with its
-# sign-off, the tile's build and the lane mask ECO with its sign-off run
-# side by side. Both tiles' sign-offs wait for all of them, since they read
-# the changed lanes' sign-off runs. The changes' benches come after them,
-# since they read the changed lanes' databases but never build them.
+# Once the lane is routed, its sign-off, the two ECOs with their sign-offs
+# and the tile's build run side by side. The tile's sign-off waits for all
+# of them, since it reads the released lane's sign-off run. The changes'
+# benches come after them, since they read the changed lanes' databases but
+# never build them.
 .PHONY: signoff-tile-build tile-signoff
 
-signoff-tile-build: lane-eco-views
+signoff-tile-build: lane-mask-views
 	$(MAKE) --no-print-directory tile-final tile-views tile-arrivals
 
-tile-signoff:
+tile-signoff: $(MASK_CHANGE)/patched
 	signoff run signoff/edt_tile.toml -j $(THREADS)
 
 # Sign-off of release 2.0: the lane laid out anew from the lane mask's
@@ -254,13 +247,13 @@ define run_steps
 	  test $$failed -eq 0
 endef
 
-.PHONY: signoff-1.1
+.PHONY: signoff-2.0
 
 signoff:
-	$(call run_steps,$(SIGNOFF_STEPS_2_0))
+	$(call run_steps,$(SIGNOFF_STEPS_1_2))
 
-signoff-1.1:
-	$(call run_steps,$(SIGNOFF_STEPS_1_1))
+signoff-2.0:
+	$(call run_steps,$(SIGNOFF_STEPS_2_0))
 
 clean-lane:
 	rm -rf $(LANE)

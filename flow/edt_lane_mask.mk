@@ -15,7 +15,7 @@ LANE_MASK_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(LANE_MA
 LANE_MASK_LAYERS := li1,mcon,met1,via,met2,via2,met3,via3,met4
 
 .PHONY: lane-mask-final lane-mask-spef lane-mask-abstract lane-mask-views lane-mask-layers lane-mask-layers-selftest \
-  lane-mask-signoff tile-mask-final tile-mask-views tile-mask-signoff
+  lane-mask-signoff
 
 lane-mask-final: $(LANE_MASK)/8_final.gds
 lane-mask-spef: $(LANE_MASK_SPEFS)
@@ -97,58 +97,6 @@ lane-mask-layers-selftest: $(LANE)/8_final.gds $(LANE_ECO)/8_final.gds eco/layer
 # sign-off reads as the design's bench.
 lane-mask-signoff: lane-mask-views $(MASK_CHANGE)/1_synth.v $(MASK_CHANGE)/patched
 	signoff run $(LANE_MASK_CONFIG) -j $(LANE_MASK_JOBS)
-
-# The tile of release 1.1 is release 1.0's database unchanged. Its folder
-# holds a copy of that database, so that the sign-off can compare the two,
-# links to its wires and SRAM views, the GDS merged with the changed lane's
-# and the timing views written with the changed lane's.
-TILE_MASK := build/edt_tile_mask
-TILE_MASK_LINKS := 8_final.def $(foreach corner,$(CORNERS),8_final_$(corner).spef) views
-TILE_MASK_HANDOFF := $(TILE_MASK)/handoff
-TILE_MASK_VIEWS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(TILE_MASK_HANDOFF)/edt_tile_$(mode)_$(corner).lib))
-TILE_MASK_ENV := BUILD=$(TILE_MASK) FLOW_CORNERS="$(TILE_CORNERS)" TILE_SRAM_LEF=$(TILE_SRAM_LEF) TILE_SRAM_LIB=$(TILE_SRAM_LIB) \
-  TILE_LANE_LEF=$(LANE_MASK_ABSTRACT)/edt_lane.lef \
-  TILE_LANE_LIBS="$(foreach corner,$(CORNERS),$(corner) $(LANE_MASK_ABSTRACT)/edt_lane_func_$(corner).lib)"
-
-tile-mask-final: $(TILE_MASK)/8_final.gds
-tile-mask-views: $(TILE_MASK_HANDOFF)/edt_tile.lef $(TILE_MASK_VIEWS)
-
-define tile_mask_stage
-	@mkdir -p $(TILE_MASK)/logs
-	@echo "tile-mask $(1): started"
-	@start=$$(date +%s); \
-	  if ! $(2) > $(TILE_MASK)/logs/$(1).log 2>&1; then tail -40 $(TILE_MASK)/logs/$(1).log; echo "tile-mask $(1): FAILED, see $(TILE_MASK)/logs/$(1).log"; exit 1; fi; \
-	  seconds=$$(( $$(date +%s) - start )); \
-	  echo "$(1) $$seconds" >> $(TILE_MASK)/logs/times.txt; \
-	  echo "tile-mask $(1): done in $$seconds s"
-endef
-
-$(TILE_MASK)/linked: $(TILE)/8_final.odb $(TILE_SPEFS) $(TILE_SRAM_LEF) $(TILE_SRAM_LIB)
-	@mkdir -p $(TILE_MASK)
-	@for name in $(TILE_MASK_LINKS); do ln -sfn $(abspath $(TILE))/$$name $(TILE_MASK)/$$name; done
-	cp $(TILE)/8_final.odb $(TILE_MASK)/8_final.odb
-	@touch $@
-
-$(TILE_MASK)/stamps/gds: $(TILE_MASK)/linked $(LANE_MASK)/8_final.gds $(LANE_MASK_ABSTRACT)/edt_lane.lef FORCE
-	@$(STAMP) $@ $(TILE)/8_final.def $(LANE_MASK)/8_final.gds $(LANE_MASK_ABSTRACT)/edt_lane.lef $(TILE_SRAM_LEF) flow/common/stream_gds.py
-
-$(TILE_MASK)/8_final.gds: $(TILE_MASK)/stamps/gds
-	$(call tile_mask_stage,gds,python3 flow/common/stream_gds.py $(TILE)/8_final.def $@ $(TILE_MASK)/8_final.lyt \
-	  --lef $(LANE_MASK_ABSTRACT)/edt_lane.lef --lef $(TILE_SRAM_LEF) --macro $(LANE_MASK)/8_final.gds --macro $(SRAM_KIT)/gds/$(SRAM).gds)
-
-$(TILE_MASK_HANDOFF)/edt_tile.lef: $(TILE_MASK)/linked flow/edt_tile/abstract.tcl
-	$(call tile_mask_stage,handoff_lef,$(TILE_MASK_ENV) VIEW=lef $(OPENROAD) flow/edt_tile/abstract.tcl)
-
-define tile_mask_view_rule
-$(TILE_MASK_HANDOFF)/edt_tile_$(1)_$(2).lib: $(TILE_MASK)/linked $(LANE_MASK_ABSTRACT)/edt_lane_func_$(2).lib flow/edt_tile/abstract.tcl
-	$$(call tile_mask_stage,handoff_$(1)_$(2),$(TILE_MASK_ENV) FLOW_CORNERS=$(2) TILE_LANE_LIBS="$(2) $(LANE_MASK_ABSTRACT)/edt_lane_func_$(2).lib" \
-	  VIEW=lib VIEW_MODE=$(1) $(OPENROAD) flow/edt_tile/abstract.tcl)
-endef
-$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call tile_mask_view_rule,$(mode),$(corner)))))
-
-# Sign-off of the tile of release 1.1, which reads the changed lane's run
-tile-mask-signoff: tile-mask-final tile-mask-views $(MASK_CHANGE)/patched
-	signoff run signoff/edt_tile_lane_mask.toml -j $(THREADS)
 
 # Picture of the change: the rewired spare cells and every net they join,
 # drawn over the lane's cells

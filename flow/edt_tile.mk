@@ -24,6 +24,12 @@ TILE_LANE_VIEWS := $(TILE_LANE_LEF) $(filter %.lib,$(TILE_LANE_LIBS))
 # SRAM's views, so each stage's stamp holds them
 TILE_STAGE_INPUTS = $(COMMON) $(TILE_SETTINGS) $(TILE_LANE_VIEWS) $(TILE_SRAM_LIB)
 
+# Lane budget views: copies of the lane's views whose hold constraints are
+# raised to the lane registers' mean clock arrival plus the 0.2 ns input
+# budget of the lane's constraints, read by the repairs after the tree
+TILE_BUDGET_LIBS = $(foreach corner,$(CORNERS),$(TILE)/views/edt_lane_budget_func_$(corner).lib)
+TILE_BUDGET_LANE_LIBS = $(foreach corner,$(CORNERS),$(corner) $(TILE)/views/edt_lane_budget_func_$(corner).lib)
+
 TILE_ENV := BUILD=$(TILE) FLOW_CORNERS="$(TILE_CORNERS)" TILE_SRAM_LEF=$(TILE_SRAM_LEF) TILE_SRAM_LIB=$(TILE_SRAM_LIB) \
   TILE_LANE_LEF=$(TILE_LANE_LEF) TILE_LANE_LIBS="$(TILE_LANE_LIBS)"
 
@@ -90,7 +96,7 @@ $(TILE)/5_place.odb: $(TILE)/stamps/place
 	$(call tile_stage,place,$(TILE_ENV) $(OPENROAD) flow/edt_tile/detail_place.tcl)
 
 # Early sign-off on the synthesized netlist, which needs no lane run
-tile-early: $(TILE)/1_synth.v $(TILE_SRAM_LEF) $(CHANGE)/patched
+tile-early: $(TILE)/1_synth.v $(TILE_SRAM_LEF) $(MASK_CHANGE)/patched
 	@start=$$(date +%s); \
 	  signoff run signoff/edt_tile.toml -j $(THREADS) --early $< --out build/signoff_early_tile && \
 	  echo "tile-early: done in $$(( $$(date +%s) - start )) s"
@@ -116,8 +122,9 @@ clean-tile:
 	rm -rf $(TILE)
 
 # Clock tree, repaired at the slow and fast corners
-TILE_BACKEND_THREADS := 6
-TILE_BACKEND_ENV := $(TILE_ENV) FLOW_CORNERS="ss_100C_1v60 ff_n40C_1v95" FLOW_THREADS=$(TILE_BACKEND_THREADS)
+TILE_BACKEND_THREADS := 10
+TILE_BACKEND_ENV := $(TILE_ENV) FLOW_CORNERS="ss_100C_1v60 ff_n40C_1v95" FLOW_THREADS=$(TILE_BACKEND_THREADS) \
+  TILE_FLOW_SETTINGS=flow/edt_tile/settings.tcl
 TILE_BACKEND_OPENROAD := openroad -threads $(TILE_BACKEND_THREADS) -no_init -exit
 
 tile-cts: $(TILE)/6_cts.odb
@@ -128,14 +135,26 @@ $(TILE)/stamps/cts: $(TILE)/5_place.odb FORCE
 $(TILE)/6_cts.odb: $(TILE)/stamps/cts
 	$(call tile_stage,cts,$(TILE_BACKEND_ENV) $(TILE_BACKEND_OPENROAD) flow/edt_tile/cts.tcl)
 
-# Routing with antenna repair
+# Route in detail from a stage's guides, then up to two antenna rounds,
+# each in a session of its own
+define tile_route
+	$(call tile_stage,$(3),$(TILE_BACKEND_ENV) ROUTE_FROM=$(1) ROUTE_TO=$(2) $(TILE_BACKEND_OPENROAD) flow/edt_tile/detail_route.tcl)
+	$(call tile_stage,$(3)_antenna_1,$(TILE_BACKEND_ENV) ANTENNA_STAGE=$(2) $(TILE_BACKEND_OPENROAD) flow/edt_tile/antenna.tcl)
+	$(call tile_stage,$(3)_antenna_2,$(TILE_BACKEND_ENV) ANTENNA_STAGE=$(2) $(TILE_BACKEND_OPENROAD) flow/edt_tile/antenna.tcl)
+endef
+TILE_ROUTE_SCRIPTS := flow/edt_tile/detail_route.tcl flow/edt_tile/antenna.tcl flow/edt_tile/routing.tcl
+
+# Global route with repair and antenna repair on the guides, then the
+# detailed route. The repair reads the lane budget views (below), so that
+# the hold buffers for the lanes' input budget go in before routing.
 tile-route: $(TILE)/7_route.odb
 
-$(TILE)/stamps/route: $(TILE)/6_cts.odb FORCE
-	@$(STAMP) $@ $< $(TILE_STAGE_INPUTS) flow/edt_tile/route.tcl
+$(TILE)/stamps/route: $(TILE)/6_cts.odb $(TILE_BUDGET_LIBS) FORCE
+	@$(STAMP) $@ $< $(TILE_BUDGET_LIBS) $(TILE_STAGE_INPUTS) flow/edt_tile/route.tcl $(TILE_ROUTE_SCRIPTS)
 
 $(TILE)/7_route.odb: $(TILE)/stamps/route
-	$(call tile_stage,route,$(TILE_BACKEND_ENV) $(TILE_BACKEND_OPENROAD) flow/edt_tile/route.tcl)
+	$(call tile_stage,grt,$(TILE_BACKEND_ENV) TILE_LANE_LIBS="$(TILE_BUDGET_LANE_LIBS)" $(TILE_BACKEND_OPENROAD) flow/edt_tile/route.tcl)
+	$(call tile_route,7_grt,7_route,route)
 
 # Repair on the routed tile's extracted wires at all three corners, since
 # hold at tt can miss where ff passes. The regions are balanced again and
@@ -151,42 +170,41 @@ define tile_extract
 endef
 
 $(TILE)/stamps/balance: $(TILE)/7_route.odb FORCE
-	@$(STAMP) $@ $< $(TILE_STAGE_INPUTS) flow/edt_lane/extract.tcl flow/edt_tile/eco.tcl flow/edt_tile/cts_regions.tcl
+	@$(STAMP) $@ $< $(TILE_STAGE_INPUTS) flow/edt_lane/extract.tcl flow/edt_tile/eco.tcl flow/edt_tile/cts_regions.tcl $(TILE_ROUTE_SCRIPTS)
 
 $(TILE)/7_balance.odb: $(TILE)/stamps/balance
 	$(call tile_extract,7_route)
 	$(call tile_stage,balance,$(TILE_BACKEND_ENV) FLOW_CORNERS="$(CORNERS)" ECO_STEP=balance $(TILE_BACKEND_OPENROAD) flow/edt_tile/eco.tcl)
+	$(call tile_route,7_balance_unrouted,7_balance,balance_route)
 
-# The last repair times the lanes' inputs against their budget: a copy of
-# each lane view whose hold constraints are raised to the lane registers'
-# mean clock arrival plus the 0.2 ns input budget of the lane's constraints
-TILE_BUDGET_LIBS := $(foreach corner,$(CORNERS),$(TILE)/views/edt_lane_budget_func_$(corner).lib)
-
+# The routed repairs time the lanes' inputs against their budget too
 $(TILE)/views/edt_lane_budget_func_%.lib: $(TILE_LANE_ABSTRACT)/edt_lane_func_%.lib scripts/lane_budget_view.py
 	@mkdir -p $(@D)
 	python3 scripts/lane_budget_view.py $< $@ --budget 0.2
 
 $(TILE)/stamps/eco: $(TILE)/7_balance.odb $(TILE_BUDGET_LIBS) FORCE
-	@$(STAMP) $@ $< $(TILE_BUDGET_LIBS) $(TILE_STAGE_INPUTS) flow/edt_lane/extract.tcl flow/edt_tile/eco.tcl flow/edt_tile/cts_regions.tcl
+	@$(STAMP) $@ $< $(TILE_BUDGET_LIBS) $(TILE_STAGE_INPUTS) flow/edt_lane/extract.tcl flow/edt_tile/eco.tcl flow/edt_tile/cts_regions.tcl $(TILE_ROUTE_SCRIPTS)
 
 $(TILE)/7_eco.odb: $(TILE)/stamps/eco
 	$(call tile_extract,7_balance)
 	$(call tile_stage,repair,$(TILE_BACKEND_ENV) FLOW_CORNERS="$(CORNERS)" ECO_STEP=repair \
-	  TILE_LANE_LIBS="$(foreach corner,$(CORNERS),$(corner) $(TILE)/views/edt_lane_budget_func_$(corner).lib)" \
+	  TILE_LANE_LIBS="$(TILE_BUDGET_LANE_LIBS)" \
 	  $(TILE_BACKEND_OPENROAD) flow/edt_tile/eco.tcl)
+	$(call tile_route,7_eco_unrouted,7_eco,repair_route)
 
 # Fix what the last reroute left over the slew and capacitance limits, on
 # the extracted wires of the repaired tile
 tile-fix: $(TILE)/7_fix.odb
 
 $(TILE)/stamps/fix: $(TILE)/7_eco.odb $(TILE_BUDGET_LIBS) FORCE
-	@$(STAMP) $@ $< $(TILE_BUDGET_LIBS) $(TILE_STAGE_INPUTS) flow/edt_lane/extract.tcl flow/edt_tile/eco.tcl flow/edt_tile/cts_regions.tcl
+	@$(STAMP) $@ $< $(TILE_BUDGET_LIBS) $(TILE_STAGE_INPUTS) flow/edt_lane/extract.tcl flow/edt_tile/eco.tcl flow/edt_tile/cts_regions.tcl $(TILE_ROUTE_SCRIPTS)
 
 $(TILE)/7_fix.odb: $(TILE)/stamps/fix
 	$(call tile_extract,7_eco)
 	$(call tile_stage,fix,$(TILE_BACKEND_ENV) FLOW_CORNERS="$(CORNERS)" ECO_STEP=fix \
-	  TILE_LANE_LIBS="$(foreach corner,$(CORNERS),$(corner) $(TILE)/views/edt_lane_budget_func_$(corner).lib)" \
+	  TILE_LANE_LIBS="$(TILE_BUDGET_LANE_LIBS)" \
 	  $(TILE_BACKEND_OPENROAD) flow/edt_tile/eco.tcl)
+	$(call tile_route,7_fix_unrouted,7_fix,fix_route)
 
 # Fill, final database and GDS with the lane's and the SRAM's layouts
 TILE_FINISH_FROM := 7_fix

@@ -25,7 +25,7 @@ TILE2_LANE_VIEWS := $(TILE2_LANE_LEF) $(filter %.lib,$(TILE2_LANE_LIBS))
 TILE2_STAGE_INPUTS = $(COMMON) $(TILE_SETTINGS) $(TILE2_LANE_VIEWS) $(TILE2_SRAM_LIB)
 TILE2_OWN_INPUTS = $(COMMON) $(TILE2_SETTINGS) $(TILE2_LANE_VIEWS) $(TILE2_SRAM_LIB)
 
-TILE2_ENV := BUILD=$(TILE2) FLOW_CORNERS="$(TILE2_CORNERS)" FLOW_THREADS=$(TILE2_THREADS) \
+TILE2_ENV := BUILD=$(TILE2) FLOW_CORNERS="$(TILE2_CORNERS)" FLOW_THREADS=$(TILE2_THREADS) TILE_FLOW_SETTINGS=flow/edt_tile_2/settings.tcl \
   TILE_SRAM_LEF=$(TILE2_SRAM_LEF) TILE_SRAM_LIB=$(TILE2_SRAM_LIB) \
   TILE_LANE_LEF=$(TILE2_LANE_LEF) TILE_LANE_LIBS="$(TILE2_LANE_LIBS)"
 
@@ -149,11 +149,11 @@ $(TILE2)/7_grt.odb: $(TILE2)/stamps/grt
 # antenna repair, each in a session of its own: the source, the target
 # and the log's name
 define tile2_route
-	$(call tile2_stage,$(3),$(TILE2_ENV) ROUTE_FROM=$(1) ROUTE_TO=$(2) $(TILE2_OPENROAD) flow/edt_tile_2/detail_route.tcl)
-	$(call tile2_stage,$(3)_antenna_1,$(TILE2_ENV) ANTENNA_STAGE=$(2) $(TILE2_OPENROAD) flow/edt_tile_2/antenna.tcl)
-	$(call tile2_stage,$(3)_antenna_2,$(TILE2_ENV) ANTENNA_STAGE=$(2) $(TILE2_OPENROAD) flow/edt_tile_2/antenna.tcl)
+	$(call tile2_stage,$(3),$(TILE2_ENV) ROUTE_FROM=$(1) ROUTE_TO=$(2) $(TILE2_OPENROAD) flow/edt_tile/detail_route.tcl)
+	$(call tile2_stage,$(3)_antenna_1,$(TILE2_ENV) ANTENNA_STAGE=$(2) $(TILE2_OPENROAD) flow/edt_tile/antenna.tcl)
+	$(call tile2_stage,$(3)_antenna_2,$(TILE2_ENV) ANTENNA_STAGE=$(2) $(TILE2_OPENROAD) flow/edt_tile/antenna.tcl)
 endef
-TILE2_ROUTE_SCRIPTS := flow/edt_tile_2/detail_route.tcl flow/edt_tile_2/antenna.tcl flow/edt_tile_2/routing.tcl
+TILE2_ROUTE_SCRIPTS := flow/edt_tile/detail_route.tcl flow/edt_tile/antenna.tcl flow/edt_tile/routing.tcl
 
 tile2-route: $(TILE2)/7_route.odb
 

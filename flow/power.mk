@@ -1,12 +1,12 @@
 # Power breakdown of the lane and the tile
 
-# Sign-off runs of release 1.1 by default. For release 2.0, set
+# Sign-off runs of release 1.2 by default. For release 2.0, set
 # POWER_LANE_RUN=build/signoff/edt_lane_2, POWER_TILE_RUN=build/signoff/edt_tile_2
 # and POWER_TILE_CONFIG to the configuration of that tile run.
 POWER := build/power
 POWER_LANE_RUN ?= build/signoff/edt_lane_mask
-POWER_TILE_RUN ?= build/signoff/edt_tile_lane_mask
-POWER_TILE_CONFIG ?= signoff/edt_tile_lane_mask.toml
+POWER_TILE_RUN ?= build/signoff/edt_tile
+POWER_TILE_CONFIG ?= signoff/edt_tile.toml
 POWER_SCRIPT := scripts/power_breakdown.py
 
 # The lane's pins come from the view that the tile's configuration names,

@@ -1,12 +1,13 @@
 include = "signoff/edt_tile.limits.toml"
-design = "designs/edt_tile_class_three.json"
+design = "designs/edt_tile_lane_mask.json"
 
-# the final database, and the lane build whose views the tile reads: the lane
-# after the class-three ECO, with that lane's own sign-off run
+# the final database, and the lane build whose views the tile reads: the
+# released lane, after the class-three and lane mask ECOs, with its own
+# sign-off run
 [vars]
 final = "build/edt_tile/8_final"
-lane = "build/edt_lane_eco"
-lane_signoff = "build/signoff/edt_lane_class_three"
+lane = "build/edt_lane_mask"
+lane_signoff = "build/signoff/edt_lane_mask"
 
 [files]
 synth = "build/edt_tile/1_synth.v"
@@ -119,7 +120,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flow swaps every register for its scan twin at the floorplan and stitches the top's segment of each chain after the last lane after global placement."
 
-# lane, hardened once and placed four times, with the views of the ECO's flow
+# lane, hardened once and placed four times, with the views of the lane mask ECO's flow
 [[macro]]
 name = "edt_lane"
 # The functional views serve both modes: the scan ports have the same arcs in the shift views.

@@ -1,9 +1,9 @@
-# Tile antenna repair on a routed database, release 2.0
+# Tile antenna repair on a routed database
 
 source flow/common/setup.tcl
-source flow/edt_tile_2/settings.tcl
+source $::env(TILE_FLOW_SETTINGS)
 source flow/edt_tile/views.tcl
-source flow/edt_tile_2/routing.tcl
+source flow/edt_tile/routing.tcl
 set reports $build/reports
 file mkdir $reports
 if {[info exists ::env(FLOW_THREADS)]} { set_thread_count $::env(FLOW_THREADS) }

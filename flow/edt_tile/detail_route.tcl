@@ -1,9 +1,9 @@
-# Tile detailed route, release 2.0
+# Tile detailed route
 
 source flow/common/setup.tcl
-source flow/edt_tile_2/settings.tcl
+source $::env(TILE_FLOW_SETTINGS)
 source flow/edt_tile/views.tcl
-source flow/edt_tile_2/routing.tcl
+source flow/edt_tile/routing.tcl
 set reports $build/reports
 file mkdir $reports
 if {[info exists ::env(FLOW_THREADS)]} { set_thread_count $::env(FLOW_THREADS) }
@@ -14,7 +14,7 @@ set to $::env(ROUTE_TO)
 open_stage $build/$from.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
-read_constraints $clock_sdc
+if {[info exists clock_sdc]} { read_constraints $clock_sdc }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Route in detail what has no wire yet

@@ -4,6 +4,7 @@ source flow/common/setup.tcl
 source flow/edt_tile/settings.tcl
 source flow/edt_tile/views.tcl
 source flow/edt_tile/cts_regions.tcl
+source flow/edt_tile/routing.tcl
 set reports $build/reports
 file mkdir $reports
 if {[info exists ::env(FLOW_THREADS)]} { set_thread_count $::env(FLOW_THREADS) }
@@ -256,29 +257,10 @@ foreach net [$block getNets] {
 }
 puts "eco: $step rerouting [llength $touched] nets"
 global_route -end_incremental -congestion_report_file $reports/7_${step}_congestion.rpt
-
-# Route the touched nets, then protect any long net again
-detailed_route -output_drc $reports/7_${step}_drc.rpt -droute_end_iter 64 -verbose 1
-set antenna_rounds 0
-while 1 {
-  tee -variable antenna_log [list check_antennas -report_file $reports/7_${step}_antenna.rpt]
-  set antenna_nets 0
-  regexp -line {Found (\d+) net violations} $antenna_log -> antenna_nets
-  if {$antenna_nets == 0 || $antenna_rounds == 2} break
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-  connect_supplies {*}$supply_nets
-  detailed_route -output_drc $reports/7_${step}_drc.rpt -droute_end_iter 64 -verbose 1
-  incr antenna_rounds
-}
-
-# Count the router's markers
-set drc_count 0
-if {[file exists $reports/7_${step}_drc.rpt]} {
-  set file [open $reports/7_${step}_drc.rpt]
-  set drc_count [regexp -all -line {^violation type} [read $file]]
-  close $file
-}
-puts "eco: $step $drc_count router markers, $antenna_nets antenna nets"
+set scheme [prepare_reroute $step [llength $touched] $reroute_scheme $reroute_net_limit]
 check_constraints
 
-write_db $build/[dict get {balance 7_balance repair 7_eco fix 7_fix} $step].odb
+# Route in a session of its own (detail_route.tcl), since the router
+# started from far more markers after other work in the same session
+puts "eco: $step leaves [unrouted_nets] nets to route ($scheme)"
+write_db $build/[dict get {balance 7_balance repair 7_eco fix 7_fix} $step]_unrouted.odb

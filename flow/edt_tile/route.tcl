@@ -34,7 +34,11 @@ report_stage_metrics grt_before_repair $reports/7_grt_before_repair.metrics rout
 
 # Repair with global-route wires at both corners, test controls freed as
 # after the tree, and reroute what changed. The slew margin leaves room
-# for the antenna diodes that follow.
+# for the antenna diodes that follow. The lanes are read through their
+# budget views here, so that the hold buffers for the lanes' input budget
+# go in before the detailed route. Left to the routed repair, they were
+# made for about 560 endpoints, most of them in the west strip beside the
+# lanes' pixel pins, and the reroute after them was slow.
 set setup_margin 0.05
 set hold_margin 0.08
 global_route -start_incremental
@@ -66,35 +70,3 @@ report_checks -path_delay min -group_path_count 5 -format end > $reports/7_grt_h
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_grt_electrical.rpt
 report_stage_metrics grt $reports/7_grt.metrics route_overflow $route_overflow antenna_nets $antenna_nets
 write_db $build/7_grt.odb
-if {[info exists ::env(ROUTE_STAGE)] && $::env(ROUTE_STAGE) eq "global"} { exit }
-
-# Route in detail
-detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter 64 -verbose 1
-
-# Repair antennas that the wires broke, and route again where diodes went in
-tee -variable antenna_log [list check_antennas -report_file $reports/7_route_antenna.rpt]
-set antenna_nets 0
-regexp -line {Found (\d+) net violations} $antenna_log -> antenna_nets
-if {$antenna_nets > 0} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-  connect_supplies {*}$supply_nets
-  detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter 64 -verbose 1
-  tee -variable antenna_log [list check_antennas -report_file $reports/7_route_antenna.rpt]
-  set antenna_nets 0
-  regexp -line {Found (\d+) net violations} $antenna_log -> antenna_nets
-}
-
-# Count the router's markers
-set drc_count 0
-if {[file exists $reports/7_route_drc.rpt]} {
-  set file [open $reports/7_route_drc.rpt]
-  set drc_count [regexp -all -line {^violation type} [read $file]]
-  close $file
-}
-puts "route: $drc_count router markers, $antenna_nets antenna nets"
-
-write_db $build/7_route.odb
-
-# Report timing with the global route's wires; sign-off extracts the real ones
-estimate_parasitics -global_routing
-report_stage_metrics route $reports/7_route.metrics drc_count $drc_count antenna_nets $antenna_nets

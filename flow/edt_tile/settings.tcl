@@ -71,3 +71,9 @@ set pin_tolerance 3.0
 # The last hold repair keeps this margin, since the reroute after it has
 # moved hold by up to 0.08 ns at ff.
 set hold_margin 0.12
+
+# Routed repair
+# Each repair step routes only the nets that it changed (touched), or
+# every net again from the guides (all), or chooses by the count (auto)
+set reroute_scheme auto
+set reroute_net_limit 100

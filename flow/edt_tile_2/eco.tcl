@@ -5,7 +5,7 @@ source flow/edt_tile_2/settings.tcl
 source flow/edt_tile/views.tcl
 source flow/edt_tile/cts_regions.tcl
 source flow/edt_tile_2/clock_tree.tcl
-source flow/edt_tile_2/routing.tcl
+source flow/edt_tile/routing.tcl
 set reports $build/reports
 file mkdir $reports
 if {[info exists ::env(FLOW_THREADS)]} { set_thread_count $::env(FLOW_THREADS) }
@@ -269,33 +269,7 @@ set out_stage [dict get {balance 7_balance repair 7_eco fix 7_fix} $step]
 puts "eco: $step rerouting [llength $touched] nets"
 global_route -end_incremental -congestion_report_file $reports/7_${step}_congestion.rpt
 
-# Route a step's few changed nets alone, since that keeps every other
-# wire, the clock tree's too, as it was measured. After more changes,
-# route every net again from its guide: an incremental route kept the
-# wires of the nets beside new and moved cells, and took 22 iterations
-# over the whole die to clear 3,181 markers (release 1.1's repair, 3,504 s
-# for 624 nets). Diodes then go in on the guides first, so that the router
-# sees them from its first pass. Keeping the clock nets' wires through
-# such a reroute stopped the router on pins beside them (DRT-1231).
-set scheme $reroute_scheme
-if {$scheme eq "auto"} {
-  set scheme [expr {[llength $touched] > $reroute_net_limit ? "all" : "touched"}]
-}
-if {$scheme eq "all"} {
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "eco: $step removed the wires of $destroyed nets"
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-  check_placement -verbose
-  connect_supplies {*}$supply_nets
-}
+set scheme [prepare_reroute $step [llength $touched] $reroute_scheme $reroute_net_limit]
 check_constraints
 
 # The router runs in a session of its own (detail_route.tcl)

@@ -64,8 +64,4 @@ set fix_hold_margin $hold_margin
 set route_adjustments {met1 0.35 met2 0.35 met3 0.2 met4 0.15 met5 0.15}
 
 # Routed repair
-# Each repair step routes only the nets that it changed (touched), or
-# every net again from the guides (all), or chooses by the count (auto)
-set reroute_scheme auto
-set reroute_net_limit 100
 if {[info exists ::env(TILE2_REROUTE)]} { set reroute_scheme $::env(TILE2_REROUTE) }

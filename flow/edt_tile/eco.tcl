@@ -119,6 +119,59 @@ proc upsize_macro_drivers {max_span master} {
 # at any corner: a buffer halfway along the L from the driver to the loads'
 # centre drives every load. The limit is lowered for the search and set back
 # to the SDC's after it.
+# The point of a net's routed wire, every 10 um along its segments, whose
+# larger reach to either end is least; halfway along the L between the ends
+# where the net has no wire
+proc route_midpoint {net from_x from_y to_x to_y} {
+  set points {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set last {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op in $starts} {
+        set last {}
+        continue
+      }
+      if {$op != $odb::dbWireDecoder_POINT} continue
+      if {[catch {$decoder getPoint} point] || [llength $point] != 2} continue
+      set x [expr {[lindex $point 0] / 1000.0}]
+      set y [expr {[lindex $point 1] / 1000.0}]
+      if {[llength $last] && $op == $odb::dbWireDecoder_POINT} {
+        lassign $last last_x last_y
+        set steps [expr {int((abs($x - $last_x) + abs($y - $last_y)) / 10)}]
+        for {set step 1} {$step < $steps} {incr step} {
+          lappend points [list [expr {$last_x + ($x - $last_x) * $step / $steps}] [expr {$last_y + ($y - $last_y) * $step / $steps}]]
+        }
+      }
+      lappend points [list $x $y]
+      set last [list $x $y]
+    }
+  }
+  if {![llength $points]} {
+    set half [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / 2}]
+    set leg [expr {abs($to_x - $from_x)}]
+    if {$half <= $leg} {
+      return [list [expr {$from_x + ($to_x > $from_x ? $half : -$half)}] $from_y]
+    }
+    set rest [expr {$half - $leg}]
+    return [list $to_x [expr {$from_y + ($to_y > $from_y ? $rest : -$rest)}]]
+  }
+  set best {}
+  set best_reach inf
+  foreach point $points {
+    lassign $point x y
+    set reach [expr {max(abs($x - $from_x) + abs($y - $from_y), abs($x - $to_x) + abs($y - $to_y))}]
+    if {$reach < $best_reach} {
+      set best_reach $reach
+      set best $point
+    }
+  }
+  return $best
+}
+
 proc relay_slow_nets {fraction master} {
   set block [ord::get_db_block]
   set file [open $::func_sdc]
@@ -155,18 +208,12 @@ proc relay_slow_nets {fraction master} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $relay_net
 
-    # Place it halfway along the L, on the leg that holds the midpoint
+    # Place it on the net's own route, at the point that leaves the two
+    # halves closest in reach. Halfway along the L fell inside a lane for a
+    # net from the west strip to the north strip, and the relay, legalized
+    # into a channel, drove 1.9 mm of met1 and met2 back around the lanes.
     set reach [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    set half [expr {$reach / 2}]
-    set leg [expr {abs($x - $driver_x)}]
-    if {$half <= $leg} {
-      set relay_x [expr {$driver_x + ($x > $driver_x ? $half : -$half)}]
-      set relay_y $driver_y
-    } else {
-      set relay_x $x
-      set rest [expr {$half - $leg}]
-      set relay_y [expr {$driver_y + ($y > $driver_y ? $rest : -$rest)}]
-    }
+    lassign [route_midpoint $net $driver_x $driver_y $x $y] relay_x relay_y
     $buffer setLocation [expr {round($relay_x * 1000)}] [expr {round($relay_y * 1000)}]
     $buffer setPlacementStatus PLACED
     puts "eco: relayed $name, [llength $loads] loads [format %.0f $reach] um from its driver"

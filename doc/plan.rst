@@ -1054,18 +1054,26 @@ finding or a failing test, and its commit names that reason. The late
 change is made as an ECO on the frozen lane and leaves the RTL as it is.
 The changes made since the freeze are listed below.
 
-=================  ==========================================================
-Module             Change and its reason
-=================  ==========================================================
-``skid_buffer``    The four 32-bit entries are one packed register
-                   (``entry_data[3:0][31:0]``) instead of an unpacked array.
-                   Synthesis inferred the array as a memory and merged its
-                   entries into two 64-bit words, so the tile's sign-off run
-                   found 256 of its 1,539 registers under other names (RTL
-                   comparison, registers). The function is unchanged. The
-                   bench, coverage and mutants were run again on the changed
-                   RTL (record Tile closure).
-=================  ==========================================================
+====================  ==========================================================
+Module                Change and its reason
+====================  ==========================================================
+``skid_buffer``       The four 32-bit entries are one packed register
+                      (``entry_data[3:0][31:0]``) instead of an unpacked array.
+                      Synthesis inferred the array as a memory and merged its
+                      entries into two 64-bit words, so the tile's sign-off run
+                      found 256 of its 1,539 registers under other names (RTL
+                      comparison, registers). The function is unchanged. The
+                      bench, coverage and mutants were run again on the changed
+                      RTL (record Tile closure).
+``merger``,           A frame start clears the keep flag of every word of its
+``repeat_match``,     parity, in the merge register, the match register and
+``history_writer``    the writer too (History writes). An end-of-row word of the
+                      frame two back could mark the new frame's parity as
+                      written, so a frame after one without end-of-row words
+                      was matched against the frame two back (the repeat
+                      case's late end-of-row sequences failed). The tile was
+                      laid out again with it (release 1.2, record Release 1.2).
+====================  ==========================================================
 
 Late change
 -----------

@@ -56,3 +56,6 @@ tile_2_routing_dev_grt,2026-12-27,8535654+,edt_tile,grt,1.384,0.000,0.068,0,,107
 tile_2_routing_dev_route,2026-12-27,8535654+,edt_tile,route,1.064,0.000,0.046,,0,107519,70.2
 tile_2_routing_grt,2026-12-27,8535654+,edt_tile,grt,1.309,0.000,-0.038,0,,109449,70.3
 tile_2_routing_route,2026-12-27,8535654+,edt_tile,route,1.032,0.000,0.060,,0,109449,70.3
+release_1_2_lane_mask,2026-12-27,e625db4,edt_lane,final,0.462,0.000,0.047,0,0,264236,51.8
+release_1_2_tile_run1,2026-12-27,b3e84f7,edt_tile,final,0.470,0.000,0.120,0,0,111830,70.3
+release_1_2_tile_run2,2026-12-27,62b2166,edt_tile,final,0.476,0.000,0.119,0,0,111826,70.3

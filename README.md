@@ -12,19 +12,20 @@ top `edt_tile`. A register ring at 25 MHz reaches every register, and full
 scan runs at 25 MHz. The third charge class came late and was added to the
 signed-off lane as an ECO (release 1.0). Release 1.1 adds a lane mask, which
 switches one lane's candidates off, as a metal-only ECO built from the
-released lane's spare cells. Release 2.0, in progress, lays both levels
-out again from release 1.1's netlists to lower power, with clock trees
-built to a written plan (Mondego-EDT plan, Release 2.0).
+released lane's spare cells. Release 1.2 mends the repeat match in the
+top, whose history writes could take a frame's parity as written from an
+end-of-row word of the frame two back, and lays the tile out anew on
+release 1.1's lane. Release 2.0, a low-power spin of both levels, was
+started and is not signed off (Mondego-EDT plan, Release 2.0).
 
 ![Routed tile](doc/tile_routed.png)
 
-The routed tile (die 3,166 x 1,583 um, met1 to met5): four copies of the
-lane at the west, the four history banks 2 x 2 at the east, the
-merger channel between the bank rows, and the met5 supply straps across the
-die. The picture is drawn from the final tile GDS by
-`scripts/gds_picture.py` (record "Tile closure", run 18);
-`doc/lane_routed.png` shows the routed lane's cells, drawn by
-`scripts/layout_picture.py`.
+The routed tile of release 1.2 (die 3,166 x 1,583 um, met1 to met5): four
+copies of the lane at the west, the four history banks 2 x 2 at the east,
+the merger channel between the bank rows, and the met5 supply straps
+across the die. The picture is drawn from the final tile GDS by
+`scripts/gds_picture.py` (record "Release 1.2"); `doc/lane_routed.png`
+shows the routed lane's cells, drawn by `scripts/layout_picture.py`.
 
 ![Lane mask ECO](doc/lane_mask_eco.png)
 
@@ -39,74 +40,56 @@ site, are left out). `make lane-mask-picture` draws it with
 
 ## Status
 
-Release 1.1 is the signed-off release. Release 2.0 is in progress and not
-signed off. `make signoff` now builds and signs off release 2.0, which so
-far means its lane, the lane's sign-off and the lane's clock checks; the
-tile of release 2.0 is not yet in it. `make signoff-1.1` runs release
-1.1's whole sign-off as before, and on the replaced machine it ran through
-again with every step passed (record "Whole sign-off from a clean
-checkout", Release 1.1 on the replaced machine). The release 2.0 figures
-below come from runs on this machine, named with each figure; the records
-give each run's commit. The release 2.0 lane of record is run 3 (commit
-24f18e4), the last one signed off in full; runs 4 and 5 (commits 3f42426
-and f92c28f) moved the clock choices into the tree and global-route stages
-and were stopped before their routed repair ended.
-
-| Release 2.0 item | State |
-|---|---|
-| Power of release 1.1 broken down (`make power-breakdown`, record "Power of release 1.1") | done: lane 12.648 mW, clock network 6.30 mW (half), 740 of its buffers `clkbuf_16`; tile 102.05 mW = lanes 50.59 + SRAMs 38.48 + the top's own 12.97 mW, of which its clock network 7.27 mW (region chains and dummy loads 2.19 mW) and the pixel bus repeaters 1.60 mW |
-| Release 2.0 section of the plan and its review | written: doc/plan.rst, Release 2.0, and review rows P1 to P11; P1 corrected the power arithmetic (the top's own logic draws about 13.0 mW, since the SRAMs take 38.5 mW in the sign-off, so the tile's goal needs lanes near 10.1 mW) |
-| Lane of release 2.0 (`make lane2-final`, `make lane2-signoff`, record "Release 2.0 lane") | open, not signed off. Run 3 (of record): 11.374 mW against release 1.1's 12.648 mW (goal 11.38 mW), setup +0.653 ns; its sign-off passed 25 checks and failed hold (-0.049 ns at ff on 7 shift hops), clock slew at tt (22 register clock pins over 150 ps) and data slew (3 pins); `make clock-spread` 0.513 ns at ss against 0.40 ns, `make clock-slew` 0.557 ns at ss against 0.50 ns. Run 5, routed, before its repair (extracted): `clk` spread 0.360 ns at ss, pipeline gate enable -0.070 ns (+0.38 ns after one driver sized up in a trial session), power 11.3 mW by `report_power`, slowest tree pin 0.519 ns. Each miss of run 3 stands in `signoff/pending` with its cause |
-| Clock checks (`make clock-spread`, `make clock-slew`, with self-tests) | written and self-tested (each fails on six bad inputs); release 1.1's lane: `clk` spread 0.992 ns at ss, clock-path slew 1.108 ns at ss; release 2.0's lane, run 3: 0.513 ns and 0.557 ns, both over at ss only |
-| Tile of release 2.0 (`make tile2-grt` to `make tile2-signoff`, records "Tile of release 2.0, first placement and global route" and "Tile of release 2.0, routing and routed repair") | open: its flow now runs to GDS, views and sign-off; built on the lane of run 3 and stopped in its routed repair's antenna round, so no final database and no sign-off. Top `clk` spread at ss from 0.781 to 0.337 ns at global route, 0.424 ns on extracted wires after the routed balance (limit 0.50 ns); setup +1.032 ns and hold +0.060 ns at ff on the routed, extracted wires (estimates: lane views, typical-only SRAM). The repair's reroute ran clean in 1,486 s, against release 1.1's 8,756 s repair, once every detailed route and antenna round ran in a session of its own |
-| Flat timing, final checks, IR sum and hand-off of release 2.0 | open: they need the tile of release 2.0 (`RELEASE=2.0` selects its databases) |
-| Whole `make signoff` of release 2.0 from a clean checkout, `--release` runs | open |
-
-Release 1.1 is commit 631adef (tag `v1.1` where tags were fetched): the
-design of commit 09b8a84, whose whole `make signoff` from a clean checkout
-ended with every step passed (below), with the records of that run. The
-commits after it change only this README. Release 1.0 is commit 9bd54ab
-(tag `v1.0` where tags were fetched); its lane, class-three lane and tile
-are still built by `make lane-final`, `make lane-eco-views` and `make
-tile-final`, and `make ... RELEASE=1.0` gives its final checks, flat
-timing and hand-off.
-
-Release 1.1 changes only the lane. Each lane's `PIXEL_THRESHOLD` register
-(0x100) gains `LANE_MASK` in bit 15, which discards the lane's candidates
-while set (Mondego-EDT interface, Lane registers). It is built on the
-released lane by rewiring 11 of its spare cells, with no cell added,
-removed, resized or moved and only li1 and the metal and via layers changed
-(record "Lane mask as a metal-only ECO"). The tile of release 1.1 is
-release 1.0's tile database unchanged, with the new lane's GDS, views and
-netlist in its four lane places.
-
-The whole sign-off runs of the lane `edt_lane`, of the lane after the
-class-three ECO, of the lane after the lane mask ECO and of the tile of
-each release all end SIGNOFF PASS, in both modes at the kit's three
-corners, and `signoff/pending` is empty. The figures below come from the
-runs named with them, recorded in `runs/signoff.csv` and `runs/`.
-The figures of release 1.1 come from the runs that the records name, and
-the whole `make signoff` from a clean checkout of commit 09b8a84, which has
-release 1.1's design, repeated every one of them (record "Whole sign-off
-from a clean checkout", Release 1.1).
+Release 1.2 is the release of record. It mends the top's repeat match: a
+frame start now clears the history keep flag of every word of its parity,
+wherever the word is between the merger and the history writer, so that an
+end-of-row word of the frame two back can no longer mark the new frame's
+parity as written (Mondego-EDT plan, History writes). Release 1.1's top
+has no spare cells, so the tile was laid out anew from the mended RTL, on
+release 1.1's lane, which is unchanged. The lane's handshake exceptions
+also give the real load order in their written reasons, with the same
+bounds. The figures below come from the runs that the record "Release 1.2"
+names, all made on the design, constraints and flow of commit 62b2166; the
+commits after it change only records and this README.
 
 | Area | State |
 |---|---|
-| Specification, interface, integration notes, review table | written (`doc/`), with the lane mask and its review (M1 to M9) |
-| Reference model and generated cases | closed: `make ci` regenerates and compares them, for the frozen design and for both changes |
-| Testbench, both levels; coverage and mutants | closed: all runs pass |
-| RTL, `LANE_COLUMNS` = 48 | frozen at commit 985ffc7, with one change since (the skid buffer's entries packed, doc/plan.rst, RTL freeze); the two changes are patches in `eco/` |
-| Lane flow to GDS; whole lane `signoff run` | closed: SIGNOFF PASS |
-| Class-three change as an ECO on the signed-off lane (release 1.0) | closed: SIGNOFF PASS, 137 cells added, none removed, resized or moved (0.47% of the lane) |
-| Lane mask as a metal-only ECO on the released lane (release 1.1) | closed: SIGNOFF PASS, 0 cells added, removed, resized or moved, 11 spare cells rewired, base layers unchanged |
-| Tile flow to GDS with the changed lane; whole tile `signoff run` | closed: SIGNOFF PASS for release 1.0 (record "Tile closure", run 18) and for release 1.1 (the same database) |
-| Own checks on the final databases (`make check-final`, `make check-ir-sum`) | closed for release 1.1: utilization, channels, chains, scan shift of every chain, summed IR drop |
-| Flat timing and the lane budgets in all four instances (`make flat-timing`) | closed for release 1.1 |
-| Hand-off views (`make handoff`, `make handoff-check`) | closed for release 1.1: built and read back in the tools that consume them |
-| Whole `make signoff` from a clean checkout | closed for release 1.1: `signoff: 0 steps failed`, exit 0, on commit 09b8a84 over two sittings (the first, on 1dc1fb7, stopped in the tile's repair after its lane mask sign-off had failed on a make dependency fixed in b8de76f; the second took the build up from there in 3 h 51 min); the lane and class-three lane byte for byte equal to release 1.0's, all five sign-offs SIGNOFF PASS with the lock compared, both benches, every own check, flat timing and 25 of 25 hand-off checks passed. Release 1.0's ended with exit 0 (commit 9bd54ab) |
-| `signoff run --release` on every configuration of release 1.1 | closed: SIGNOFF PASS for `edt_lane` (29), `edt_lane_class_three` (30), `edt_lane_mask` (30) and `edt_tile_lane_mask` (32), each with `lock` and `record` passed, in the working tree at 546e8e3 and again on the clean build at 09b8a84 (`runs/release_1_1.rst`) |
+| Specification, interface, integration notes, review table | written (`doc/`), with the keep flag's review (K1 to K4) |
+| Reference model and generated cases | closed: `make ci` regenerates and compares them, for the frozen design and for both lane changes |
+| Testbench, both levels; coverage and mutants | closed: all runs pass; the repeat case runs the late end-of-row sequences, which failed before the mend |
+| RTL, `LANE_COLUMNS` = 48 | the lane frozen at commit 985ffc7 with its two changes as patches in `eco/`; the top mended in release 1.2 |
+| Lane flow to GDS, the class-three ECO and the lane mask ECO | closed: rebuilt from the committed sources in this release's build, byte for byte equal to release 1.1's lane (hashes in the record), `edt_lane` (29 passed), `edt_lane_class_three` (30) and `edt_lane_mask` (30) SIGNOFF PASS with their release 1.1 figures |
+| Tile flow to GDS on the released lane; whole tile `signoff run` | closed: SIGNOFF PASS, 30 passed, in both modes at the three corners: setup +0.476 ns at ss, hold +0.119 ns, 101.9 mW; laid out in about 30 minutes of stage time, against release 1.1's 3 h 16 min |
+| Own checks on the final databases (`make check-final`, `make check-ir-sum`) | closed: utilization (lane 51.8%, tile 70.3%), channels (27.2 um), pins, chains, a pattern shifted through every chain of both final netlists; summed IR drop 0.107% vccd1 and 0.055% vssd1 |
+| Flat timing and the lane budgets in all four instances (`make flat-timing`) | closed: setup +0.477 ns at ss, hold +0.077 ns at ff; the lane budgets met in all four instances |
+| Hand-off views (`make handoff`, `make handoff-check`) | closed: 29 views built and read back in the tools that consume them, 25 of 25 checks passed |
+| `signoff run --release` on every configuration of release 1.2 | closed: SIGNOFF PASS for `edt_lane` (29), `edt_lane_class_three` (30), `edt_lane_mask` (30) and `edt_tile` (31), each with `lock` and `record` passed, at commit b755e17 (record "Release 1.2") |
+| Whole `make signoff` from a clean checkout | open: every step of `make signoff` was run in this release's build folder, which started empty, but not as one command (record "Release 1.2", Not run); the whole target takes about 3 h 30 min on this machine |
 
-For release 1.1 nothing is open. `signoff/pending` lists release 2.0's open items: the release 2.0 lane's sign-off misses and its clock checks, the tile not signed off and its power goal. The weaknesses that remain are listed below.
+Release 1.1 is commit 631adef (tag `v1.1` where tags were fetched), with
+the records of its runs (record "Whole sign-off from a clean checkout",
+Release 1.1, and `runs/release_1_1.rst`); release 1.0 is commit 9bd54ab
+(tag `v1.0`). Their tiles need their own RTL and are built at those
+commits. Release 1.1's tile was release 1.0's tile database with the lane
+mask's GDS merged into its four lanes and its sign-off held that database
+`[frozen]`. Release 1.2 no longer needs that copy: its configuration
+`signoff/edt_tile_lane_mask.toml` and the design file
+`designs/edt_tile_class_three.json` of release 1.0's tile stay in the tree,
+outside the build and CI, and run at commit 40be5ff, where `make
+tile-mask-signoff` and `make signoff-1.1` still build them.
+
+Release 2.0, a low-power spin of both levels with clock trees built to a
+written plan, was started and stopped before sign-off. Its flow
+(`flow/edt_lane_2/`, `flow/edt_tile_2/`, `make signoff-2.0`), its records
+("Release 2.0 lane", "Tile of release 2.0, first placement and global
+route", "Tile of release 2.0, routing and routed repair", "Power of
+release 1.1") and its plan section stay in the tree. Its lane of record is
+run 3 (commit 24f18e4): 11.374 mW against release 1.1's 12.648 mW, setup
++0.653 ns, hold -0.049 ns at ff on 7 shift hops, `clk` spread 0.513 ns at
+ss against its 0.40 ns target. Its tile was routed but has no final
+database. Its open items stand in `signoff/pending`, among them the tile's
+power goal of 91.84 mW, which is expected to be missed because the SRAMs
+take 38.48 mW and the top's own cells 12.97 mW in release 1.1.
 
 ## Targets
 
@@ -120,24 +103,24 @@ and are estimates.
 | Lane setup and hold, both modes | met | +0.477 ns, +0.056 ns | Lane sign-off |
 | Class-three lane (1.0) setup and hold, both modes | met | +0.452 ns, +0.047 ns | Class-three ECO sign-off |
 | Lane mask lane (1.1) setup and hold, both modes | met | +0.462 ns, +0.047 ns | Lane mask as a metal-only ECO |
-| Tile setup and hold, both modes, lanes by their views | met | +1.146 ns, +0.122 ns, for both releases | Tile sign-off, run 18; `edt_tile_lane_mask` |
-| Flat timing, both levels, both modes (1.1) | met | setup +0.565 ns, hold +0.077 ns | `runs/flat_timing.txt` |
-| Lane port budgets in all four instances (1.1) | met | met in all four: worst +1.208 ns on the setup side and +0.184 ns on the hold side (`pix_data[44]` of lane 3 at ff) | `runs/flat_timing.txt` |
-| Latency without contention | at most 17 cycles | 15 cycles at worst by design, 14 for most events (14 measured in both releases, every lane unmasked) | Mondego-EDT plan, Latency, and `+test=latency` |
-| Sustained input | 8 pixels a cycle | 8.000, in both releases, every lane unmasked | `+test=workload` |
+| Tile setup and hold, both modes, lanes by their views | met | +0.476 ns, +0.119 ns | Release 1.2, tile run 2 (`edt_tile`) |
+| Flat timing, both levels, both modes | met | setup +0.477 ns, hold +0.077 ns | `runs/flat_timing.txt` |
+| Lane port budgets in all four instances | met | met in all four: worst +0.949 ns on the setup side (`pix_data[6]` of lane 3 at ss) and +0.204 ns on the hold side (`scan_in[1]` of lane 0 at ff) | `runs/flat_timing.txt` |
+| Latency without contention | at most 17 cycles | 15 cycles at worst by design, 14 for most events (14 measured in every release, every lane unmasked) | Mondego-EDT plan, Latency, and `+test=latency` |
+| Sustained input | 8 pixels a cycle | 8.000 in every release, every lane unmasked | `+test=workload` |
 | Partition utilization | 52% (final) | 51.6%, 51.8% after either change | Lane sign-offs |
 | Channels between partitions | at most 30 um | 27.2 um | `make check-final` |
-| Static IR drop, both levels summed (1.1) | at most 3% per rail | 0.108% vccd1, 0.055% vssd1 | `make check-ir-sum` |
+| Static IR drop, both levels summed | at most 3% per rail | 0.107% vccd1, 0.055% vssd1 | `make check-ir-sum` |
 | Late change (1.0) | at most 2% of lane cells added, removed or moved | 0.47% (137 added, none removed, resized or moved; 185 with the antenna diodes) | Class-three ECO on the signed-off lane |
 | Lane mask (1.1) | no cell added, removed, resized or moved; base layers unchanged | 0 cells changed; 11 spare cells rewired; li1, mcon and met1 to met4 with their vias changed, no other layer | Lane mask as a metal-only ECO |
-| Cells as placed, four lanes and the top | about 83,000 planned | 128,396 (4 x 29,212 + 11,548), 55% over | Lane and tile sign-offs |
+| Cells as placed, four lanes and the top | about 83,000 planned | 128,852 (4 x 29,212 + 12,004), 55% over | Lane and tile sign-offs |
 | Lane cells | 18,000 planned, 36,000 ceiling | 26,361 synthesized, 29,027 placed (29,212 after the class-three change, unchanged by the mask) | Lane sign-offs |
-| Top's own cells | 11,000 planned, 22,000 ceiling | 8,312 synthesized, 11,548 placed | Tile sign-off |
-| Power, sustained workload at tt | none set | tile 102.1 mW, lane 12.65 mW | Tile and lane sign-offs |
+| Top's own cells | 11,000 planned, 22,000 ceiling | 8,472 synthesized, 12,004 placed (release 1.1: 8,312 and 11,548) | Tile sign-off |
+| Power, sustained workload at tt | none set | tile 101.9 mW, lane 12.65 mW | Tile and lane sign-offs |
 | Release 2.0 lane power, sustained workload at tt | at most 11.38 mW (10% below 1.1) | 11.374 mW, not signed off (10.875 mW in run 1 before the routed repair's clock fixes) | Release 2.0 lane, run 3 |
 | Release 2.0 lane setup and hold | setup +0.25 ns, hold +0.03 ns | +0.653 ns, -0.049 ns (7 shift hops at ff) | Release 2.0 lane, run 3 |
 | Release 2.0 lane `clk` spread | at most 0.40 ns at every corner | 0.513 ns at ss, 0.300 at tt, 0.190 at ff (release 1.1: 0.992, 0.525, 0.330) | `make clock-spread` |
-| Release 2.0 tile power | at most 91.84 mW | not measured (no final tile yet); expected to be missed (record "Power of release 1.1", The tile) | Tile of release 2.0 |
+| Release 2.0 tile power | at most 91.84 mW | not measured (no final tile of release 2.0); expected to be missed (record "Power of release 1.1", The tile) | Tile of release 2.0 |
 | Coverage, lines and branches | 90% | tile 99.7% and 98.8%, lane 99.7% and 99.3%, changed lanes 99.7% and 99.4% | sign-off runs |
 | Mutants, tile | 85% and 70% | 100% (30 of 30) and 95% (19 of 20) | Mutant survivors |
 | Mutants, lane and changed lanes | 85% and 70% | 100% (30 of 30) and 90% (18 of 20); the class-three change's own lines 11 of 11 and the lane mask's 19 of 19 by hand | Mutant survivors, Class-three bench, Lane mask bench |
@@ -145,7 +128,7 @@ and are estimates.
 The lane is larger than planned. At `LANE_COLUMNS` = 48, the smallest
 width that the specification accepts, it synthesizes to 26,361 cells, 46%
 above the plan's estimate of 18,000, and places at 29,212 cells with the
-class-three change, 62% above it. The four lanes and the top therefore place 128,396 cells, 55%
+class-three change, 62% above it. The four lanes and the top therefore place 128,852 cells, 55%
 above the planned 83,000.
 The function was neither cut nor padded to meet the estimate. Of the
 mutants that survived the first draws, three are caught by directed tests
@@ -157,7 +140,7 @@ and three change nothing that a port shows (record "Mutant survivors").
   clock gates) and balanced by chains of `clkbuf_16` sized at ss on the
   extracted wires, in steps of about 0.24 ns. At ff and tt the branches
   agree within the port-skew bound, but no chain is sized for them.
-* Within release 1.1's lane, `clk` registers spread over 0.992 ns of
+* Within the lane of releases 1.1 and 1.2, `clk` registers spread over 0.992 ns of
   arrival at ss (0.525 ns at tt, 0.330 ns at ff, `make clock-spread` on its
   sign-off run, spare flops included), gated against ungated branches. The
   skew at the lane's port registers stays within the sign-off's bound.
@@ -184,13 +167,13 @@ and three change nothing that a port shows (record "Mutant survivors").
 * A dense row in one lane loses candidates at the lane's full queue beyond a
   burst of about 20, and in lane 3 at 48 columns those beyond about 17 at
   the list deadline (Mondego-EDT interface, Event order and framing).
-* Release 1.1's constraints set no clock-path slew limit. Release 2.0's
+* The constraints of releases 1.1 and 1.2 set no clock-path slew limit. Release 2.0's
   set 0.50 ns (`constraints/edt_lane_clock_2.sdc`,
   `constraints/edt_tile_clock_2.sdc`). OpenSTA does not judge a
   `-clock_path` limit in its slew checks (a 0.10 ns limit gave the same
   count as 0.50 ns), so neither the flow's repair nor the sign-off's
   electrical check holds it, and `make clock-slew` is the only check of
-  it. On release 1.1's lane it reads 1.108 ns at ss on the wire from the
+  it. On the released lane it reads 1.108 ns at ss on the wire from the
   `clk` pin to the tree's root, driven by the tile's `buf_4` model.
 * The tile's mutant survivor (`u_lane3.u_ring_node.sample` load enable) and
   the lane's two control survivors change nothing that a port shows
@@ -198,12 +181,12 @@ and three change nothing that a port shows (record "Mutant survivors").
   change's new lines, which were mutated by hand instead.
 * The tile's repair steps and the frozen lane's repair share their reroute
   steps as copies, since the lane's scripts are frozen with the lane.
-* Release 1.1's top has no spare cells, so any change in it needs new base
-  layers. Release 2.0's tile carries seven kits (99 cells, 1.10% of the
+* The top of release 1.2, like release 1.1's, has no spare cells, so any
+  change in it needs new base layers. Release 2.0's tile carries seven kits (99 cells, 1.10% of the
   top's cells) beside the merger, the history writer and the register node
   and in each other region, each with a clock gate, a delay cell and a
   clock buffer.
-* Release 1.1's lane spare kits hold no clock gate and no delay cell.
+* The released lane's spare kits hold no clock gate and no delay cell.
   After the lane mask, 33 spare flops and 214 spare gates are left (record
   "Lane mask as a metal-only ECO"). Release 2.0's lane kits add a clock
   gate, a delay cell and a clock buffer to each kit (280 spare cells).
@@ -238,9 +221,9 @@ and three change nothing that a port shows (record "Mutant survivors").
 * A second detailed route in the same OpenROAD session starts far worse
   than one from a freshly read database (an antenna round for 11 nets of
   the tile: 1,134 markers and unfinished after 35 minutes, against 87
-  markers and 172 s for 6 nets). The release 2.0 tile runs each detailed
-  route and antenna round in a session of its own; the release 2.0 lane's
-  route and repair stages do not yet.
+  markers and 172 s for 6 nets). Both tile flows run each detailed route
+  and antenna round in a session of its own; the frozen lane's flow and
+  the release 2.0 lane's route and repair stages do not.
 * The release 2.0 lane's tightest setup path is the pipeline clock gate's
   enable: it is launched by ungated registers at the lane's full clock
   latency and captured at the gate's clock pin, high in the tree, so the
@@ -248,9 +231,12 @@ and three change nothing that a port shows (record "Mutant survivors").
   with `clkbuf_8` levels lost it (-0.219 ns routed, run 4).
 * The tree builder's delay chains ahead of the register tree are
   `clkbuf_16` (25 in run 5, 0.59 mW at tt), chosen by the tool.
-* The tile's sign-off of release 1.1 takes release 1.0's tile in DEF form as
-  its `[frozen]` start, because the command refuses a start that is byte for
-  byte the final database, which the tile of release 1.1 is.
+* The tile of release 1.2 has +0.476 ns of setup slack at ss, on a path
+  from the pixel input to the framing error counter, against release 1.1's
+  +1.146 ns; why its repair left less was not analysed.
+* The fix step relays a net over the slew limit on the net's own route.
+  A net without a wire gets its relay halfway along the L between driver
+  and loads, which can fall inside a lane.
 
 ## Tools
 
@@ -269,8 +255,8 @@ tracks and LEFs from `$FLOW_HOME/platforms/sky130hd` (default
 It runs, four jobs at a time: the model's self-test and a regeneration of
 `tests/cases` compared with the committed cases, for the frozen model and
 for the patched ones of the class-three change and the lane mask; `signoff
-run --only lock,design,bench,coverage,mutants` on the lane and on the tile
-of release 1.1, whose design takes the lane with both changes; the lane's flow through global
+run --only lock,design,bench,coverage,mutants` on the lane and on the tile,
+whose design takes the lane with both changes; the lane's flow through global
 placement, which fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal placement or an open supply pin, then `signoff
 run --early` on the placed lane and `scripts/check_floorplan.tcl` with its
@@ -283,10 +269,10 @@ the tile after reset, each with its self-test; the tile's synthesis with
 global placement with `signoff run --early` on it. The release 2.0 tile
 has no early run in CI, since its configuration reads the routed release
 2.0 lane's abstract, which CI does not build. `.ci/run` installs `patch` if it is
-missing and calls it. From a clean clone with an empty HOME it took
-15 minutes 54 seconds on this machine at commit ec57270, with a lane
-routing and a tile build beside it (7 minutes 22 seconds at commit
-546e8e3, before the release 2.0 lane joined CI).
+missing and calls it. From a clean clone with an empty HOME, beside the
+locked limits, it took 7 minutes 3 seconds on this machine at commit
+b3e84f7, with the lane's routed repair running beside it (ci: 6 passed,
+0 failed).
 
 ## Building
 
@@ -299,19 +285,18 @@ routing and a tile build beside it (7 minutes 22 seconds at commit
 | `make lane-mask-views`, `make lane-mask-signoff` | the lane mask ECO on the released lane, with its GDS, SPEF and abstract, in `build/edt_lane_mask/`, and its sign-off |
 | `make lane-mask-layers` | the layers that differ between the released lane's GDS and the lane mask's, which must be li1, mcon and met1 to met4 with their vias only |
 | `make lane-mask-bench` | the lane mask's bench on patched copies of the RTL, model and testbench, and on its netlists |
-| `make tile-mask-final`, `make tile-mask-views`, `make tile-mask-signoff` | the tile of release 1.1 in `build/edt_tile_mask/`: release 1.0's database with the lane mask's GDS merged in and timing views written with its views, and its sign-off |
-| `make tile-place`, `make tile-final` | the tile placed with four copies of the changed lane, then routed to GDS in `build/edt_tile/` |
+| `make tile-place`, `make tile-final` | the tile placed with four copies of the released lane, then routed to GDS in `build/edt_tile/`; `make tile-signoff` signs it off |
 | `make tile-views`, `make tile-arrivals` | the tile's LEF, netlist, SPEF and Liberty per mode and corner; each clock region's mean arrival against the lanes' registers |
-| `make signoff` | release 2.0 so far: its lane built to GDS with its views, its sign-off, and the clock checks with their self-tests; it fails at the end if any step failed |
-| `make signoff-1.1` | release 1.1: the lane rebuilt to GDS, both ECOs, the tile, the sign-off command on the lane, both changed lanes and the tile of each release, the benches of both changes, and the checks below and the hand-off of release 1.1; it fails at the end if any step failed |
+| `make signoff` | release 1.2: the lane rebuilt to GDS, both ECOs, the tile, the sign-off command on the lane, both changed lanes and the tile, the benches of both changes, the checks below and the hand-off; it fails at the end if any step failed |
+| `make signoff-2.0` | release 2.0 so far: its lane built to GDS with its views, its sign-off, and the clock checks with their self-tests |
 | `make lane2-final`, `make lane2-views`, `make lane2-signoff` | the lane of release 2.0 in `build/edt_lane_2/`, from the lane mask's reference netlist, with its GDS, SPEF and abstract, and its sign-off |
 | `make tile2-grt`, `make tile2-views`, `make tile2-signoff` | the tile of release 2.0 in `build/edt_tile_2/`, with the release 2.0 lane's abstract, through its spare kits, clock trees and global route, then routed, repaired and finished to GDS with its views, and its sign-off |
 | `make clock-spread`, `make clock-slew` | each clock's register arrival spread at every corner, and the slew at every clock tree pin against the constraints' clock-path limit, on a sign-off run (`CLOCK_LEVEL=lane` or `tile`) |
-| `make power-breakdown` | a sign-off run's power by group, clock structure and unit (release 1.1's by default, `POWER_LANE_RUN` and `POWER_TILE_RUN` for others) |
-| `make check-final` | release 1.1's final databases held to the partition utilization, channels, pins and chains, and a pattern shifted through every chain of both final netlists |
+| `make power-breakdown` | a sign-off run's power by group, clock structure and unit (release 1.2's by default, `POWER_LANE_RUN` and `POWER_TILE_RUN` for others) |
+| `make check-final` | the final databases held to the partition utilization, channels, pins and chains, and a pattern shifted through every chain of both final netlists |
 | `make check-ir-sum` | the two levels' static IR drops added rail by rail against 3% |
 | `make flat-timing` | flat timing of both final netlists with their SPEFs, and the lane budgets in all four instances |
-| `make handoff`, `make handoff-check` | the hand-off views of both levels of release 1.1 in `build/handoff/`, and each read back in the tool that consumes it (`RELEASE=1.0` for release 1.0's, with the checks and flat timing) |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels in `build/handoff/`, and each read back in the tool that consumes it (`RELEASE=2.0` for the databases of release 2.0, with the checks and flat timing) |
 | `make check-four-state` | no control output unknown after reset, in Icarus |
 
 Each check of the project's own has a self-test target (`...-selftest`)
@@ -323,18 +308,13 @@ build up where it stopped; a stage that was stopped midway runs again from
 its start.
 
 All durations here were measured on this machine (15 cores, 2.0 GHz, 48
-GiB) with other runs beside them. Release 1.1's whole `make signoff-1.1`
-from a clean checkout takes about 8 hours (record "Whole sign-off from a
-clean checkout", Release 1.1): the lane 2 hours 48 minutes, the
-class-three ECO 41 minutes, the tile to its balance stage 26 minutes, its
-repair 2 hours 8 minutes and its fix stage 42 minutes, and the sign-offs,
-benches, checks and hand-off about 1 hour more. In this session's rebuild
-the released lane's detailed route took 3,888 s and its routed repair
-3,317 s, against 3,055 s and 1,826 s for the first routing of release
-2.0's lane beside it (record "Release 2.0 lane"). Release 2.0's lane
-run 5 took 128 s for its tree, 563 s for global route with the branch
-balance and 4,634 s for detailed routing, with release 1.1's sign-offs
-beside it. No whole run of release 2.0 has been made yet.
+GiB) with other runs beside them. In release 1.2's build the lane took 115
+minutes (detailed route 4,085 s, routed repair 2,197 s), the class-three
+ECO 1,290 s, the lane mask ECO 273 s, and the tile about 30 minutes from
+synthesis to its views, against release 1.1's 3 hours 16 minutes for the
+tile alone (record "Release 1.2"). A whole `make signoff` therefore takes
+about 3 hours 30 minutes, the sign-offs, benches, checks and hand-off
+included. No whole run of release 2.0 has been made.
 
 ## Layout of the repository
 

@@ -233,17 +233,32 @@ and its self-test                                   the added cells were caught
 ``check-scan-selftest``
 ==================================================  =========================================
 
+The whole target
+----------------
+
+With every stage built, ``make signoff`` was run at commit d8b34d9 in the
+same folder. No stage was redone, since no input had changed; it ran the
+four sign-offs, both benches, every check and the hand-off again::
+
+   SIGNOFF PASS edt_lane_mask: 30 passed; not applicable: macros, rebuilt, levels, faults
+   SIGNOFF PASS edt_lane_class_three: 30 passed; not applicable: macros, rebuilt, levels, faults
+   SIGNOFF PASS edt_lane: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS edt_tile: 31 passed; not applicable: frozen, rebuilt, faults
+   signoff: 0 steps failed
+   real    36m20.795s
+
 Not run
 -------
 
-* ``make signoff`` was not run as one command from a clean checkout. Its
-  steps were run one by one in this build folder, which started empty, in
-  the order that the target runs them, with the class-three lane's
-  sign-off beside the tile's build instead of in the same step, and with
-  the tile's build repeated once from its balance step after the fix of
-  run 1. The whole target would take about 3 h 30 min on this machine
-  (the lane 115 min, both ECOs 26 min, the tile 30 min, then the
-  sign-offs, benches, checks and hand-off).
+* ``make signoff`` was not run from a clean checkout. Its building steps
+  were run one by one in this build folder, which started empty, in the
+  order that the target runs them, with the class-three lane's sign-off
+  beside the tile's build instead of in the same step, and with the
+  tile's build repeated once from its balance step after the fix of run
+  1; the whole target then ran in the built folder (above). From a clean
+  checkout it would take about 3 h 30 min on this machine (the lane 115
+  min, both ECOs 26 min, the tile 30 min, then the sign-offs, benches,
+  checks and hand-off, 36 min).
 * The class-three lane's GDS was not written in this run (``make
   lane-eco-signoff`` and ``lane-mask-layers`` write it on demand; no hash
   of it is compared above).

@@ -64,7 +64,7 @@ commits after it change only records and this README.
 | Flat timing and the lane budgets in all four instances (`make flat-timing`) | closed: setup +0.477 ns at ss, hold +0.077 ns at ff; the lane budgets met in all four instances |
 | Hand-off views (`make handoff`, `make handoff-check`) | closed: 29 views built and read back in the tools that consume them, 25 of 25 checks passed |
 | `signoff run --release` on every configuration of release 1.2 | closed: SIGNOFF PASS for `edt_lane` (29), `edt_lane_class_three` (30), `edt_lane_mask` (30) and `edt_tile` (31), each with `lock` and `record` passed, at commit b755e17 (record "Release 1.2") |
-| Whole `make signoff` from a clean checkout | open: every step of `make signoff` was run in this release's build folder, which started empty, but not as one command (record "Release 1.2", Not run); the whole target takes about 3 h 30 min on this machine |
+| Whole `make signoff` from a clean checkout | open: the steps of `make signoff` were run one by one in this release's build folder, which started empty, and `make signoff` was then run whole in that folder at commit d8b34d9, which rebuilt nothing and ended `signoff: 0 steps failed` (36 min); no run of the whole target from a clean checkout, which takes about 3 h 30 min on this machine (record "Release 1.2") |
 
 Release 1.1 is commit 631adef (tag `v1.1` where tags were fetched), with
 the records of its runs (record "Whole sign-off from a clean checkout",

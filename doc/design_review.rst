@@ -56,7 +56,9 @@ First review
      - high
      - Each node sees a ring-domain copy of the core reset and leaves
        core-register words unserved until the core side is idle. A core
-       reset aborts the handshake. Each reset lasts at least 120 ns.
+       reset aborts the handshake. Each reset lasts at least three
+       ``ring_clk`` periods and ten ``clk`` cycles (120 ns at the rated
+       clocks).
      - ``resets`` (words while ``rst_n`` is low come back unserved),
        ``reset_sweep`` (each reset stepped across every core cycle of a
        write and a read handshake, at two ring phases)

@@ -11,12 +11,12 @@ to met5 with a power grid of their own. What the tile does at its ports and
 registers is specified in Mondego-EDT interface, and how it is built in
 Mondego-EDT plan.
 
-Unless a figure names another run, it comes from the record "Hand-off
-views", which built and read back the views of release 1.1: the lane after
-the lane mask ECO (record "Lane mask as a metal-only ECO") and the tile of
-release 1.0, whose database release 1.1 keeps unchanged (record Tile
-closure, run 18). Figures that rest on the SRAM's typical-only timing model
-are estimates.
+Unless a figure names another run, it comes from the record "Release 1.2",
+whose ``make handoff`` and ``make handoff-check`` built and read back the
+views that are delivered: the lane after the lane mask ECO (record "Lane
+mask as a metal-only ECO"), which release 1.2 rebuilt byte for byte, and
+release 1.2's tile, laid out on that lane. Figures that rest on the SRAM's
+typical-only timing model are estimates.
 
 Hand-off views
 --------------
@@ -48,8 +48,8 @@ the register clock pin nearest that mean at all three corners as
 ``-reference_pin``, and the clocks are propagated, so time them with the
 SPEF. Each file's header lists the pin and the mean arrival it stands for.
 Read back on the final netlists, they give the sign-off's slack exactly
-(lane of release 1.1 setup +0.462 ns and hold +0.047 ns, tile setup
-+1.146 ns and hold +0.122 ns).
+(lane setup +0.462 ns and hold +0.047 ns, tile setup +0.476 ns and hold
++0.119 ns).
 
 The timing views are written without port drivers, so that the drivers you
 place in front of the tile are not counted twice. The SRAM views come from
@@ -115,11 +115,13 @@ ring words and serving rules are in Mondego-EDT interface, Register ring.
 
 Each tile has nine chains, 0 to 7 on ``clk`` and 8 on ``ring_clk``. Tile
 chain k runs from ``scan_in[k]`` through lanes 0 to 3 in order, then through
-the top's own segment, to ``scan_out[k]``. Chains 0 to 7 hold 2,393 to 2,398
-flops and chain 8 holds 476 (Mondego-EDT plan, Scan). The class-three change
-adds its 16 threshold flops to chain 3 of every lane, and the lane mask adds
-its flop to the same chain, so tile chain 3 holds 2,461 flops in release 1.1
-(``make check-final``, a pattern shifted through every chain).
+the top's own segment, to ``scan_out[k]``. A lane holds 554 or 555 flops on
+each of chains 0 to 7, except 571 on chain 3, which also carries the
+class-three change's 16 threshold flops and the lane mask's flop, and 91 on
+chain 8. The top's segments hold 176 to 179 flops and 112 on chain 8. Tile
+chains 0 to 7 therefore hold 2,392 to 2,399 flops, except chain 3 with
+2,461, and chain 8 holds 476 (``make check-final``, which shifts a pattern
+through every chain).
 
 To shift, set ``test_mode`` and ``scan_en`` high, hold ``rst_n`` and
 ``ring_rst_n`` high, and run both clocks at 25 MHz. A reset port held low
@@ -131,18 +133,23 @@ k+1's ``scan_in[c]`` to keep nine chip chains. Chains 0 to 7 are then at most
 chain 8 to a chain on ``clk``.
 
 A hop needs no chip register. Timed by the tiles' views with the four tiles
-joined as above, ideal clocks and no wire between them, every ring hop and
-every chain hop while shifting meets setup with more than 30 ns to spare.
-The hold slack below is what the clock skew between neighbouring tiles may
-use:
+joined as above, ideal clocks, no clock uncertainty and no wire between
+them, every ring hop and every chain hop while shifting meets setup with
+more than 30 ns to spare. The hold slack below is what the clock skew
+between neighbouring tiles, and the chip's own hold uncertainty, may use.
+It is given twice. Read as delivered, the views' clock tree path arcs
+enter each hop (Clocks, below), and OpenSTA reports the first figure. With
+those arcs removed from copies of the views, both tiles count from their
+clock pins, which gives the second. Budget from the smaller.
 
-====================================  ============  =====================  ============
-Hop                                   Clock         Worst hold slack (ns)  Corner
-====================================  ============  =====================  ============
-``ring_out_*`` to ``ring_in_*``       ``ring_clk``  0.598                  ff_n40C_1v95
-chains 0 to 7, while shifting         ``clk``       0.522                  ff_n40C_1v95
-chain 8                               ``ring_clk``  1.359                  ff_n40C_1v95
-====================================  ============  =====================  ============
+================================  ============  =======================  =======================
+Hop                               Clock         Worst hold slack, views  Worst hold slack, arcs
+                                                as delivered (ns)        removed (ns)
+================================  ============  =======================  =======================
+``ring_out_*`` to ``ring_in_*``   ``ring_clk``  0.471 at ff_n40C_1v95    0.694 at ff_n40C_1v95
+chains 0 to 7, while shifting     ``clk``       0.736 at tt_025C_1v80    1.454 at ff_n40C_1v95
+chain 8                           ``ring_clk``  1.005 at ff_n40C_1v95    1.227 at ff_n40C_1v95
+================================  ============  =======================  =======================
 
 Clocks
 ------
@@ -165,30 +172,48 @@ core-register words while the core is still in reset. The rated clocks have
 a ratio of 3.3.
 
 The tile's port budgets count from the mean clock arrival at its own
-registers, not from its clock pins. Treat each tile's ``clk`` and
-``ring_clk`` pins as tree sinks with the insertion delay that its timing
-views carry, so that the chip's registers at the pixel and event ports are
-clocked with the tile's. The views carry it as clock tree path arcs
-(``edt_tile_func_CORNER.lib``, the same in ``edt_tile_shift_CORNER.lib``).
-The mean arrival below was measured on the final tile with
-``sky130_fd_sc_hd__buf_4`` driving each clock pin, and is the one that the
-hand-off SDC names.
+registers, not from its clock pins. Balance the chip's tree so that each
+tile's ``clk`` and ``ring_clk`` pins are clocked that much ahead of the
+chip's registers at the pixel and event ports, so that those registers are
+clocked with the tile's. The mean arrival below was measured on the final
+tile with ``sky130_fd_sc_hd__buf_4`` driving each clock pin and without
+the 5% derate, and is the one that the hand-off SDC names. The registers
+are clocked within the range after each mean.
 
-==============  =================  =================  ===================  ===================
-Corner          ``clk`` in view    ``ring_clk``       ``clk`` mean at      ``ring_clk`` mean
-                (min to max, ns)   in view (ns)       registers (ns)       at registers (ns)
-==============  =================  =================  ===================  ===================
-ss_100C_1v60    2.005 to 5.733     1.960 to 3.018     5.367                2.814
-tt_025C_1v80    1.141 to 3.245     1.092 to 1.683     2.993                1.582
-ff_n40C_1v95    0.758 to 2.195     0.738 to 1.139     2.006                1.059
-==============  =================  =================  ===================  ===================
+==============  ===============================  ===============================
+Corner          ``clk`` mean at registers (ns)   ``ring_clk`` mean at registers
+==============  ===============================  ===============================
+ss_100C_1v60    5.441 (5.266 to 5.788)           2.785 (2.696 to 2.836)
+tt_025C_1v80    3.042 (2.970 to 3.263)           1.570 (1.506 to 1.606)
+ff_n40C_1v95    2.033 (1.993 to 2.181)           1.051 (1.010 to 1.075)
+==============  ===============================  ===============================
 
-The registers themselves are clocked within 5.191 to 5.659 ns at ss (header
-of ``edt_tile_func.sdc``). The views' earliest paths end at the SRAMs' and
-lanes' clock pins, which the tile clocks ahead of its registers by the
-lanes' own insertion delay (``clk`` 2.768 to 3.759 ns at ss in
-``edt_lane_func_ss_100C_1v60.lib``), so that lane and top registers are
-clocked together (Mondego-EDT plan, Clock trees).
+The tile clocks the lanes' and SRAMs' clock pins ahead of its registers,
+the lanes' by their own insertion delay, so that lane and top registers are
+clocked together (Mondego-EDT plan, Clock trees). Flat timing of both
+levels puts the lanes' registers at a mean of 5.406 to 5.421 ns at ss and
+1.989 to 1.997 ns at ff. The clock pins are reached at (ns, same measure):
+
+==============  ================  ================  ================  ===================
+Corner          Lanes' ``clk``    SRAMs' ``clk0``   SRAMs' ``clk1``   Lanes' ``ring_clk``
+==============  ================  ================  ================  ===================
+ss_100C_1v60    2.136 to 2.151    5.036 to 5.143    4.697 to 4.705    2.067 to 2.122
+tt_025C_1v80    1.215 to 1.225    2.821 to 2.900    2.627 to 2.646    1.162 to 1.195
+ff_n40C_1v95    0.798 to 0.806    1.875 to 1.925    1.745 to 1.755    0.765 to 0.788
+==============  ================  ================  ================  ===================
+
+The timing views also carry the insertion delay as clock tree path arcs
+(``edt_tile_func_CORNER.lib``, the same in ``edt_tile_shift_CORNER.lib``),
+but these arcs are not consistent, and the chip's tree must not be balanced
+from them. For the rising edge the min arc lies above the max arc at ss and
+tt, for both clocks (``clk`` at ss: min 4.625 ns, max 2.078 ns, and
+5.770 ns for the falling edge), and at ff the min arc of ``clk``,
+1.721 ns, lies 0.9 ns after the lanes' clock pins. The min arcs follow the
+lanes' earliest registers; no sink was found that the max arcs follow.
+They are written by OpenSTA's ``write_timing_model``, one corner a
+session, and the cause was not traced. OpenSTA applies them when it times
+a path between tiles with ideal clocks, which is why the hop slacks above
+differ with and without them.
 
 Resets
 ------
@@ -224,10 +249,10 @@ ends. No chip grid has yet been built against this abstract.
 
 The specification's 3% static drop per rail is shared inside the tile, 1.0%
 in each lane and 2.0% in the top, from the tile's met5 pins to every cell.
-With ideal supplies at those pins the two levels together drop 0.108% on
+With ideal supplies at those pins the two levels together drop 0.107% on
 ``vccd1`` and 0.055% on ``vssd1`` (``make check-ir-sum`` on the sign-off
-runs of release 1.1). The drop of the chip grid up to the
-tile's pins adds to this. The tile draws 102.1 mW in the testbench's
+runs of the lane and the tile). The drop of the chip grid up to the
+tile's pins adds to this. The tile draws 101.9 mW in the testbench's
 sustained workload, about 57 mA from 1.80 V, an estimate because the SRAMs
 are taken at 5 mW each from typical-only models.
 
@@ -244,7 +269,7 @@ candidates while it is 1 and resets to 0. A write to 0x100 sets the
 threshold and the mask together, so your driver must write the threshold
 with every change of the mask. A driver written for release 1.0 that wrote
 bit 15 masks the lane in release 1.1. The hand-off views are of the lane of
-release 1.1.
+release 1.1, which release 1.2 keeps.
 
 Later changes
 -------------

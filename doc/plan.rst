@@ -589,13 +589,15 @@ interface, Resets.
 Minimum length
 ~~~~~~~~~~~~~~
 
-Each reset must be held low for 120 ns, which is three ``ring_clk`` periods
-and ten ``clk`` cycles, with both clocks running. The table shows what each
-reset must clear after it is asserted.
+Each reset must be held low for at least three ``ring_clk`` periods and ten
+``clk`` cycles (120 ns at the rated clocks), with both clocks running. The
+table shows what each reset must clear after it is asserted, with the time
+that its edges take at the rated clocks.
 
-==============  ======================================================================  ===============  ======
-Reset           What it must clear                                                      Edges            Time
-==============  ======================================================================  ===============  ======
+==============  ======================================================================  ===============  ============
+Reset           What it must clear                                                      Edges            Time at the
+                                                                                                         rated clocks
+==============  ======================================================================  ===============  ============
 ``rst_n``       Six distribution registers, then every core flop. A clock gate opens    7 ``clk``        84 ns
                 in the low phase after the last register, so gated flops clear at the
                 same seventh edge.
@@ -606,7 +608,7 @@ Reset           What it must clear                                              
                 exit register
 ``ring_rst_n``  Core side of a handshake in progress, which sees the request low        none             none
                 through its synchroniser
-==============  ======================================================================  ===============  ======
+==============  ======================================================================  ===============  ============
 
 The length is enough for three reasons:
 
@@ -614,8 +616,9 @@ The length is enough for three reasons:
   until two edges after release, so each chain in the table completes for
   any pulse that clears the synchroniser.
 * In ``test_mode`` the synchronisers are bypassed and the reset is sampled.
-  A pulse of 120 ns spans at least two edges of each clock even if one sample
-  lands on the reset's edge, so the first register of each chain sees it.
+  A pulse of the minimum length spans at least two edges of each clock even
+  if one sample lands on the reset's edge, so the first register of each
+  chain sees it.
 * The handshakes need no time within the reset, because the node waits for
   the acknowledge low after its release and the core side waits for the
   request low after its reset.
@@ -802,8 +805,11 @@ Tile chain                        2,393 to 2,398         476
 
 At 25 MHz one load of the longest chain (2,398 flops) takes 95.9 us. The
 late change puts its 16 threshold flops on each lane's chain 3, which then
-holds 570 flops, and tile chain 3 holds 2,457, one load of 98.3 us
-(``make check-final`` on the final databases).
+holds 570 flops, and the lane mask adds one more. In release 1.2's tile the
+top's segments hold 176 to 179 flops (112 on chain 8), tile chains 0 to 7
+hold 2,392 to 2,399 flops except chain 3, which holds 2,461, one load of
+98.4 us (``make check-final`` on the final databases, record "Release
+1.2").
 
 Floorplan
 ---------
@@ -973,11 +979,11 @@ mid-height about 575 um to lanes 0 and 3 and 190 um to lanes 1 and 2. Both
 are full-cycle paths, and no repeater register is planned on either.
 
 The tile has been routed to GDS at this size with the abstract of the lane
-after the class-three change, with 27.2 um channels between the lanes
-(record Tile closure, run 18). Its whole sign-off run gives setup +1.146 ns
-and hold +0.122 ns over both modes and all corners, with the lanes timed by
-their views, and flat timing of both levels gives setup +0.555 ns at ss and
-hold +0.077 ns at ff, with the lanes' port budgets met in all four instances
+after the lane mask ECO, with 27.2 um channels between the lanes (record
+"Release 1.2"). Its whole sign-off run gives setup +0.476 ns and hold
++0.119 ns over both modes and all corners, with the lanes timed by their
+views, and flat timing of both levels gives setup +0.477 ns at ss and hold
++0.077 ns at ff, with the lanes' port budgets met in all four instances
 (``runs/flat_timing.txt``). Paths through the SRAMs are estimates, because
 the SRAMs have only a typical timing model.
 
@@ -1014,12 +1020,12 @@ in the top, measured from the tile's pins to each cell and lane pin. IR
 analysis takes 5 mW for each SRAM, an estimate from typical-only models, and
 the logic's power from the activity of the testbench's sustained workload.
 With the tile's pins taken as ideal supplies, the sign-off runs give a drop
-of 0.100% on ``vccd1`` and 0.045% on ``vssd1`` in the tile and 0.008% and
-0.010% in the changed lane, 0.108% and 0.055% summed (``make
-check-ir-sum``, record Tile closure, run 18). The tile's power in the
-workload is 102.1 mW. The macros take 89.1 mW of it, the four lanes 50.6 mW
-by the changed lane's own run and the four SRAMs the rest, from their
-typical Liberty and the 5 mW each above.
+of 0.099% on ``vccd1`` and 0.045% on ``vssd1`` in the tile and 0.008% and
+0.010% in the lane after the lane mask ECO, 0.107% and 0.055% summed
+(``make check-ir-sum``, record "Release 1.2"). The tile's power in the
+workload is 101.9 mW. The macros take 89.1 mW of it, the four lanes 50.6 mW
+by that lane's own run and the four SRAMs the rest, from their typical
+Liberty and the 5 mW each above.
 
 Late change readiness
 ---------------------

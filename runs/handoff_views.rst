@@ -3,11 +3,14 @@ Hand-off views
 
 ``make handoff`` collects the views of both levels into ``build/handoff/``
 and ``make handoff-check`` reads each of them back. The sources are the
-final databases of the recorded sign-off runs. The last run of both is the
-one at the end of the whole sign-off from a clean checkout of release 1.1
+final databases of the recorded sign-off runs. This record's last run of
+both is the one at the end of the whole sign-off from a clean checkout of
+release 1.1
 (record "Whole sign-off from a clean checkout", Release 1.1, commit
 09b8a84), from the lane mask lane (``8_final.gds`` 7102790b54b553cd...) and
-the tile of release 1.1 (``edt_tile.gds`` 6efdb8258c6e7cf3...). The GDS,
+the tile of release 1.1 (``edt_tile.gds`` 6efdb8258c6e7cf3...). Release
+1.2's views, with its own tile, are recorded in record "Release 1.2",
+Hand-off views; the figures below are of release 1.1's. The GDS,
 LEFs, Liberty views and SPEF are copies of what ``tile-views``,
 ``lane-abstract`` and the extraction stages had written. The netlists and
 the SDC copies are written by ``make handoff``.

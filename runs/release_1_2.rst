@@ -233,6 +233,148 @@ and its self-test                                   the added cells were caught
 ``check-scan-selftest``
 ==================================================  =========================================
 
+Hand-off views
+--------------
+
+``make handoff`` and ``make handoff-check`` built and read back the views
+of the lane after the lane mask ECO and of this release's tile at commit
+b755e17, and again within ``make signoff`` at commit d8b34d9
+(``build/handoff/readback.txt``, 25 of 25 checks, the same figures). The
+figures below are from that file, unless they name another run.
+
+Mean clock arrival at the top's registers, as the hand-off SDC copies name
+it (the tile's ``clk`` has 1,418 registers, ``ring_clk`` 112; each
+reference pin lies within 0.027 ns of the mean):
+
+==============  ===============================  ===============================
+Corner          ``clk``, mean (registers), ns    ``ring_clk``, mean (registers)
+==============  ===============================  ===============================
+ss_100C_1v60    5.441 (5.266 to 5.788)           2.785 (2.696 to 2.836)
+tt_025C_1v80    3.042 (2.970 to 3.263)           1.570 (1.506 to 1.606)
+ff_n40C_1v95    2.033 (1.993 to 2.181)           1.051 (1.010 to 1.075)
+==============  ===============================  ===============================
+
+``make flat-timing`` (same build) measured the lanes' own registers at a
+mean of 5.406 to 5.421 ns at ss and 1.989 to 1.997 ns at ff for ``clk``
+(``build/flat/*/session.log``), so lane and top registers are clocked
+together within 0.035 ns.
+
+Four tiles joined south to north by their views, with ideal clocks and no
+wire, as ``handoff-check`` times them (worst slack in ns, ss / tt / ff; the
+``shift`` and ``func`` hold figures are equal):
+
+=============================  ======================  ======================
+Hop                            Hold                    Setup
+=============================  ======================  ======================
+ring                           1.546 / 0.769 / 0.471   32.225 / 36.022 / 37.553
+chains 0 to 7, ``shift``       1.535 / 0.736 / 1.890   32.061 / 35.879 / 38.635
+chains 0 to 7, ``func``        as ``shift``            4.061 / 7.879 / 10.635
+chain 8                        3.102 / 1.548 / 1.005   35.509 / 37.715 / 38.490
+=============================  ======================  ======================
+
+These sessions apply no clock uncertainty, although
+``scripts/check_handoff_timing.tcl`` lists 0.36 ns for setup and 0.05 ns
+for hold among its chip constraints: the list is built with
+``[all_clocks]`` evaluated before its ``create_clock`` commands run, so the
+uncertainty is set on no clock. A session with the uncertainty set after
+the clocks read 0.686 ns of hold and 35.519 ns of setup for the chain hops
+at tt in ``shift``, where the check read 0.736 and 35.879 ns. The script was
+not changed in this release.
+
+The clock tree path arcs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``readback.txt`` sums up each view's insertion delay as the least and the
+greatest value of its ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs (``clk`` 2.078 to 5.770 ns at ss, 1.187 to 3.263 at tt, 1.721 to
+2.211 at ff). Read one by one, the tile's arcs are not ordered. The
+``func`` and ``shift`` views carry the same values (ns, rise / fall):
+
+==============  ========  ===============  ===============
+View corner     Clock     min arc          max arc
+==============  ========  ===============  ===============
+ss_100C_1v60    clk       4.625 / 4.530    2.078 / 5.770
+ss_100C_1v60    ring_clk  2.625 / 1.808    2.050 / 2.841
+tt_025C_1v80    clk       2.589 / 2.549    1.187 / 3.263
+tt_025C_1v80    ring_clk  1.468 / 1.017    1.157 / 1.592
+ff_n40C_1v95    clk       1.721 / 1.724    2.156 / 2.211
+ff_n40C_1v95    ring_clk  0.985 / 0.687    0.763 / 1.079
+==============  ========  ===============  ===============
+
+For the rising edge the min arc lies above the max arc at ss and tt, for
+both clocks. The lane's views have ordered arcs (``clk`` at ss: min 2.768 /
+2.826, max 3.759 / 3.702 ns), and in the tile its registers' mean lies
+within them: 3.26 to 3.28 ns after the lanes' clock pins at ss (flat
+timing's 5.406 to 5.421 ns against the pins' 2.136 to 2.151 ns below).
+The lane's SDC copy, with its ``buf_4`` port driver on ``clk``, measures
+its registers at 3.881 to 4.896 ns after the lane's own clock port; that
+difference from the arcs was not traced.
+
+A probe on the hand-off files measured the arrival at the macros' clock
+pins, in OpenSTA with the tile's netlist, the SPEF and the ``func`` SDC copy
+of each corner, one session a corner, with the derates set to 1 so that
+the figures are comparable with the SDC's (the registers' ranges came out
+equal to those above)::
+
+   read_liberty $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$c.lib
+   read_liberty $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+   read_liberty build/handoff/edt_lane_func_$c.lib
+   read_verilog build/handoff/edt_tile.v
+   link_design edt_tile
+   read_spef build/handoff/edt_tile_$c.spef
+   read_sdc build/handoff/edt_tile_func.sdc
+   set_timing_derate -early 1.0; set_timing_derate -late 1.0
+   # and the SRAM cells' derate to 1.0; then, for each pin set,
+   # the least and greatest rising arrival of report_arrival -digits 3
+
+==============  ===============  ===============  ===============  ===============
+Corner          lanes' ``clk``   SRAMs' ``clk0``  SRAMs' ``clk1``  lanes'
+                                                                   ``ring_clk``
+==============  ===============  ===============  ===============  ===============
+ss_100C_1v60    2.136 to 2.151   5.036 to 5.143   4.697 to 4.705   2.067 to 2.122
+tt_025C_1v80    1.215 to 1.225   2.821 to 2.900   2.627 to 2.646   1.162 to 1.195
+ff_n40C_1v95    0.798 to 0.806   1.875 to 1.925   1.745 to 1.755   0.765 to 0.788
+==============  ===============  ===============  ===============  ===============
+
+Run again with the SDC's derates (5% on cells and nets), the probe has the
+lanes' pins arrive at 2.03, 1.15 and 0.76 ns at the earliest. Adding the
+lane view's least arc under its 0.95 derate gives 4.66, 2.62 and 1.74 ns
+for ``clk`` (2.63 at ss for ``ring_clk``), within 0.04 ns of the tile's
+min arcs for the rising edge: these follow the lanes' earliest registers.
+No sink was found that the rising max arcs follow; at ff the least arc,
+1.721 ns, lies 0.9 ns after the lanes' clock pins. The arcs are written by
+OpenSTA's ``write_timing_model`` in ``flow/edt_tile/abstract.tcl``, one
+corner a session; the cause inside it was not traced.
+
+OpenSTA applies the arcs when it times a path between two tiles with ideal
+clocks: it takes the launching tile's min arc off its output delay and the
+capturing tile's max arc off its hold time. The worst chain hop at tt, from
+the session with the uncertainty set (above)::
+
+   0.000    0.000 ^ u_tile0/clk (edt_tile)
+   1.546    1.546 ^ u_tile0/scan_out[4] (edt_tile)
+   ...
+   1.187   -1.137   macro clock tree delay
+   1.998    0.860   library hold time
+            0.686   slack (MET)
+
+A second probe removed the four clock tree path arcs from copies of the
+six tile views (a Python filter that drops each ``timing()`` group whose
+``timing_type`` is ``min_clock_tree_path`` or ``max_clock_tree_path``) and
+ran ``scripts/check_handoff_timing.tcl`` unchanged on them, one session a
+mode and corner (``CHECK_LEVEL=chip``, ``CHECK_VIEWS`` the copies), so
+again without clock uncertainty. Both tiles then count from their clock
+pins:
+
+=============================  ======================  ======================
+Hop, arcs removed              Hold                    Setup
+=============================  ======================  ======================
+ring                           2.120 / 1.079 / 0.694   32.800 / 36.333 / 37.775
+chains 0 to 7, ``shift``       4.081 / 2.137 / 1.454   34.608 / 37.281 / 38.200
+chains 0 to 7, ``func``        as ``shift``            6.608 / 9.281 / 10.200
+chain 8                        3.677 / 1.858 / 1.227   36.084 / 38.026 / 38.713
+=============================  ======================  ======================
+
 The whole target
 ----------------
 

@@ -50,7 +50,10 @@ release 1.1's lane, which is unchanged. The lane's handshake exceptions
 also give the real load order in their written reasons, with the same
 bounds. The figures below come from the runs that the record "Release 1.2"
 names, all made on the design, constraints and flow of commit 62b2166; the
-commits after it change only records and this README.
+commits after it change only records, documents and this README. The
+clock arrivals at the tile's macro pins and the hop slacks without the
+views' clock tree path arcs were read later from the same hand-off views
+(record "Release 1.2", Hand-off views).
 
 | Area | State |
 |---|---|
@@ -62,7 +65,7 @@ commits after it change only records and this README.
 | Tile flow to GDS on the released lane; whole tile `signoff run` | closed: SIGNOFF PASS, 30 passed, in both modes at the three corners: setup +0.476 ns at ss, hold +0.119 ns, 101.9 mW; laid out in about 30 minutes of stage time, against release 1.1's 3 h 16 min |
 | Own checks on the final databases (`make check-final`, `make check-ir-sum`) | closed: utilization (lane 51.8%, tile 70.3%), channels (27.2 um), pins, chains, a pattern shifted through every chain of both final netlists; summed IR drop 0.107% vccd1 and 0.055% vssd1 |
 | Flat timing and the lane budgets in all four instances (`make flat-timing`) | closed: setup +0.477 ns at ss, hold +0.077 ns at ff; the lane budgets met in all four instances |
-| Hand-off views (`make handoff`, `make handoff-check`) | closed: 29 views built and read back in the tools that consume them, 25 of 25 checks passed |
+| Hand-off views (`make handoff`, `make handoff-check`) | closed, with two weaknesses: 29 views built and read back in the tools that consume them, 25 of 25 checks passed; the tile views' clock tree path arcs are not consistent, and the check's four-tile sessions set no clock uncertainty (Known weaknesses) |
 | `signoff run --release` on every configuration of release 1.2 | closed: SIGNOFF PASS for `edt_lane` (29), `edt_lane_class_three` (30), `edt_lane_mask` (30) and `edt_tile` (31), each with `lock` and `record` passed, at commit b755e17 (record "Release 1.2") |
 | Whole `make signoff` from a clean checkout | open: the steps of `make signoff` were run one by one in this release's build folder, which started empty, and `make signoff` was then run whole in that folder at commit d8b34d9, which rebuilt nothing and ended `signoff: 0 steps failed` (36 min); no run of the whole target from a clean checkout, which takes about 3 h 30 min on this machine (record "Release 1.2") |
 
@@ -234,6 +237,20 @@ and three change nothing that a port shows (record "Mutant survivors").
 * The tile of release 1.2 has +0.476 ns of setup slack at ss, on a path
   from the pixel input to the framing error counter, against release 1.1's
   +1.146 ns; why its repair left less was not analysed.
+* The clock tree path arcs of the tile's timing views are not consistent:
+  for the rising edge the min arc lies above the max arc at ss and tt
+  (`clk` at ss: 4.625 against 2.078 ns), and at ff the min arc lies 0.9 ns
+  after the lanes' clock pins. OpenSTA's `write_timing_model` writes them,
+  one corner a session; the cause was not traced. OpenSTA applies them to
+  paths between tiles, so the hop hold slacks differ with and without
+  them. The integration notes give both, and the measured arrivals to
+  balance from (Mondego-EDT integration notes, Register ring and scan
+  chains, and Clocks).
+* The four-tile sessions of `make handoff-check` set no clock uncertainty,
+  although the script lists it: it evaluates `[all_clocks]` before the
+  clocks are created. Their hold figures are 0.05 ns and their setup
+  figures 0.36 ns better than with the uncertainty (record "Release 1.2",
+  Hand-off views).
 * The fix step relays a net over the slew limit on the net's own route.
   A net without a wire gets its relay halfway along the L between driver
   and loads, which can fall inside a lane.

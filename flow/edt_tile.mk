@@ -33,7 +33,7 @@ TILE_BUDGET_LANE_LIBS = $(foreach corner,$(CORNERS),$(corner) $(TILE)/views/edt_
 TILE_ENV := BUILD=$(TILE) FLOW_CORNERS="$(TILE_CORNERS)" TILE_SRAM_LEF=$(TILE_SRAM_LEF) TILE_SRAM_LIB=$(TILE_SRAM_LIB) \
   TILE_LANE_LEF=$(TILE_LANE_LEF) TILE_LANE_LIBS="$(TILE_LANE_LIBS)"
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-gpl tile-place tile-cts tile-route tile-eco tile-fix tile-antenna tile-final tile-arrivals tile-views tile-early tile-check-floorplan tile-check-floorplan-selftest clean-tile
+.PHONY: tile-synth tile-floorplan tile-pdn tile-gpl tile-place tile-cts tile-route tile-eco tile-fix tile-antenna tile-timing tile-final tile-arrivals tile-views tile-early tile-check-floorplan tile-check-floorplan-selftest clean-tile
 
 # Run a tile stage into its log, and keep its time
 define tile_stage
@@ -182,44 +182,71 @@ $(TILE)/views/edt_lane_budget_func_%.lib: $(TILE_LANE_ABSTRACT)/edt_lane_func_%.
 	@mkdir -p $(@D)
 	python3 scripts/lane_budget_view.py $< $@ --budget 0.2
 
-$(TILE)/stamps/eco: $(TILE)/7_balance.odb $(TILE_BUDGET_LIBS) FORCE
-	@$(STAMP) $@ $< $(TILE_BUDGET_LIBS) $(TILE_STAGE_INPUTS) flow/edt_lane/extract.tcl flow/edt_tile/eco.tcl flow/edt_tile/cts_regions.tcl $(TILE_ROUTE_SCRIPTS)
-
-$(TILE)/7_eco.odb: $(TILE)/stamps/eco
-	$(call tile_extract,7_balance)
-	$(call tile_stage,repair,$(TILE_BACKEND_ENV) FLOW_CORNERS="$(CORNERS)" ECO_STEP=repair \
+# A repair step on a routed stage's extracted wires with the lane budget
+# views, then the detailed route of what it changed: the step, the stage
+# read, the stage written
+TILE_ECO_INPUTS = $(TILE_BUDGET_LIBS) $(TILE_STAGE_INPUTS) flow/edt_lane/extract.tcl flow/edt_tile/eco.tcl flow/edt_tile/cts_regions.tcl $(TILE_ROUTE_SCRIPTS)
+define tile_eco
+	$(call tile_extract,$(2))
+	$(call tile_stage,$(1),$(TILE_BACKEND_ENV) FLOW_CORNERS="$(CORNERS)" ECO_STEP=$(1) \
 	  TILE_LANE_LIBS="$(TILE_BUDGET_LANE_LIBS)" \
 	  $(TILE_BACKEND_OPENROAD) flow/edt_tile/eco.tcl)
-	$(call tile_route,7_eco_unrouted,7_eco,repair_route)
+	$(call tile_route,$(3)_unrouted,$(3),$(1)_route)
+endef
+
+$(TILE)/stamps/eco: $(TILE)/7_balance.odb $(TILE_BUDGET_LIBS) FORCE
+	@$(STAMP) $@ $< $(TILE_ECO_INPUTS)
+
+$(TILE)/7_eco.odb: $(TILE)/stamps/eco
+	$(call tile_eco,repair,7_balance,7_eco)
 
 # Fix what the last reroute left over the slew and capacitance limits, on
 # the extracted wires of the repaired tile
 tile-fix: $(TILE)/7_fix.odb
 
 $(TILE)/stamps/fix: $(TILE)/7_eco.odb $(TILE_BUDGET_LIBS) FORCE
-	@$(STAMP) $@ $< $(TILE_BUDGET_LIBS) $(TILE_STAGE_INPUTS) flow/edt_lane/extract.tcl flow/edt_tile/eco.tcl flow/edt_tile/cts_regions.tcl $(TILE_ROUTE_SCRIPTS)
+	@$(STAMP) $@ $< $(TILE_ECO_INPUTS)
 
 $(TILE)/7_fix.odb: $(TILE)/stamps/fix
-	$(call tile_extract,7_eco)
-	$(call tile_stage,fix,$(TILE_BACKEND_ENV) FLOW_CORNERS="$(CORNERS)" ECO_STEP=fix \
-	  TILE_LANE_LIBS="$(TILE_BUDGET_LANE_LIBS)" \
-	  $(TILE_BACKEND_OPENROAD) flow/edt_tile/eco.tcl)
-	$(call tile_route,7_fix_unrouted,7_fix,fix_route)
+	$(call tile_eco,fix,7_eco,7_fix)
 
-# Antenna rounds on the tile's GDS, with the lane's and the SRAM's layouts
+# Antenna rounds on a routed stage's GDS, with the lane's and the SRAM's
+# layouts: the step, the stage read, the stage written
+TILE_ANTENNA_INPUTS = $(TILE_LANE)/8_final.gds $(TILE_SRAM_LEF) $(TILE_STAGE_INPUTS) $(ANTENNA_SCRIPTS)
+define tile_gds_antenna
+	$(call tile_stage,$(1),$(TILE_BACKEND_ENV) ANTENNA_NO_PADDING=1 python3 flow/common/antenna_rounds.py --build $(TILE) \
+	  --from $(2) --to $(3) --settings "flow/edt_tile/settings.tcl flow/edt_tile/views.tcl" \
+	  --threads $(TILE_BACKEND_THREADS) --lef $(TILE_LANE_LEF) --lef $(TILE_SRAM_LEF) \
+	  --macro $(TILE_LANE)/8_final.gds --macro $(SRAM_KIT)/gds/$(SRAM).gds)
+endef
+
 tile-antenna: $(TILE)/7_antenna.odb
 
 $(TILE)/stamps/antenna: $(TILE)/7_fix.odb $(TILE_LANE)/8_final.gds FORCE
-	@$(STAMP) $@ $< $(TILE_LANE)/8_final.gds $(TILE_SRAM_LEF) $(TILE_STAGE_INPUTS) $(ANTENNA_SCRIPTS)
+	@$(STAMP) $@ $< $(TILE_ANTENNA_INPUTS)
 
 $(TILE)/7_antenna.odb: $(TILE)/stamps/antenna
-	$(call tile_stage,antenna,$(TILE_BACKEND_ENV) ANTENNA_NO_PADDING=1 python3 flow/common/antenna_rounds.py --build $(TILE) \
-	  --from 7_fix --to 7_antenna --settings "flow/edt_tile/settings.tcl flow/edt_tile/views.tcl" \
-	  --threads $(TILE_BACKEND_THREADS) --lef $(TILE_LANE_LEF) --lef $(TILE_SRAM_LEF) \
-	  --macro $(TILE_LANE)/8_final.gds --macro $(SRAM_KIT)/gds/$(SRAM).gds)
+	$(call tile_gds_antenna,antenna,7_fix,7_antenna)
+
+# Repair setup and hold on the extracted wires after the antenna rounds, the
+# last step that changes the routed tile, route what the repair changed, and
+# run the antenna rounds on that stage's GDS again
+tile-timing: $(TILE)/7_timing_antenna.odb
+
+$(TILE)/stamps/timing: $(TILE)/7_antenna.odb $(TILE_BUDGET_LIBS) FORCE
+	@$(STAMP) $@ $< $(TILE_ECO_INPUTS)
+
+$(TILE)/7_timing.odb: $(TILE)/stamps/timing
+	$(call tile_eco,timing,7_antenna,7_timing)
+
+$(TILE)/stamps/timing_antenna: $(TILE)/7_timing.odb $(TILE_LANE)/8_final.gds FORCE
+	@$(STAMP) $@ $< $(TILE_ANTENNA_INPUTS)
+
+$(TILE)/7_timing_antenna.odb: $(TILE)/stamps/timing_antenna
+	$(call tile_gds_antenna,timing_antenna,7_timing,7_timing_antenna)
 
 # Fill, final database and GDS with the lane's and the SRAM's layouts
-TILE_FINISH_FROM := 7_antenna
+TILE_FINISH_FROM := 7_timing_antenna
 tile-final: $(TILE)/8_final.gds
 
 $(TILE)/stamps/final: $(TILE)/$(TILE_FINISH_FROM).odb FORCE

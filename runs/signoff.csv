@@ -63,19 +63,19 @@ edt_lane_mask,timed_endpoints,18602
 edt_lane_mask,wire_length_um,1.22252e+06
 edt_tile,bench_latency_cycles,14
 edt_tile,bench_pixels_per_cycle,8
-edt_tile,cell_area_um2,111826
+edt_tile,cell_area_um2,112046
 edt_tile,core_area_um2,4.88009e+06
 edt_tile,die_area_um2,5.01203e+06
 edt_tile,excepted_endpoints,174
 edt_tile,exceptions,30
-edt_tile,hold_slack_ns,0.118726
+edt_tile,hold_slack_ns,0.121605
 edt_tile,max_delays_ns,12
 edt_tile,period_ns,12
-edt_tile,power_mw,101.898
-edt_tile,setup_slack_ns,0.476374
+edt_tile,power_mw,101.882
+edt_tile,setup_slack_ns,0.135261
 edt_tile,synth_cells,8472
 edt_tile,timed_endpoints,7692
-edt_tile,wire_length_um,924976
+edt_tile,wire_length_um,927868
 edt_tile_lane_mask,bench_latency_cycles,14
 edt_tile_lane_mask,bench_pixels_per_cycle,8
 edt_tile_lane_mask,cell_area_um2,109699

@@ -9,7 +9,7 @@ set reports $build/reports
 file mkdir $reports
 if {[info exists ::env(FLOW_THREADS)]} { set_thread_count $::env(FLOW_THREADS) }
 set step $::env(ECO_STEP)
-set source_stage [dict get {balance 7_route repair 7_balance fix 7_eco} $step]
+set source_stage [dict get {balance 7_route repair 7_balance fix 7_eco timing 7_antenna} $step]
 
 # Read the routed tile and its extracted wires
 open_stage $build/$source_stage.odb
@@ -252,6 +252,14 @@ if {$step eq "balance"} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+} elseif {$step eq "timing"} {
+  # Repair setup and hold on the extracted wires after the last step that
+  # changes the routed tile, the antenna rounds, whose buffers no earlier
+  # repair has timed. The antenna rounds follow again on the GDS.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
 } else {
   # Repair slew and capacitance with a margin for the extracted wires, then
   # setup and hold, test controls freed as after the tree. The global route's
@@ -310,4 +318,4 @@ check_constraints
 # Route in a session of its own (detail_route.tcl), since the router
 # started from far more markers after other work in the same session
 puts "eco: $step leaves [unrouted_nets] nets to route ($scheme)"
-write_db $build/[dict get {balance 7_balance repair 7_eco fix 7_fix} $step]_unrouted.odb
+write_db $build/[dict get {balance 7_balance repair 7_eco fix 7_fix timing 7_timing} $step]_unrouted.odb

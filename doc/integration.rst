@@ -14,9 +14,8 @@ Mondego-EDT plan.
 Unless a figure names another run, it comes from the record "Release 1.3",
 whose ``make handoff``, ``make handoff-check`` and ``make handoff-probes``
 built, read back and probed the views that are delivered: the lane after
-the lane mask ECO, and release 1.3's tile, laid out on that lane. The tile
-of release 1.3 is not signed off: one endpoint misses setup by 0.0125 ns
-at ss (record "Release 1.3", Sign-off). Figures that rest on the SRAM's
+the lane mask ECO, and release 1.3's tile, laid out on that lane. Both
+are signed off (record "Release 1.3", Sign-off). Figures that rest on the SRAM's
 typical-only timing model are estimates.
 
 Hand-off views
@@ -49,8 +48,8 @@ the register clock pin nearest that mean at all three corners as
 ``-reference_pin``, and the clocks are propagated, so time them with the
 SPEF. Each file's header lists the pin and the mean arrival it stands for.
 Read back on the final netlists, they give the sign-off's slack exactly
-(lane setup +0.458 ns and hold +0.049 ns, tile setup -0.013 ns and hold
-+0.120 ns).
+(lane setup +0.458 ns and hold +0.049 ns, tile setup +0.135 ns and hold
++0.122 ns).
 
 The timing views are written without port drivers, so that the drivers you
 place in front of the tile are not counted twice. The SRAM views come from

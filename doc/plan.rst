@@ -980,11 +980,11 @@ are full-cycle paths, and no repeater register is planned on either.
 
 The tile has been routed to GDS at this size with the abstract of the lane
 after the lane mask ECO, with 27.2 um channels between the lanes (record
-"Release 1.3"). Its whole sign-off run gives hold +0.120 ns over both
-modes and all corners, with the lanes timed by their views, and misses
-setup by 0.0125 ns at ss on one endpoint, the path from the pixel input's
-row start to the framing error counter. Flat timing of both levels gives
-the same setup miss and hold +0.080 ns at ff, with the lanes' port budgets
+"Release 1.3"). Its whole sign-off run gives setup +0.135 ns at ss and
+hold +0.122 ns over both modes and all corners, with the lanes timed by
+their views; its tightest setup path runs from the pixel input's row
+start to the framing error counter. Flat timing of both levels gives
+setup +0.135 ns and hold +0.080 ns at ff, with the lanes' port budgets
 met in all four instances (``runs/flat_timing.txt``). Paths through the SRAMs are estimates, because
 the SRAMs have only a typical timing model.
 

@@ -5,7 +5,10 @@ Release 1.3 mends antenna faults that the GDS shows and OpenROAD's
 ``check_antennas`` does not, at both levels, and adds a framing case that
 kills a surviving mutant of ``lane_capture``. No RTL changed. Every run
 below was made on this machine (15 cores, 48 GiB) in one build folder,
-which started empty.
+which started empty. The lanes and the first tile run were built on the
+flow of commit 6e78ab8; the tile's timing step (below) was added at
+commit eff46fe, and the tile that is delivered comes from that commit's
+flow.
 
 The antenna faults
 ------------------
@@ -125,11 +128,52 @@ and it could not name them, because their met3 lies inside the lanes,
 where the tile's DEF has no wire. The fix step skips a row without a
 name, so ``make check-gds-antenna`` fails on the tile with this row.
 
+The tile's timing step
+----------------------
+
+The first tile run (flow of commit 6e78ab8) ended its antenna rounds
+there and was signed off as it stood. It missed setup at ss on one
+endpoint::
+
+   FAIL  slack        44 of 45 items passed, 211 s
+           fail setup/func/ss_100C_1v60: -0.012513 ns (at least 0), u_pixel_input.beat_row_start_reg/Q to u_tile_registers.framing_error_count[12]_reg/D; 1 of 3768 endpoints miss, by 0.01251 ns in all
+   FAIL  record       16 of 17 items passed, 0 s
+           fail setup_slack_ns: -0.012513, recorded as 0.47637 (within 0.24)
+   SIGNOFF FAIL edt_tile (not signed off): 29 passed; failed: slack, record; not applicable: frozen, rebuilt, faults
+
+``make flat-timing`` failed on the same endpoint (-0.013 ns at ss). The
+path was release 1.2's tightest, which had +0.476 ns. It leaves
+``beat_row_start_reg`` through the hold delay cells in front of the
+lanes' row start (1.22 ns in ``hold1651`` alone, then the hold cells'
+drive buffers and ``load_slew492``) and crosses to the north-east
+register region. The tile came out of its fix step at -0.038 ns on the
+extracted wires (``reports/7_fix_before.metrics``), and the flow repaired
+no setup after the fix step or the antenna rounds.
+
+A timing step now follows the antenna rounds (commit eff46fe,
+``ECO_STEP=timing`` in ``flow/edt_tile/eco.tcl``): it extracts
+``7_antenna`` at the three corners, repairs setup with a margin of 0.1 ns
+and hold with the flow's margin of 0.12 ns on the lane budget views,
+legalizes only new and resized cells, routes the nets that changed in a
+session of its own, and runs the antenna rounds on the GDS of the result
+(``7_timing_antenna``), which the final stage takes. Since ``eco.tcl``
+changed, the stages from the balance step ran again in this build; their
+``7_fix.odb`` came out byte for byte the same, so the first antenna rounds
+were not redone. The timing step read -0.013 ns at ss, upsized
+``load_slew492`` from ``buf_8`` to ``buf_12`` (+0.108 ns in the step's own
+timing) and added one hold buffer (``hold1736``, a ``dlygate4sd3_1``
+for a scan input at 0.1196 ns against the margin). Four nets were
+rerouted with no router marker (110 s); the antenna rounds found only the
+row of chain 4's links above and added nothing (332 s). The step took
+about 8 minutes of the tile's run. Final tile: ``8_final.odb``
+``9fb81a8ea8f5f245``, GDS ``a06644efda0f77a4``.
+
 Sign-off
 --------
 
-Each configuration was run whole in ``make signoff``, with the locked limits
-compared (``lock`` passed in each):
+``make signoff`` at commit eff46fe ran each configuration whole in the
+built folder, with the locked limits compared (``lock`` passed in each);
+nothing was rebuilt:
 
 ======================================  =================  =======================================
 Configuration                           Verdict            Figures
@@ -140,34 +184,19 @@ Configuration                           Verdict            Figures
                                                            139 cells changed
 ``signoff/edt_lane_mask.toml``          SIGNOFF PASS, 30   setup +0.458 ns, hold +0.049 ns,
                                                            0 cells changed, 12.647 mW
-``signoff/edt_tile.toml``               SIGNOFF FAIL, 29   setup -0.0125 ns at ss, hold +0.120 ns,
-                                                           101.9 mW, 11,990 cells placed
+``signoff/edt_tile.toml``               SIGNOFF PASS, 31   setup +0.135 ns at ss, hold +0.122 ns
+                                                           at ff, 101.88 mW, 11,991 cells placed
 ======================================  =================  =======================================
 
-The tile's sign-off failed ``slack`` and ``record`` on one endpoint::
-
-   FAIL  slack        44 of 45 items passed, 211 s
-           fail setup/func/ss_100C_1v60: -0.012513 ns (at least 0), u_pixel_input.beat_row_start_reg/Q to u_tile_registers.framing_error_count[12]_reg/D; 1 of 3768 endpoints miss, by 0.01251 ns in all
-   FAIL  record       16 of 17 items passed, 0 s
-           fail setup_slack_ns: -0.012513, recorded as 0.47637 (within 0.24)
-   SIGNOFF FAIL edt_tile (not signed off): 29 passed; failed: slack, record; not applicable: frozen, rebuilt, faults
-
-This is release 1.2's tightest path, which had +0.476 ns there. The path
-leaves ``beat_row_start_reg`` through the hold delay cells in front of the
-lanes' row start (1.2 ns in ``hold1651`` alone) and then crosses to the
-north-east register region. The tile laid out on this release's lane
-views came out of its fix step at -0.038 ns on the extracted wires
-(``reports/7_fix_before.metrics``), and the flow repairs no setup after
-the fix step, so the miss was already there before the antenna rounds.
-Both items stand in ``signoff/pending``; a run of the two checks with them
-(``--only slack,record``) read both as open. A setup repair on the routed
-tile after its antenna rounds is the next step; it was not made in this
-release.
-
-The lanes' and the tile's figures other than the tile's setup slack lie
-within 2% of ``runs/signoff.csv`` (``record`` passed for the lanes; the
-tile's hold +0.120 ns, 101.9 mW and 8,472 synthesized cells match release
-1.2's). ``runs/signoff.csv`` was not written again.
+The tile's tightest setup path is still the row start's path to the
+framing error counter (+0.135 ns); its tightest hold is an SRAM read data
+register into the prefetch's scan input at ff (+0.122 ns). The tile's
+setup slack moved by more than the record allows (0.24 ns, 2% of the
+period), so a sign-off run with ``--record`` (SIGNOFF PASS, 30 passed,
+record not compared) wrote the tile's figures into ``runs/signoff.csv``
+before ``make signoff``, whose run compared them (``record`` 17 of 17).
+The lanes' figures lie within 2% of the file, which was not written
+for them again.
 
 The project's own checks
 ------------------------
@@ -188,19 +217,17 @@ Step                                                Outcome
                                                     caught 3.003%
 ``check-four-state``, its self-test,                PASS
 ``check-scan-selftest``
-``make flat-timing``                                FAIL: setup -0.013 ns at ss on the tile's
-                                                    endpoint above, hold +0.080 ns at ff; lane
-                                                    budgets met in all four instances, worst
-                                                    +1.423 ns on the setup side (``pix_data[40]``
-                                                    of lane 3 at ss) and +0.155 ns on the hold
-                                                    side (``scan_in[4]`` of lane 3 at ff);
-                                                    ``runs/flat_timing.txt``
-``make flat-timing-selftest``                       FAIL: it needs the good run to pass setup
-                                                    before it plants its faults, and it does not
+``make flat-timing``                                PASS: setup +0.135 ns at ss, hold +0.080 ns
+                                                    at ff; lane budgets met in all four
+                                                    instances, worst +1.473 ns on the setup side
+                                                    (``pix_data[40]`` of lanes 2 and 3 at ss) and
+                                                    +0.155 ns on the hold side (``scan_in[4]`` of
+                                                    lane 3 at ff); ``runs/flat_timing.txt``
+``make flat-timing-selftest``                       PASS: every check passed on the good run and
+                                                    failed on its bad copy
 ``make handoff``, ``handoff-check``                 29 views; 25 of 25 read-back checks passed
-                                                    (the lane +0.458/+0.049 ns, the tile
-                                                    -0.013 ns setup at ss and +0.120 ns hold at
-                                                    ff, equal to the sign-off's); self-test PASS
+                                                    (``build/handoff/readback.txt``); self-test
+                                                    PASS
 ``make handoff-probes``                             the figures of the integration notes below
 ``lane-eco-bench``, ``lane-mask-bench``             both PASS (bench 16 of 16, coverage,
                                                     mutants, gate-level 24 of 24); self-tests
@@ -216,6 +243,12 @@ and its self-test                                   vias changed (li1 in 15 via 
 
 Hand-off probes
 ---------------
+
+The tables below were read on the first tile run. On the delivered tile,
+``make handoff-probes`` read every clock pin arrival and every arc within
+0.002 ns of them, and the hop slacks with the arcs removed at ff within
+0.001 ns (0.681, 1.393 and 1.217 ns); its other hop slacks were not
+compared.
 
 ``make handoff-probes`` read the arrival at the tile's macro clock pins
 from the hand-off views without derates, and timed the four-tile hops on
@@ -255,19 +288,36 @@ chains 0 to 7                  1.469 / 0.687 / 1.839   3.948 / 2.036 / 1.392
 chain 8                        3.804 / 1.534 / 1.001   3.634 / 1.835 / 1.217
 =============================  ======================  ======================
 
+The lane's clock tree
+---------------------
+
+``make clock-spread`` and ``make clock-slew`` with ``CLOCK_LEVEL=lane
+CLOCK_LANE_RUN=build/signoff/edt_lane`` read the lane's sign-off run
+(release 1.3's lane, before either change; the limits are release 2.0's,
+since release 1.3 sets none)::
+
+   lane func ss_100C_1v60 clk registers 4486 least 2.757 mean 3.146 most 3.559 spread 0.802 limit 0.400 FAIL
+   lane func tt_025C_1v80 clk registers 4486 least 1.546 mean 1.771 most 1.996 spread 0.450 limit 0.400 FAIL
+   lane func ff_n40C_1v95 clk registers 4486 least 1.031 mean 1.173 most 1.316 spread 0.285 limit 0.400 PASS
+   lane func ss_100C_1v60 clk pins 6907 worst 1.107 at clkbuf_0_clk/A (buffer) limit 0.500 over 22 FAIL
+   lane func ss_100C_1v60 ring_clk pins 125 worst 0.716 at clkbuf_0_ring_clk/A (buffer) limit 0.500 over 3 FAIL
+
+The earliest ``clk`` register is ``u_registers.pixel_threshold[10]_reg``
+and the latest ``u_queue.g_row[1].g_bank[0].stored_row[6]_reg``. The
+worst clock-path slew is on the wire from the lane's ``clk`` pin to the
+tree's root, driven by the tile's ``buf_4`` model. The record "Release
+2.0 lane" gives 0.992 ns of spread for release 1.1's lane; that run was
+not repeated here, so the difference from 0.802 ns was not traced.
+
 Not run
 -------
 
-* ``make signoff`` was not run whole in one go. Its steps ran in this
-  build folder, which started empty, in the target's order, but the run
-  was stopped and started again four times as the antenna stages were
-  mended (the class-three output renamed, the lane mask's reroute added,
-  the fix step's buffer names and tie padding), and its last part (the
-  checks, flat timing and the hand-off) was run as separate ``make``
-  calls beside the benches. Stages whose inputs were unchanged were not
-  redone, and the lane's and the class-three lane's antenna stages came
-  out byte for byte the same each time they ran again.
-* ``signoff run --release`` was not run for release 1.3, since the tile is
-  not signed off.
-* The tile's setup was not repaired after its antenna rounds.
+* ``make signoff`` ran whole once, at commit eff46fe, in this build
+  folder after every stage had been built in it, and rebuilt nothing. It
+  ended with ``signoff: 1 steps failed``: ``check-final``, whose GDS
+  antenna check fails the tile on the row at 91% above; every other step
+  passed. It was not run from a clean checkout.
+* ``signoff run --release`` was started for the four configurations at
+  commit eff46fe and stopped unfinished at the end of the working
+  session, so it has no result for release 1.3.
 * The GDS check measures no cut layer.

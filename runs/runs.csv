@@ -63,3 +63,4 @@ release_1_3_lane,2026-12-28,6e78ab8,edt_lane,final,0.476,0.000,0.057,0,0,263152,
 release_1_3_lane_class_three,2026-12-28,6e78ab8,edt_lane,final,0.449,0.000,0.049,0,0,264340,51.8
 release_1_3_lane_mask,2026-12-28,6e78ab8,edt_lane,final,0.458,0.000,0.049,0,0,264340,51.8
 release_1_3_tile,2026-12-28,6e78ab8,edt_tile,final,-0.013,-0.013,0.120,0,0,112031,70.3
+release_1_3_tile_timing,2026-12-28,eff46fe,edt_tile,final,0.135,0.000,0.122,0,0,112046,70.3

@@ -22,11 +22,11 @@ low-power spin of both levels, was started and is not signed off
 
 ![Routed tile](doc/tile_routed.png)
 
-The routed tile of release 1.2 (die 3,166 x 1,583 um, met1 to met5): four
+The routed tile of release 1.3 (die 3,166 x 1,583 um, met1 to met5): four
 copies of the lane at the west, the four history banks 2 x 2 at the east,
 the merger channel between the bank rows, and the met5 supply straps
 across the die. The picture is drawn from the final tile GDS by
-`scripts/gds_picture.py` (record "Release 1.2"); `doc/lane_routed.png`
+`scripts/gds_picture.py` (record "Release 1.3"); `doc/lane_routed.png`
 shows the routed lane's cells, drawn by `scripts/layout_picture.py`.
 
 ![Lane mask ECO](doc/lane_mask_eco.png)
@@ -49,14 +49,17 @@ technology LEF's limit over the gates they reach, and the sign-off's
 `check_antennas` passed them (Mondego-EDT plan, Antennas). Both levels now
 measure their GDS after the last routed repair and buffer the gates behind
 such wires, and the lane mask ECO, which may add no cell, routes its two
-such nets again on met1 and met2. The tile laid out anew on the mended
-lane misses setup by 0.0125 ns at ss on one endpoint, so release 1.3 is
-not signed off at the tile. The RTL is release 1.2's. A framing
+such nets again on met1 and met2. The tile is laid out anew on the
+mended lane, and its flow repairs setup and hold once more after its
+antenna rounds. The lane, both changed lanes and the tile are SIGNOFF
+PASS. The RTL is release 1.2's. A framing
 case of the bench now kills a mutant of `lane_capture` that had survived
 every run (record "Mutant survivors", Lane row load inverted). The
 figures below come from the runs that the record "Release 1.3" names,
-made on the design, constraints and flow of commit 6e78ab8 in a build
-folder that started empty.
+made in a build folder that started empty, with the flow of commit
+6e78ab8 for the lanes and of commit eff46fe for the tile (its timing
+step); the sign-offs, checks and hand-off ran in `make signoff` at commit
+eff46fe.
 
 | Area | State |
 |---|---|
@@ -65,12 +68,12 @@ folder that started empty.
 | Testbench, both levels; coverage and mutants | closed: all runs pass; the framing case kills the lane row load mutant, and `make mutant-kills` holds the bench to it |
 | RTL, `LANE_COLUMNS` = 48 | the lane frozen at commit 985ffc7 with its two changes as patches in `eco/`; the top mended in release 1.2 |
 | Lane flow to GDS, the class-three ECO and the lane mask ECO | closed: rebuilt from the committed sources with the antenna stages, `edt_lane` (29 passed), `edt_lane_class_three` (30) and `edt_lane_mask` (30) SIGNOFF PASS |
-| Tile flow to GDS on the released lane; whole tile `signoff run` | open: 29 of 31 checks pass; setup misses by 0.0125 ns at ss on one of 3,768 endpoints (`u_pixel_input.beat_row_start_reg` to the framing error counter), so `slack` and `record` stand in `signoff/pending` (a run of those two checks with the rows reads them as open); hold +0.120 ns, 101.9 mW; 47 antenna buffers, one row of three nets left at 91% of its limit (record "Release 1.3", The tile) |
-| Own checks on the final databases (`make check-final`, `make check-ir-sum`) | open on one item: utilization (lane 51.8%, tile 70.3%), channels (27.2 um), pins, chains and a pattern shifted through every chain pass, and the summed IR drop is 0.107% vccd1 and 0.055% vssd1; `make check-gds-antenna` passes the three lanes and fails the tile on one row of three nets at 91% of its limit (under the limit itself) |
-| Flat timing and the lane budgets in all four instances (`make flat-timing`) | open: hold +0.080 ns at ff and the lane budgets met in all four instances, but setup -0.013 ns at ss on the tile's one endpoint, as in its sign-off, so the check fails, and its self-test fails before planting its faults since it needs the good run to pass (both listed in `signoff/pending`) |
-| Hand-off views (`make handoff`, `make handoff-check`, `make handoff-probes`) | closed for what they read, with two weaknesses: 29 views built and read back, 25 of 25 checks passed, with the tile's setup miss read back as its sign-off gives it; the tile views' clock tree path arcs are not consistent, and the check's four-tile sessions set no clock uncertainty (Known weaknesses) |
-| `signoff run --release` on every configuration of release 1.3 | open: not run, since the tile is not signed off (release 1.2's ran at commit b755e17, record "Release 1.2") |
-| Whole `make signoff` from a clean checkout | open: the steps of `make signoff` ran in this release's build folder, which started empty, in the target's order, but the target was stopped and started again four times while the antenna stages were mended, and its last steps ran as separate `make` calls (record "Release 1.3", Not run) |
+| Tile flow to GDS on the released lane; whole tile `signoff run` | closed: `edt_tile` SIGNOFF PASS (31 passed), setup +0.135 ns at ss, hold +0.122 ns at ff, 101.88 mW; 47 antenna buffers, one row of three nets left at 91% of its limit (record "Release 1.3", The tile and The tile's timing step) |
+| Own checks on the final databases (`make check-final`, `make check-ir-sum`) | open on one item: utilization (lane 51.8%, tile 70.3%), channels (27.2 um), pins, chains and a pattern shifted through every chain pass, and the summed IR drop is 0.107% vccd1 and 0.055% vssd1; `make check-gds-antenna` passes the three lanes and fails the tile on one row of three nets at 91% of its limit (under the limit itself), listed in `signoff/pending` |
+| Flat timing and the lane budgets in all four instances (`make flat-timing`) | closed: setup +0.135 ns at ss, hold +0.080 ns at ff, lane budgets met in all four instances; its self-test caught every bad copy (`runs/flat_timing.txt`) |
+| Hand-off views (`make handoff`, `make handoff-check`, `make handoff-probes`) | closed for what they read, with two weaknesses: 29 views built from release 1.3's final databases and read back, 25 of 25 checks passed; the tile views' clock tree path arcs are not consistent, and the check's four-tile sessions set no clock uncertainty (Known weaknesses) |
+| `signoff run --release` on every configuration of release 1.3 | open: not run to its end; the four runs were started at commit eff46fe and stopped unfinished at the end of the working session (release 1.2's ran at commit b755e17, record "Release 1.2") |
+| Whole `make signoff` from a clean checkout | open: `make signoff` ran whole at commit eff46fe in this release's build folder (which started empty, and in which every stage had been built before), rebuilt nothing, and ended with `signoff: 1 steps failed`: `check-final`, on the tile's GDS row at 91% (record "Release 1.3", Sign-off) |
 
 Release 1.2 is commit 38dd629 (record "Release 1.2").
 
@@ -111,21 +114,21 @@ and are estimates.
 | Lane setup and hold, both modes | met | +0.476 ns, +0.057 ns | Lane sign-off |
 | Class-three lane (1.0) setup and hold, both modes | met | +0.449 ns, +0.049 ns | Class-three ECO sign-off |
 | Lane mask lane (1.1) setup and hold, both modes | met | +0.458 ns, +0.049 ns | Lane mask sign-off |
-| Tile setup and hold, both modes, lanes by their views | met | missed: -0.0125 ns at ss on one endpoint; hold +0.120 ns | Release 1.3 tile (`edt_tile`) |
-| Flat timing, both levels, both modes | met | missed: setup -0.013 ns at ss on the tile's one endpoint; hold +0.080 ns | `runs/flat_timing.txt` |
-| Lane port budgets in all four instances | met | met in all four: worst +1.423 ns on the setup side (`pix_data[40]` of lane 3 at ss) and +0.155 ns on the hold side (`scan_in[4]` of lane 3 at ff) | `runs/flat_timing.txt` |
+| Tile setup and hold, both modes, lanes by their views | met | +0.135 ns, +0.122 ns | Tile sign-off (`edt_tile`) |
+| Flat timing, both levels, both modes | met | setup +0.135 ns at ss, hold +0.080 ns at ff | `runs/flat_timing.txt` |
+| Lane port budgets in all four instances | met | met in all four: worst +1.473 ns on the setup side (`pix_data[40]` of lanes 2 and 3 at ss) and +0.155 ns on the hold side (`scan_in[4]` of lane 3 at ff) | `runs/flat_timing.txt` |
 | Latency without contention | at most 17 cycles | 15 cycles at worst by design, 14 for most events (14 measured in every release, every lane unmasked) | Mondego-EDT plan, Latency, and `+test=latency` |
 | Sustained input | 8 pixels a cycle | 8.000 in every release, every lane unmasked | `+test=workload` |
 | Partition utilization | 52% (final) | 51.6%, 51.8% after either change | Lane sign-offs |
-| Antenna ratio on every final GDS | the technology LEF's limit | no net over 90% of it at either level, the lanes' cells and the SRAMs' layouts counted; the lane's worst net at 90% | `make check-gds-antenna` |
+| Antenna ratio on every final GDS | the technology LEF's limit | under it on every net, the lanes' cells and the SRAMs' layouts counted; lanes: no net over 90% of it (worst 89.8%); tile: one row of three nets at 91% (2,700 against 2,956 on met3), every other net under 90% | `make check-gds-antenna` |
 | Channels between partitions | at most 30 um | 27.2 um | `make check-final` |
 | Static IR drop, both levels summed | at most 3% per rail | 0.107% vccd1, 0.055% vssd1 | `make check-ir-sum` |
 | Late change (1.0) | at most 2% of lane cells added, removed or moved | 0.48% (139 added: the change's 137 and 2 antenna buffers, none removed, resized or moved; 185 with the antenna diodes) | Class-three ECO on the signed-off lane |
 | Lane mask (1.1) | no cell added, removed, resized or moved; base layers unchanged | 0 cells changed; 11 spare cells rewired; li1, mcon and met1 to met4 with their vias changed, no other layer (li1 in 15 small via enclosures, 0.063 um2) | Lane mask sign-off and `make lane-mask-layers` |
-| Cells as placed, four lanes and the top | about 83,000 planned | 128,866 (4 x 29,219 + 11,990), 55% over | Lane and tile sign-offs |
+| Cells as placed, four lanes and the top | about 83,000 planned | 128,867 (4 x 29,219 + 11,991), 55% over | Lane and tile sign-offs |
 | Lane cells | 18,000 planned, 36,000 ceiling | 26,361 synthesized, 29,034 placed with 7 antenna buffers (29,219 after the class-three change, unchanged by the mask) | Lane sign-offs |
-| Top's own cells | 11,000 planned, 22,000 ceiling | 8,472 synthesized, 11,990 placed with 47 antenna buffers (release 1.2: 12,004) | Tile sign-off |
-| Power, sustained workload at tt | none set | tile 101.9 mW, lane 12.65 mW (after both changes) | Tile and lane sign-offs |
+| Top's own cells | 11,000 planned, 22,000 ceiling | 8,472 synthesized, 11,991 placed with 47 antenna buffers and the timing step's hold buffer | Tile sign-off |
+| Power, sustained workload at tt | none set | tile 101.88 mW, lane 12.65 mW (after both changes) | Tile and lane sign-offs |
 | Release 2.0 lane power, sustained workload at tt | at most 11.38 mW (10% below 1.1) | 11.374 mW, not signed off (10.875 mW in run 1 before the routed repair's clock fixes) | Release 2.0 lane, run 3 |
 | Release 2.0 lane setup and hold | setup +0.25 ns, hold +0.03 ns | +0.653 ns, -0.049 ns (7 shift hops at ff) | Release 2.0 lane, run 3 |
 | Release 2.0 lane `clk` spread | at most 0.40 ns at every corner | 0.513 ns at ss, 0.300 at tt, 0.190 at ff (release 1.1: 0.992, 0.525, 0.330) | `make clock-spread` |
@@ -137,7 +140,7 @@ and are estimates.
 The lane is larger than planned. At `LANE_COLUMNS` = 48, the smallest
 width that the specification accepts, it synthesizes to 26,361 cells, 46%
 above the plan's estimate of 18,000, and places at 29,219 cells with the
-class-three change, 62% above it. The four lanes and the top therefore place 128,866 cells, 55%
+class-three change, 62% above it. The four lanes and the top therefore place 128,867 cells, 55%
 above the planned 83,000.
 The function was neither cut nor padded to meet the estimate. Of the
 mutants that survived the first draws, three are caught by directed tests
@@ -151,10 +154,11 @@ row load inverted in `lane_capture`, is caught by a framing case (record
   clock gates) and balanced by chains of `clkbuf_16` sized at ss on the
   extracted wires, in steps of about 0.24 ns. At ff and tt the branches
   agree within the port-skew bound, but no chain is sized for them.
-* Within the lane of releases 1.1 and 1.2, `clk` registers spread over 0.992 ns of
-  arrival at ss (0.525 ns at tt, 0.330 ns at ff, `make clock-spread` on its
-  sign-off run, spare flops included), gated against ungated branches. The
-  skew at the lane's port registers stays within the sign-off's bound.
+* Within the lane of release 1.3, `clk` registers spread over 0.802 ns of
+  arrival at ss (0.450 ns at tt, 0.285 ns at ff; `make clock-spread` on
+  the lane's sign-off run, record "Release 1.3", The lane's clock tree),
+  gated against ungated branches. The skew at the lane's port registers
+  stays within the sign-off's bound.
   Release 2.0's lane is built to 0.40 ns.
 * The tile's last repair works with the lanes' input budget through a copy
   of their views, whose hold constraints take the middle of each lane
@@ -178,14 +182,16 @@ row load inverted in `lane_capture`, is caught by a framing case (record
 * A dense row in one lane loses candidates at the lane's full queue beyond a
   burst of about 20, and in lane 3 at 48 columns those beyond about 17 at
   the list deadline (Mondego-EDT interface, Event order and framing).
-* The constraints of releases 1.1 and 1.2 set no clock-path slew limit. Release 2.0's
+* The constraints of release 1.3, like those of releases 1.1 and 1.2, set
+  no clock-path slew limit. Release 2.0's
   set 0.50 ns (`constraints/edt_lane_clock_2.sdc`,
   `constraints/edt_tile_clock_2.sdc`). OpenSTA does not judge a
   `-clock_path` limit in its slew checks (a 0.10 ns limit gave the same
   count as 0.50 ns), so neither the flow's repair nor the sign-off's
   electrical check holds it, and `make clock-slew` is the only check of
-  it. On the released lane it reads 1.108 ns at ss on the wire from the
-  `clk` pin to the tree's root, driven by the tile's `buf_4` model.
+  it. On release 1.3's lane it reads 1.107 ns at ss on the wire from the
+  `clk` pin to the tree's root, driven by the tile's `buf_4` model (record
+  "Release 1.3", The lane's clock tree).
 * The tile's mutant survivor (`u_lane3.u_ring_node.sample` load enable) and
   the lane's two control survivors change nothing that a port shows
   (record "Mutant survivors"). The sign-off's draws landed on none of the
@@ -242,16 +248,17 @@ row load inverted in `lane_capture`, is caught by a framing case (record
   with `clkbuf_8` levels lost it (-0.219 ns routed, run 4).
 * The tree builder's delay chains ahead of the register tree are
   `clkbuf_16` (25 in run 5, 0.59 mW at tt), chosen by the tool.
-* The tile's flow repairs setup last in its repair step, on the extracted
-  wires of the balance step. Its reroute, the fix step and the antenna
-  rounds after it are not followed by a setup repair, and release 1.3's
-  tile came out of the fix step at -0.038 ns and ends at -0.0125 ns on
-  the path from the pixel input's row start to the framing error counter
-  (release 1.2's tile ended at +0.476 ns on the same path).
+* The tile's timing step repairs setup and hold after the antenna rounds,
+  and the antenna rounds run once more on its result; nothing repairs
+  after those last rounds. In the delivered run they found only the row
+  at 91% and changed nothing. The tile's tightest setup path runs from
+  the pixel input's row start through the hold cells in front of the
+  lanes to the framing error counter (+0.135 ns; +0.476 ns in release
+  1.2).
 * The clock tree path arcs of the tile's timing views are not consistent:
-  for the rising edge the min arc lies above the max arc at ss and tt
-  (`clk` at ss: 4.625 against 2.078 ns), and at ff the min arc lies 0.9 ns
-  after the lanes' clock pins. OpenSTA's `write_timing_model` writes them,
+  for the rising edge the min arc lies above the max arc at ss and tt, and
+  at ff the min arc lies well after the lanes' clock pins (the delivered
+  views' arcs: Mondego-EDT integration notes, Clocks). OpenSTA's `write_timing_model` writes them,
   one corner a session; the cause was not traced. OpenSTA applies them to
   paths between tiles, so the hop hold slacks differ with and without
   them. The integration notes give both, and the measured arrivals to
@@ -259,9 +266,10 @@ row load inverted in `lane_capture`, is caught by a framing case (record
   chains, and Clocks).
 * The four-tile sessions of `make handoff-check` set no clock uncertainty,
   although the script lists it: it evaluates `[all_clocks]` before the
-  clocks are created. Their hold figures are 0.05 ns and their setup
-  figures 0.36 ns better than with the uncertainty (record "Release 1.2",
-  Hand-off views).
+  clocks are created. On release 1.2's views their hold figures were
+  0.05 ns and their setup figures 0.36 ns better than with the
+  uncertainty (record "Release 1.2", Hand-off views); this was not
+  measured again on release 1.3's.
 * The sign-off's `antenna` check runs OpenROAD's `check_antennas`, which
   takes each piece of a layer on its own and sees a macro only through its
   LEF. It passed release 1.2's lane with six nets over the limit. The
@@ -270,9 +278,9 @@ row load inverted in `lane_capture`, is caught by a framing case (record
   ratios are not measured on the GDS. Its ratios read 0.7 to 2.2% below
   an independent measurement of the same GDS, so it fails a net above 90%
   of its limit.
-* The antenna rounds run after the last repair, so their buffers (7 in
-  the lane, 2 more in the class-three lane, 47 in the tile) are timed
-  only by the sign-off. The lane mask's two rerouted nets run on met1 and
+* The lanes' antenna rounds run after their last repair, so their
+  buffers (7 in the lane, 2 more in the class-three lane) are timed only
+  by the sign-off; the tile's 47 are timed by its timing step. The lane mask's two rerouted nets run on met1 and
   met2 only, about 700 um each.
 * The antenna scripts repeat a few lines of the frozen lane's repair and
   ECO scripts (the session heading, the locking around legalization and
@@ -337,7 +345,7 @@ failed).
 | `make lane2-final`, `make lane2-views`, `make lane2-signoff` | the lane of release 2.0 in `build/edt_lane_2/`, from the lane mask's reference netlist, with its GDS, SPEF and abstract, and its sign-off |
 | `make tile2-grt`, `make tile2-views`, `make tile2-signoff` | the tile of release 2.0 in `build/edt_tile_2/`, with the release 2.0 lane's abstract, through its spare kits, clock trees and global route, then routed, repaired and finished to GDS with its views, and its sign-off |
 | `make clock-spread`, `make clock-slew` | each clock's register arrival spread at every corner, and the slew at every clock tree pin against the constraints' clock-path limit, on a sign-off run (`CLOCK_LEVEL=lane` or `tile`) |
-| `make power-breakdown` | a sign-off run's power by group, clock structure and unit (release 1.2's by default, `POWER_LANE_RUN` and `POWER_TILE_RUN` for others) |
+| `make power-breakdown` | a sign-off run's power by group, clock structure and unit (the lane mask's and the tile's sign-off runs in the build by default, `POWER_LANE_RUN` and `POWER_TILE_RUN` for others) |
 | `make check-final` | the final databases held to the partition utilization, channels, pins and chains, a pattern shifted through every chain of both final netlists, and `make check-gds-antenna` |
 | `make check-gds-antenna` | each metal's antenna ratio measured on the final GDS of the lane, both changed lanes and the tile, with the cells', lanes' and SRAMs' layouts, against 90% of the technology LEF's limit |
 | `make mutant-kills` | each mutant listed in `tests/mutant_kills.toml` run through the bench, which must pass on the original and fail on the mutant |
@@ -360,8 +368,9 @@ GiB) with other runs beside them. In release 1.3's build the lane took
 about 85 minutes to its GDS (detailed route 2,391 s, routed repair 2,074 s,
 antenna stage 363 s), the class-three ECO with its antenna stage about 25
 minutes, the lane mask ECO with its reroute about 13 minutes, and the tile
-about 60 minutes from synthesis to its views, 26 of them in its antenna
-stage (record "Release 1.3"). A whole `make signoff` therefore takes about
+about 60 minutes from synthesis to its views, 26 of them in its first
+antenna stage, and its timing step with the antenna rounds after it
+about 8 minutes more (record "Release 1.3"). A whole `make signoff` therefore takes about
 4 hours, the sign-offs, benches, checks and hand-off included. No whole run of release 2.0 has been made.
 
 ## Layout of the repository
